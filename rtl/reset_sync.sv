@@ -1,0 +1,23 @@
+// ============================================================================
+// reset_sync.sv  Reset synchronizer, asynchronous assert
+// ============================================================================
+
+module reset_sync (
+  input  logic clk,
+  input  logic async_rst_n,
+  output logic sync_rst_n
+);
+
+  logic stage;
+
+  always_ff @(posedge clk or negedge async_rst_n) begin
+    if (!async_rst_n) begin
+      stage      <= 1'b0;
+      sync_rst_n <= 1'b0;
+    end else begin
+      stage      <= 1'b1;
+      sync_rst_n <= stage;
+    end
+  end
+
+endmodule
