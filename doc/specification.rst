@@ -1,0 +1,666 @@
+.. ===========================================================================
+.. specification.rst  Router region specification
+.. ===========================================================================
+
+=========================================
+FREEBOARD-RTR Router Region Specification
+=========================================
+
+1 Design
+========
+
+FREEBOARD-RTR is one region of the SoC's 8x8 mesh. It is a 2x2 group of
+crosspoints on its own region clock, with the stations, registers and
+controller that join them to the four neighboring regions, the four devices
+and the fabric. The region clock runs at 1.0 GHz and is stepped to 667, 500
+and 250 MHz in operation. On a frequency change the region drains, lets the
+clock change outside the block, and reloads the credit windows of its input
+buffers for the new round trip, so that no flit is lost or duplicated.
+
+The design is built as two physical levels. The crosspoint partition is
+hardened once and placed four times, and the region top places the
+partitions, owns every bus between them and the region's edge, and holds the
+region controller and the AHB-Lite registers. Floorplan, power grid, clock
+trees and partition budgets are given in the Physical Design Plan.
+
+1.1 Levels and sizes
+--------------------
+
+The levels, their instances and their sizes are listed below. The planned
+cell counts come from the specification's targets. The synthesized counts come
+from the first synthesis and are not available yet.
+
+============  ===================================  ==============  =================  ==========================
+Level         Instances                            Planned cells   Synthesized cells  Macros
+============  ===================================  ==============  =================  ==========================
+crosspoint    ``u_xp_nw``, ``u_xp_ne`` (R0),       23,000 each     to be measured     10 ``fakeregfile_64x64``
+              ``u_xp_sw``, ``u_xp_se`` (MX)
+region top    ``router_region``                    14,000 own      to be measured     none of its own
+region        top and four crosspoints             106,000         to be measured     40
+============  ===================================  ==============  =================  ==========================
+
+The number of VCs per port (``NUM_VCS`` in ``router_pkg``) sets the size of
+the crosspoint. It is chosen after the first synthesis, within 2 to 4, to
+bring the crosspoint nearest 23,000 cells. The RTL starts at 2, and every unit
+works at 2, 3 and 4. The parameters that follow from it are given below.
+
+================  ===================  ===================================================
+Parameter         Value (NUM_VCS = 2)  Rule
+================  ===================  ===================================================
+``NUM_VCS``       2                    2 to 4, chosen after the first synthesis
+``FLIT_BITS``     128                  payload bits per flit
+``QUEUE_DEPTH``   32                   largest power of two within 64/NUM_VCS (16 at 3, 4)
+``POINTER_BITS``  6                    log2(QUEUE_DEPTH) + 1, the extra bit is the wrap
+``SLOTS``         3                    flit registers per VC
+``WINDOW_BITS``   6                    window values 0 to 63
+================  ===================  ===================================================
+
+Each port moves one flit per cycle, which is 128 Gb/s in each direction at
+1.0 GHz.
+
+2 Links and Flits
+=================
+
+2.1 Link fields
+---------------
+
+Every port is a link in each direction. The flits of a link and the credits
+returned for them both run on the sender's clock, so the receiving buffer's
+write side also returns the credits. The fields of one direction are listed
+below.
+
+==========  =====  ==============================================================
+Field       Width  Meaning
+==========  =====  ==============================================================
+``valid``   1      a flit is on the link in this cycle
+``vc``      2      VC of the flit at the receiver
+``head``    1      first flit of a packet
+``tail``    1      last flit of a packet (a one-flit packet has both set)
+``data``    128    payload (a head flit holds destination x in [2:0], y in [5:3])
+``credit``  4      opposite direction, one cycle high returns one credit of that VC
+==========  =====  ==============================================================
+
+A packet is a head flit, any number of body flits and a tail. The flits of a
+packet use one VC and are not interleaved with another packet on that VC.
+Credit lines of VCs at or above ``NUM_VCS`` are driven low, and a flit with such
+a VC is dropped as a flit without a credit.
+
+2.2 Coordinates and routing
+---------------------------
+
+Mesh coordinates grow east (x) and south (y), 0 to 7 in each. A crosspoint
+sits at x = 2 * ``strap_region_x`` + ``strap_column`` and y = 2 *
+``strap_region_y`` + ``strap_row``. Routing is dimension order, x first, as
+given below.
+
+=================================  ===============
+Destination of the head flit       Output
+=================================  ===============
+dest_x < x                         west
+dest_x > x                         east
+dest_x = x, dest_y < y             north
+dest_x = x, dest_y > y             south
+dest_x = x, dest_y = y             device
+=================================  ===============
+
+North is the outer port in the top row (``strap_row`` = 0) and the inner port
+in the bottom row. South is the inner port in the top row and the outer port
+in the bottom row. The route of a head flit is decoded when it enters its VC's
+slots and is kept with the flit.
+
+3 Pipeline and Latency
+======================
+
+3.1 Crosspoint pipeline
+-----------------------
+
+The pipeline is counted in ``clk`` edges from E0, the edge at which a flit's
+write becomes visible on the region clock. For a two-clock input (outer, and
+west or east on the region's edge) the inbound edge station captures the flit
+at W0 on the sender's clock, the buffer's write registers take it at W1, and
+the SRAM write and the write pointer update happen at W2. E0 is then the
+second ``clk`` edge strictly after W2, which is the output of the two-flop
+synchronizer. A testbench computes E0 from the port timing in this way, with
+W0 as the sender-clock edge that samples the flit at the region's rx port.
+
+For a same-clock input (inner, device, and west or east within a pair) E0 is
+the edge that captures the flit from the port straight into its VC's slots.
+This bypass is taken when the VC has no flit in the SRAM, in the write
+registers or in flight from the SRAM, and its used slots plus reads in flight
+are below 3. Otherwise the flit goes through the write registers and the SRAM
+and is read back like a two-clock flit, one cycle later.
+
+The stages of both kinds of input are listed below.
+
+====  ==========================================================  =====================================
+Edge  Two-clock input                                             Same-clock input
+====  ==========================================================  =====================================
+W0    inbound edge station captures the flit (sender clock)
+W1    write registers loaded (sender clock)
+W2    SRAM written, write pointer advanced (sender clock)
+E0    write pointer visible through the synchronizer              flit captured into its VC's slots
+E1    SRAM captures the read address issued in the cycle before   switch register loaded
+E2    flit, head and tail bits and route loaded into the slots    output register loaded
+E3    switch register loaded
+E4    output register loaded, drives ``P_tx_*``
+====  ==========================================================  =====================================
+
+A flit in its VC's head slot takes part in allocation in the cycle after it
+is loaded. The switch register is loaded at the allocation edge, so the head
+slot is free again at once.
+
+3.2 Latency bounds
+------------------
+
+Straight-through latency without contention is counted from E0 at the
+boundary crosspoint to the ``clk`` edge that launches the flit at the far
+edge's tx port. The specification's limits are 8 cycles along a row and 9
+along a column, and they hold for back-to-back packets too. The stages of
+both paths are derived below.
+
+====  ===================================================  ===================================================
+Edge  Row (``nw_west`` to ``ne_east``)                     Column (``nw_north`` to ``sw_south``)
+====  ===================================================  ===================================================
+E0    ``u_xp_nw`` west buffer, pointer visible             ``u_xp_nw`` outer buffer, pointer visible
+E1    SRAM read address captured                           SRAM read address captured
+E2    west slots                                           outer slots
+E3    switch register                                      switch register
+E4    east output register                                 inner output register
+E5    ``u_xp_ne`` west slots, across the plain channel     spine station
+E6    switch register                                      ``u_xp_sw`` inner slots
+E7    east output register                                 switch register
+E8    outbound edge station, ``ne_east_tx_*``              outer output register
+E9                                                         outbound edge station, ``sw_south_tx_*``
+====  ===================================================  ===================================================
+
+The second crosspoint takes the flit through the bypass because its VC holds
+nothing else, even in the cycle in which that VC empties. No stage may be
+added to either path, and both must hold at 1.0 GHz in flat timing.
+
+4 Input Buffer
+==============
+
+4.1 SRAM layout
+---------------
+
+Each crosspoint has five input buffers (``input_buffer``). A buffer holds 64
+flits in two ``fakeregfile_64x64`` macros behind the ``buffer_sram`` wrapper,
+with the head and tail bits in a 64 x 2 flop array under the same addresses.
+The layout is given below.
+
+===================  =====================================================
+Storage              Contents
+===================  =====================================================
+SRAM 0               ``data[63:0]`` of entries 0 to 63
+SRAM 1               ``data[127:64]`` of entries 0 to 63
+flop array           ``head`` and ``tail`` of entries 0 to 63
+VC v queue           entries v * QUEUE_DEPTH to (v + 1) * QUEUE_DEPTH - 1
+===================  =====================================================
+
+Each VC owns a circular queue of ``QUEUE_DEPTH`` entries. At 3 VCs the
+entries 48 to 63 are unused, because the depth must be a power of two for the
+Gray-coded pointers to change one bit at a wrap.
+
+4.2 Write side
+--------------
+
+The write side runs on the write clock, which is the sender's clock. The SRAM
+write address, data and enable are registered on the write clock first, so
+that no SRAM pin ends a port path. For each VC the write side keeps
+``credits_held``, the credits given to the sender and not yet used, and
+``stored``, the flits written and not yet read as seen through the read count.
+
+4.3 Slots and read issue
+------------------------
+
+Each VC has 3 slot registers, the head slot and two behind it, which shift
+forward when the head leaves. Each slot holds a flit with its head and tail
+bits, and a head flit also holds its decoded output port. A read is issued
+for VC v only when the VC has flits in the SRAM and its used slots plus reads
+in flight are below 3. The rule is evaluated from registered state. One VC
+per input is read in a cycle, in round-robin order among the eligible VCs.
+
+Three slots cover the read loop. A read passes E1 and E2 before its flit is
+in the slots, so a single VC can stream one flit per cycle, and a head that
+stalls on a credit still leaves room for every read in flight.
+
+4.4 Clock crossings
+-------------------
+
+A two-clock buffer crosses the signals below. Every bit goes through a
+``sync_bit`` two-flop synchronizer or through ``handshake_sync``.
+
+==========================  ==============  =========================================
+Signal                      Direction       Crossing
+==========================  ==============  =========================================
+write pointer, per VC       write to read   Gray code, two flops
+read count, per VC          read to write   Gray code, two flops
+window                      read to write   held data, four-phase handshake
+withhold command            read to write   two flops
+all VCs closed              write to read   two flops
+reset of the other side     both            ``reset_sync`` level, two flops
+==========================  ==============  =========================================
+
+A same-clock buffer uses the raw pointers. The west and east buffers are
+two-clock on the region's edge and same-clock within a pair, selected by
+``strap_west_pair`` and ``strap_east_pair``, so one netlist serves both
+placements.
+
+4.5 Errors
+----------
+
+The write side reports two errors to ``clk`` as one-cycle pulses, and the
+region collects them in the ERROR register. A flit on a VC whose
+``credits_held`` is 0, or with a VC at or above ``NUM_VCS``, is dropped and
+reported as a flit without a credit. A body flit on a closed VC is reported
+and is stored as usual when a credit allows.
+
+5 Allocation and Crossbar
+=========================
+
+Switch allocation is separable and takes one cycle. Each input picks one of
+its VCs whose head slot is ready, and each output then picks one of the
+inputs that request it. A head flit is ready when its output has a free
+output VC with a credit, and a body flit is ready when its allocated output
+VC has a credit. The winning head takes the next free output VC with a credit
+in round-robin order, which folds VC allocation into the same cycle. The
+arbiters are listed below. Each round-robin pointer starts at index 0 after
+``rst_n`` and moves only on a grant.
+
+===================  ======================  ==============================================
+Arbiter              Chooses among           Pointer after a grant
+===================  ======================  ==============================================
+input, per input     ready VCs               the VC after the granted one
+output, per output   requesting inputs       the input after the granted one (port index)
+output VC            free VCs with a credit  the VC after the one allocated
+===================  ======================  ==============================================
+
+A grant moves the flit into the input's switch register, frees the head slot
+and takes one credit from the output VC. A winning tail frees its output VC.
+The credit-available and VC-free bits of each output VC are registered from
+their next state, so the loop runs from flops through the allocator to
+flops. The output register of each output loads from the one switch register
+that holds a flit for it.
+
+Output VC credit counters start at 0 after ``rst_n`` and count one up per
+``P_tx_credit`` pulse. An output whose receiver is in reset makes no request
+and keeps its credits and its VC state. For the outer, west and east outputs
+this is the neighbor's reset synchronized to ``clk``. The inner and device
+outputs have no separate receiver reset.
+
+6 Credits and Windows
+=====================
+
+6.1 Credit rule
+---------------
+
+A sender keeps one credit counter per VC, adds one per credit pulse and takes
+one per flit, and sends a flit only while it holds a credit of its VC. The
+write side returns one credit a cycle on VC v while ``credits_held`` +
+``stored`` is below the VC's window, and only after a window has been loaded
+since its own last reset. The window therefore bounds the flits that a VC can
+have in its queue, and it sets the rate of a single VC through the round
+trip.
+
+6.2 Round trip
+--------------
+
+A window must cover the credit loop for a single VC to stream one flit per
+cycle. The loop of a boundary link is counted below from the edge that
+launches a credit at the write side to the edge that launches the next credit
+for the same window entry. The synchronizers are counted at their worst
+phase.
+
+========================================================  ===============  ======
+Stage                                                     Clock            Cycles
+========================================================  ===============  ======
+write-side credit register to inbound station credit      sender           1
+inbound station to the sender's outbound station          sender           1
+outbound station to the sender's credit counter           sender           1
+allocation to the sender's switch register                sender           1
+switch register to output register                        sender           1
+output register to the sender's outbound station          sender           1
+outbound station to the inbound station (W0)              sender           1
+W0 to write registers (W1)                                sender           1
+W1 to SRAM write and write pointer (W2)                   sender           1
+W2 to E0, write pointer synchronizer                      region           2
+E0 to read issue captured at E1, read count advances      region           1
+read count back through its synchronizer                  sender           2
+read count plus window registered as the credit limit     sender           1
+limit compared, credit register loaded                    sender           1
+========================================================  ===============  ======
+
+This gives a = 13 cycles of the sender's clock and b = 3 cycles of the region
+clock. A VC can move no more than one flit per region cycle through the read
+side, so the window at region frequency f with a sender at f_s (f_s >= f) is
+W = ceil(a * f / f_s + b). The windows are derived for a sender at 1.0 GHz.
+
+The internal links run on ``clk`` at both ends, so their loop does not depend
+on the step. Within a pair there is no station, and the loop through the SRAM
+is 8 cycles. A column link adds a spine station in each direction and gives
+10. A device's loop is 5 region cycles plus the device's turnaround d, the
+cycles from a credit pulse at its rx port to the flit that it pays for.
+
+6.3 Windows by step and class
+-----------------------------
+
+The window table holds one value for each step and class, and the values
+derived above are compared with the reset defaults in ``router_pkg`` below.
+
+========  ========  =================  ==================  ================  =================
+Step      Clock     Boundary derived   Boundary default    Internal derived  Internal, device
+                                                                             default
+========  ========  =================  ==================  ================  =================
+0         1000 MHz  16                 18                  10                10
+1         667 MHz   12                 14                  10                10
+2         500 MHz   10                 11                  10                10
+3         250 MHz   7                  8                   10                10
+========  ========  =================  ==================  ================  =================
+
+The boundary defaults exceed the derived minimum by 1 or 2 credits, which
+adds queueing but costs no throughput, and the internal default equals the
+column loop. The defaults stay as the reset values until the loop is counted
+again on the finished RTL. The device default of 10 covers a device
+turnaround of up to 5 cycles.
+
+The stepped boundary windows assume a neighbor at 1.0 GHz. A neighbor that
+runs at the region's own step needs a + b = 16 credits for a single VC to
+stream at full rate, and gets a proportionally lower rate with the stepped
+value unless the table is rewritten.
+
+6.4 Loading and saturation
+--------------------------
+
+A buffer's read side holds its window and takes the value of its class when
+the controller pulses ``ctrl_load``. The value is saturated to 1 to
+``QUEUE_DEPTH`` as it is loaded, so a 0 becomes 1. At 2 VCs no default is
+clipped, and at 3 or 4 VCs the boundary window of step 0 becomes 16. A
+two-clock buffer passes the window to its write side by four-phase request
+and acknowledge, and a same-clock buffer loads it directly.
+
+When a window shrinks, the write side returns no credit until
+``credits_held`` + ``stored`` falls below the new value, which recovers the
+extra credits as the sender spends them. When it grows, the write side
+returns the difference at one credit a cycle.
+
+The classes are assigned as follows. Outer inputs, and west or east inputs
+on the region's edge, are boundary. Inner inputs and pair inputs are
+internal. Device inputs are device.
+
+7 Frequency Change
+==================
+
+7.1 Controller states
+---------------------
+
+The region controller runs on ``clk``. Its commands reach the 20 buffers
+through a register in the spine and one at each partition's inputs, and each
+partition returns one registered drained bit. The states are listed below.
+
+=======  =====  =================  ============  ==================================================
+State    STATE  ``ctrl_withhold``  ``freq_ack``  Next state
+=======  =====  =================  ============  ==================================================
+RUN      0      0                  0             DRAIN when ``freq_req`` is high
+DRAIN    1      1                  0             ACK when the region has been empty for 8 cycles,
+                                                 FETCH when ``freq_req`` is low
+ACK      2      1                  1             FETCH when ``freq_req`` is low
+FETCH    3      held               held          LOAD when the windows of the step have arrived
+LOAD     3      0                  0             RUN after one cycle
+=======  =====  =================  ============  ==================================================
+
+FETCH asks the AHB-Lite register block for the three class windows of the
+step on ``freq_target`` through a handshake. LOAD pulses ``ctrl_load`` with
+those windows, stops withholding and drops ``freq_ack`` in the same cycle.
+
+7.2 Drain
+---------
+
+On ``freq_req`` the controller starts withholding on every boundary and
+device input. Internal inputs are not withheld and drain on their own. A VC
+with no open packet is closed and gets no credit. A VC in mid-packet gets
+one credit at a time while its sender holds none, until its tail arrives, and
+is then closed. Withholding by packet keeps open packets moving, so that a
+packet that holds an output VC can always finish.
+
+A partition reports drained when every withheld VC is closed and its
+buffers, slots, switch registers and output registers hold no flit. The
+controller raises ``freq_ack`` when every partition reports drained and every
+station is empty for 8 consecutive cycles. The status bits reach the
+controller through different numbers of registers, and the 8-cycle rule
+keeps a flit that moves between a station and a partition from being missed.
+A buffer whose write side is in reset stores nothing and returns no credit,
+and it counts as closed and empty, so a neighbor held in reset does not stop
+the drain.
+
+Flits that arrive after ``freq_ack`` on credits granted earlier are stored and
+forwarded as usual, because the clock is switched without a glitch and the
+region keeps running through the switch.
+
+7.3 Reload and abort
+--------------------
+
+When ``freq_req`` falls the controller fetches the windows of
+``freq_target``, which then names the step in force, and loads them. If
+``freq_req`` falls before ``freq_ack`` has risen, the controller also goes to
+FETCH and LOAD and never raises ``freq_ack``, and the step in force is
+reloaded. After ``rst_n`` the controller starts in FETCH and loads the
+windows of ``freq_target`` before it samples ``freq_req``.
+
+7.4 One region at a time
+------------------------
+
+Only one region in the whole mesh may be changing at a time, from its
+``freq_req`` rising to its ``freq_ack`` falling. Two regions that change
+together can deadlock even when they are not adjacent. Packets between them
+stop in a third region with their tails still in the withholding regions, so
+neither region can empty and neither acknowledges. The SoC enforces the rule,
+as set out in the Integration Notes.
+
+8 Clocks and Resets
+===================
+
+8.1 Clocks
+----------
+
+The clocks of the region are listed below with their SDC names, which are
+also their ports.
+
+==============================================================  ========================  ===================================================
+Clock                                                           Frequency                 Reaches
+==============================================================  ========================  ===================================================
+``clk``                                                         1000, 667, 500, 250 MHz   all region logic, every read side, internal and
+                                                                                          device write sides
+``clk_north``, ``clk_south``, ``clk_east``, ``clk_west``        up to 1.0 GHz, async      that edge's inbound stations and the write sides
+                                                                                          of the two buffers they feed
+``hclk``                                                        500 MHz, async            AHB-Lite registers
+==============================================================  ========================  ===================================================
+
+Inside the crosspoint, ``clk_outer`` clocks the outer write side and
+``clk_west`` and ``clk_east`` clock the row write sides. The inner and
+device write sides use ``clk``. The region has the modes ``func`` and
+``shift``. The crosspoint has ``func`` (both row ports on neighbor clocks),
+``func_pair`` (both row ports on ``clk``) and ``shift``, which together time
+every row port in both of its placements. In ``shift`` every clock runs at
+100 MHz.
+
+8.2 Resets
+----------
+
+Each domain has its own reset, active low. Each is asserted asynchronously
+and released through a two-flop ``reset_sync`` in every domain that uses it.
+Every other flop has a synchronous reset, because the ASAP7 scan flop has
+none. The resets are listed below.
+
+===================  ====================================================================
+Reset                Domain
+===================  ====================================================================
+``rst_n``            region clock logic, and the link logic of the four devices
+``north_rst_n``      north neighbor region, wired beside ``clk_north`` (likewise south,
+                     east, west)
+``hresetn``          AHB-Lite registers
+===================  ====================================================================
+
+While the receiving side of a link is in reset, the sender sends nothing and
+keeps its credits. While either side of a two-clock buffer is in reset, its
+credit lines are low and the other side holds its pointers at zero. A flit
+that arrives within the synchronizer's window is not stored and counts as a
+spent credit. No port therefore accepts a transfer while the logic behind it
+is in reset.
+
+8.3 Reset of one domain alone
+-----------------------------
+
+The effect of each reset asserted alone, in mid-traffic, is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``rst_n``
+     - The region empties. Read sides, slots, stations on ``clk``, output
+       credit counters and the controller are cleared, and the devices' link
+       logic resets with them. The write sides on neighbor clocks keep their
+       credits and hold their pointers at zero, and the neighbors send
+       nothing and keep their credits.
+     - The controller loads the windows of ``freq_target``. Each two-clock
+       buffer sends its window to the write side again. A write side drops
+       the rest of any packet that was open on a VC, returning its credits,
+       until that VC's next head.
+   * - Neighbor reset (for example ``west_rst_n``)
+     - That edge's inbound stations hold ``valid`` and ``credit`` at 0. The
+       read sides of the two buffers discard their flits, and close each
+       packet that they had started forwarding with one flit that has
+       ``tail`` set, ``head`` clear and a zero payload, so every downstream
+       VC is released. The two outputs toward the neighbor make no request
+       and keep their credits and VC state.
+     - The read sides send their current windows to the reset write sides,
+       which return no credit until a window has been loaded. The outputs
+       resume, and the neighbor's write side drops the rest of any packet
+       that was cut.
+   * - ``hresetn``
+     - The registers return to their defaults. The region keeps running
+       with the windows it holds, and a window fetch takes the default
+       table.
+     - STEP and STATE keep their values, because they are reset by
+       ``rst_n``. ERROR reads 0.
+
+Resending the window after either side leaves reset is needed because a
+reset of one side alone can otherwise leave the write side with its reset
+window, for example after an even number of earlier loads.
+
+9 Verification Plan
+===================
+
+9.1 Testbench runs
+------------------
+
+The self-checking testbench drives all twelve links, the frequency handshake
+and the AHB-Lite port of the region, with device models whose link logic
+resets with ``rst_n``. It is written from this specification by someone other
+than the RTL's author. Every delivered flit is checked against a reference
+model for route, order within a VC, loss and duplication. The runs are listed
+below.
+
+=========================  ==================================================================
+Run                        Contents
+=========================  ==================================================================
+``test=workload``          all twelve outputs busy with a conflict-free pattern at 1.0 GHz,
+                           long packets on a single VC among them, activity for power
+``test=row_latency``       uncontended row paths, single and back-to-back packets
+``test=column_latency``    uncontended column paths, single and back-to-back packets
+``test=contention``        several inputs for one output and one output VC, multi-flit
+                           packets queued through the SRAM, a credit stall in mid-stream
+``test=freq_change``       changes to every step, taken in mid-packet on every VC, and a
+                           request withdrawn before ``freq_ack``
+``test=reset_region``      ``rst_n`` alone in mid-traffic, a flit offered in the first cycle
+                           after it ends
+``test=reset_neighbor``    each neighbor reset alone in mid-packet, one of them after two
+                           frequency changes, a flit in the first cycle after it ends
+``test=reset_registers``   ``hresetn`` alone during traffic, an access in the first cycle
+                           after it ends
+``test=registers``         every register, an oversized window, W1C against a new error
+``test=random``            random traffic, packet lengths and credit returns
+=========================  ==================================================================
+
+9.2 Figures
+-----------
+
+The runs print the figures below, and the sign-off limits are the
+specification's. No figure has been measured yet.
+
+==================================  ==========================  ==========================
+Line printed                        Run                         Limit
+==================================  ==========================  ==========================
+``FIGURE port_gbps N``              ``test=workload``           at least 128 (lowest port)
+``FIGURE row_latency_cycles N``     ``test=row_latency``        at most 8
+``FIGURE column_latency_cycles N``  ``test=column_latency``     at most 9
+==================================  ==========================  ==========================
+
+9.3 Models
+----------
+
+The credit, drain, reset and window protocol is model-checked in Murphi at
+the smallest size at which requests collide. The models run with
+``make model``, outside CI. The three models are listed below with what each
+leaves out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Model
+     - Checks
+     - Leaves out
+   * - message model
+     - One link with its sender, write side, read side and controller, at 2
+       VCs and the smallest queue at which requests collide. Credits,
+       withholding, window loads, each reset alone and the window resend.
+       An unexpected message is an error. No loss, duplication, reorder or
+       deadlock.
+     - Payload data beyond a packet number, clock ratios (the clocks are
+       free interleavings), the SRAM read timing, slots beyond one per VC,
+       a request withdrawn before ``freq_ack``, and more than one link.
+   * - pipeline model
+     - The input buffer and allocator cycle by cycle, with the slots, the
+       read-issue rule, reads in flight, the bypass and the credit loop
+       that the RTL has.
+     - Payload data, crossings (one clock), routing beyond a fixed output,
+       and more than one competing input.
+   * - three-region model
+     - Three regions in one row with packets crossing the middle one, and
+       frequency changes in one or two regions at once.
+     - Columns, devices, resets and windows above the smallest that shows
+       the deadlock.
+
+The deadlock with two regions changing together is the counterexample that
+set the one-region rule. Each other counterexample becomes a testbench case
+in ``tests/cases/``.
+
+9.4 Model sizes and run times
+-----------------------------
+
+The states explored and the run time of each model are recorded by
+``make model``. A model that runs past five minutes is cut down, and the cut
+is then added to the table above.
+
+9.5 Other checks
+----------------
+
+The ``signoff`` command checks the testbench on RTL and netlists, coverage,
+mutants, equivalence, clock-domain crossings, timing in every mode and
+corner, and the physical checks. The project's own scripts cover a scan
+shift simulation through every chain, a short four-state simulation in
+Icarus in which no control output is unknown after reset, flat timing across
+both levels, and the targets that the command does not measure. None of
+these has been run yet.
+
+10 Status
+=========
+
+The RTL is not frozen. The crosspoint and the region top are being written,
+the first synthesis has not been run, and ``NUM_VCS`` is still at its
+starting value of 2. No figure in this document has been measured, and the
+windows in section 6 are derived. Nothing has been signed off.
