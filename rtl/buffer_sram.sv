@@ -13,12 +13,13 @@ module buffer_sram (
   output logic [63:0] read_data
 );
 
+  // The mask follows the enable, so the 64 mask pins need no tie cells
   fakeregfile_64x64 u_sram (
     .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
-    .wmask_in  ({64{1'b1}}),
+    .wmask_in  ({64{write_enable}}),
     .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),

@@ -49,12 +49,19 @@ package router_pkg;
   localparam int CLASS_DEVICE   = 2;
 
   // Windows by step (1000, 667, 500, 250 MHz) and class
-  localparam logic [WINDOW_BITS-1:0] WINDOW_DEFAULT [NUM_STEPS][NUM_CLASSES] = '{
-    '{6'd18, 6'd10, 6'd10},
-    '{6'd14, 6'd10, 6'd10},
-    '{6'd11, 6'd10, 6'd10},
-    '{6'd8,  6'd10, 6'd10}
-  };
+  function automatic logic [WINDOW_BITS-1:0] window_default(int step, int class_index);
+    logic [WINDOW_BITS-1:0] window;
+    window = 6'd10;
+    if (class_index == CLASS_BOUNDARY) begin
+      case (step)
+        0:       window = 6'd18;
+        1:       window = 6'd14;
+        2:       window = 6'd11;
+        default: window = 6'd8;
+      endcase
+    end
+    return window;
+  endfunction
 
   // ==========================================================================
   // Flit
