@@ -41,11 +41,10 @@ module handshake_sync #(
     end
   end
 
-  // Held data changes only while no request is out
+  // Held data has no reset. A request seen by the destination just before a
+  // source reset is then answered with the value it was raised for, not zero.
   always_ff @(posedge source_clk) begin
-    if (!source_rst_n) begin
-      held_data <= '0;
-    end else if (source_send && !source_busy) begin
+    if (source_rst_n && source_send && !source_busy) begin
       held_data <= source_data;
     end
   end
