@@ -234,8 +234,10 @@ credits.
 
 A packet is a head flit, any number of body flits and a tail, all on one VC
 and not interleaved with another packet on that VC. The region keeps the
-order of flits within a packet, and of the packets of one input VC that
-leave by one output. A flit on a VC with no credit, or with a VC at or above
+order of flits within a packet. A crosspoint also keeps the order of the
+packets of one input VC that leave by one output, but successive packets can
+be given different output VCs there and pass each other at the next
+crosspoint, so the region as a whole keeps no order between packets. A flit on a VC with no credit, or with a VC at or above
 ``NUM_VCS``, is dropped and sets ERROR[0]. A body flit on a VC closed by
 withholding sets ERROR[1] and is stored as usual if a credit allows.
 

@@ -308,8 +308,9 @@ trip.
 A window must cover the credit loop for a single VC to stream one flit per
 cycle. The loop of a boundary link is counted below from the edge that
 launches a credit at the write side to the edge that launches the next credit
-for the same window entry. The synchronizers are counted at their worst
-phase.
+for the same window entry. Each two-flop synchronizer is counted at its worst
+phase, which is three cycles of its destination clock when the source edge
+just misses a sampling edge.
 
 ========================================================  ===============  ======
 Stage                                                     Clock            Cycles
@@ -323,14 +324,14 @@ output register to the sender's outbound station          sender           1
 outbound station to the inbound station (W0)              sender           1
 W0 to write registers (W1)                                sender           1
 W1 to SRAM write and write pointer (W2)                   sender           1
-W2 to E0, write pointer synchronizer                      region           2
+W2 to E0, write pointer synchronizer                      region           3
 E0 to read issue captured at E1, read count advances      region           1
-read count back through its synchronizer                  sender           2
+read count back through its synchronizer                  sender           3
 read count plus window registered as the credit limit     sender           1
 limit compared, credit register loaded                    sender           1
 ========================================================  ===============  ======
 
-This gives a = 13 cycles of the sender's clock and b = 3 cycles of the region
+This gives a = 14 cycles of the sender's clock and b = 4 cycles of the region
 clock. A VC can move no more than one flit per region cycle through the read
 side, so the window at region frequency f with a sender at f_s (f_s >= f) is
 W = ceil(a * f / f_s + b). The windows are derived for a sender at 1.0 GHz.
@@ -344,27 +345,25 @@ cycles from a credit pulse at its rx port to the flit that it pays for.
 6.3 Windows by step and class
 -----------------------------
 
-The window table holds one value for each step and class, and the values
-derived above are compared with the reset defaults in ``router_pkg`` below.
+The window table holds one value for each step and class. The derived
+values below are also the reset defaults in ``router_pkg``.
 
-========  ========  =================  ==================  ================  =================
-Step      Clock     Boundary derived   Boundary default    Internal derived  Internal, device
-                                                                             default
-========  ========  =================  ==================  ================  =================
-0         1000 MHz  16                 18                  10                10
-1         667 MHz   12                 14                  10                10
-2         500 MHz   10                 11                  10                10
-3         250 MHz   7                  8                   10                10
-========  ========  =================  ==================  ================  =================
+========  ========  ========  ========  ======
+Step      Clock     Boundary  Internal  Device
+========  ========  ========  ========  ======
+0         1000 MHz  18        10        10
+1         667 MHz   14        10        10
+2         500 MHz   11        10        10
+3         250 MHz   8         10        10
+========  ========  ========  ========  ======
 
-The boundary defaults exceed the derived minimum by 1 or 2 credits, which
-adds queueing but costs no throughput, and the internal default equals the
-column loop. The defaults stay as the reset values until the loop is counted
-again on the finished RTL. The device default of 10 covers a device
-turnaround of up to 5 cycles.
+The internal window equals the column loop. The device window of 10 covers a
+device turnaround of up to 5 cycles. With the synchronizers at their best
+phase the boundary loop is two cycles shorter on each side, and the windows
+then hold one or two flits more than the rate needs.
 
 The stepped boundary windows assume a neighbor at 1.0 GHz. A neighbor that
-runs at the region's own step needs a + b = 16 credits for a single VC to
+runs at the region's own step needs a + b = 18 credits for a single VC to
 stream at full rate, and gets a proportionally lower rate with the stepped
 value unless the table is rewritten.
 
@@ -425,7 +424,10 @@ packet that holds an output VC can always finish.
 A partition reports drained when every withheld VC is closed and its
 buffers, slots, switch registers and output registers hold no flit. The
 controller raises ``freq_ack`` when every partition reports drained and every
-station is empty for 8 consecutive cycles. The status bits reach the
+outbound edge station and spine station is empty for 8 consecutive cycles.
+The inbound edge stations run on the neighbor clocks and are left out,
+because they can carry flits on credits granted before withholding began.
+Those flits are stored after the acknowledge like any later arrival. The status bits reach the
 controller through different numbers of registers, and the 8-cycle rule
 keeps a flit that moves between a station and a partition from being missed.
 A buffer whose write side is in reset stores nothing and returns no credit,
@@ -439,12 +441,15 @@ region keeps running through the switch.
 7.3 Reload and abort
 --------------------
 
-When ``freq_req`` falls the controller fetches the windows of
-``freq_target``, which then names the step in force, and loads them. If
+``freq_target`` is taken at the ``clk`` edge that samples ``freq_req`` low,
+and must be stable from the rise of ``freq_req`` until then. The controller
+then fetches the windows of that step, which is now the step in force, and
+loads them. If
 ``freq_req`` falls before ``freq_ack`` has risen, the controller also goes to
 FETCH and LOAD and never raises ``freq_ack``, and the step in force is
 reloaded. After ``rst_n`` the controller starts in FETCH and loads the
-windows of ``freq_target`` before it samples ``freq_req``.
+windows of the step on ``freq_target`` during the reset, before it samples
+``freq_req``.
 
 7.4 One region at a time
 ------------------------
@@ -507,6 +512,14 @@ that arrives within the synchronizer's window is not stored and counts as a
 spent credit. No port therefore accepts a transfer while the logic behind it
 is in reset.
 
+Every reset must be asserted for at least four cycles of the slowest clock of
+the domains that it reaches, with those clocks running. The pointer and
+handshake synchronizers have no reset of their own and are flushed to the
+held values while the reset lasts, so a side that leaves reset never reads a
+pointer or an acknowledge from before it. The held data of a window
+handshake has no reset, so a request that the write side sees just before a
+read-side reset is answered with the window it was raised for.
+
 8.3 Reset of one domain alone
 -----------------------------
 
@@ -561,7 +574,7 @@ The self-checking testbench drives all twelve links, the frequency handshake
 and the AHB-Lite port of the region, with device models whose link logic
 resets with ``rst_n``. It is written from this specification by someone other
 than the RTL's author. Every delivered flit is checked against a reference
-model for route, order within a VC, loss and duplication. The runs are listed
+model for route, order within a packet, loss and duplication. The runs are listed
 below.
 
 =========================  ==================================================================
@@ -602,51 +615,55 @@ Line printed                        Run                         Limit
 9.3 Models
 ----------
 
-The credit, drain, reset and window protocol is model-checked in Murphi at
-the smallest size at which requests collide. The models run with
-``make model``, outside CI. The three models are listed below with what each
-leaves out.
+The credit, drain, window and reset protocol is checked by three Murphi
+models at the smallest size at which requests collide. ``make model`` runs
+them with rumur outside CI and passes only when each run gives its expected
+verdict. The figures below are from ``make model`` on the RTL-freeze
+candidate (four threads, 1 minute 39 seconds in all).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 41 41
+   :widths: 16 44 20 10 10
 
    * - Model
      - Checks
-     - Leaves out
-   * - message model
-     - One link with its sender, write side, read side and controller, at 2
-       VCs and the smallest queue at which requests collide. Credits,
-       withholding, window loads, each reset alone and the window resend.
-       An unexpected message is an error. No loss, duplication, reorder or
-       deadlock.
-     - Payload data beyond a packet number, clock ratios (the clocks are
-       free interleavings), the SRAM read timing, slots beyond one per VC,
-       a request withdrawn before ``freq_ack``, and more than one link.
-   * - pipeline model
-     - The input buffer and allocator cycle by cycle, with the slots, the
-       read-issue rule, reads in flight, the bypass and the credit loop
-       that the RTL has.
-     - Payload data, crossings (one clock), routing beyond a fixed output,
-       and more than one competing input.
-   * - three-region model
-     - Three regions in one row with packets crossing the middle one, and
-       frequency changes in one or two regions at once.
-     - Columns, devices, resets and windows above the smallest that shows
-       the deadlock.
+     - Size
+     - States
+     - Time
+   * - link messages
+     - Credits held match the sender, and credits held plus stored never
+       exceed the queue depth. No flit is lost or duplicated, and packets
+       stay whole apart from the closing tail and the dropped rest of a cut
+       packet. A message that a state does not expect is an error. Every
+       drain reaches ``freq_ack``, including one with packets open on every
+       VC, and traffic moves after every reload.
+     - 2 VCs, queue depth 2, two-flit packets, windows 1 and 2, each reset
+       alone in mid-packet and during a handshake
+     - 1.32 M and 1.45 M
+     - 12 s and 11 s
+   * - read pipeline
+     - No flit is lost or reordered and no slot is overwritten. A VC
+       streams one flit per cycle while credits allow. Every VC drains.
+     - 2 VCs, queue depth 2, 3 slots per VC, 2 output credits per VC
+     - 2.34 M and 0.71 M
+     - 31 s and 33 s
+   * - three regions
+     - With one change at a time every drain reaches ``freq_ack``. Two
+       changes at once in non-adjacent regions deadlock, as expected.
+     - buffers of one packet
+     - 152 and 141
+     - under 1 s
 
-The deadlock with two regions changing together is the counterexample that
-set the one-region rule. Each other counterexample becomes a testbench case
-in ``tests/cases/``.
+The models leave out the credit and flit stations, one-flit packets and
+packet numbers, VC allocation, the early fall of ``freq_req``, the 8-cycle
+empty count before ``freq_ack``, and resets shorter than the minimum in
+section 8.2. The message model represents that minimum by clearing the
+synchronized copies while either side is in reset, and the first model run
+without it found stale pointers and a stale acknowledge after a reset of one
+side alone. Those counterexamples and the others found while the models were
+written are listed in the model folder and became testbench cases.
 
-9.4 Model sizes and run times
------------------------------
-
-The states explored and the run time of each model are recorded by
-``make model``. A model that runs past five minutes is cut down, and the cut
-is then added to the table above.
-
-9.5 Other checks
+9.4 Other checks
 ----------------
 
 The ``signoff`` command checks the testbench on RTL and netlists, coverage,
