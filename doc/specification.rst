@@ -618,8 +618,8 @@ Line printed                        Run                         Limit
 The credit, drain, window and reset protocol is checked by three Murphi
 models at the smallest size at which requests collide. ``make model`` runs
 them with rumur outside CI and passes only when each run gives its expected
-verdict. The figures below are from ``make model`` on the RTL-freeze
-candidate (four threads, 1 minute 39 seconds in all).
+verdict. The figures below are from one run of ``make model`` (four
+threads, 1 minute 39 seconds in all).
 
 .. list-table::
    :header-rows: 1
