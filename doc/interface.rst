@@ -247,8 +247,17 @@ withholding sets ERROR[1] and is stored as usual if a credit allows.
 No port accepts a transfer while the logic behind it is in reset. While a
 link's receiver is in reset, its credit lines are low and the sender sends
 nothing and keeps its credits. A flit that arrives within the synchronizer's
-window around a reset is not stored and counts as a spent credit. While the
-driving logic of a port is in reset, its ``valid`` and ``credit`` outputs are
+window around a reset is not stored and counts as a spent credit. The
+windows at the region's ports are given below.
+
+=================================================  ====================================
+Event                                              Window
+=================================================  ====================================
+region sends after a neighbor reset asserts        at most 8 ``clk`` edges
+credits leave an rx port after ``rst_n`` asserts   at most 4 edges of the sender clock
+=================================================  ====================================
+
+While the driving logic of a port is in reset, its ``valid`` and ``credit`` outputs are
 low. The effect of each reset alone on traffic is given in the Router Region
 Specification, section 8.3.
 
@@ -271,9 +280,12 @@ The rules of the handshake are listed below.
 - If ``freq_req`` falls before ``freq_ack`` rises, the request is withdrawn.
   ``freq_target`` returns to the step in force in the same cycle, ``clk``
   must not change, ``freq_ack`` stays low and the step in force is reloaded.
-- After ``freq_req`` falls it stays low for at least 8 ``clk`` cycles,
-  because the controller takes ``freq_target`` for the reload a few cycles
-  after the fall.
+- ``freq_target`` is taken at the ``clk`` edge that samples ``freq_req``
+  low, so a new request may follow as soon as ``freq_ack`` has fallen.
+- Flits on credits granted before withholding can still be in the inbound
+  edge stations when ``freq_ack`` rises. Every flit that a neighbor sent
+  more than 6 of its own cycles plus 6 ``clk`` cycles before ``freq_ack``
+  rose has been delivered by then.
 - ``freq_ack`` is low while ``rst_n`` is asserted.
 - Only one region in the whole mesh may be changing at a time, from
   ``freq_req`` rising to ``freq_ack`` falling.
