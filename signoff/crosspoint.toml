@@ -35,3 +35,25 @@ vars = { CROSSPOINT_MODE = "shift" }
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
+
+# ============================================================================
+# Partition port budgets
+# ============================================================================
+# Inputs feed the bypass and the write pointers directly, so they keep 550 ps
+# inside; outputs leave a flop and need only 250 ps (Physical Design Plan,
+# section 10).
+[[timing.port]]
+name      = "*"
+modes     = ["func", "func_pair"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.75]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 7.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4

@@ -36,3 +36,27 @@ name = "crosspoint"
 lef  = "build/flow/crosspoint/abstract/crosspoint.lef"
 gds  = "build/flow/crosspoint/results/asap7/crosspoint/base/6_final.gds"
 lib  = { slow = "build/flow/crosspoint/abstract/crosspoint_slow.lib", fast = "build/flow/crosspoint/abstract/crosspoint_fast.lib", typical = "build/flow/crosspoint/abstract/crosspoint_typical.lib" }
+
+# ============================================================================
+# Port budgets beyond the specification's
+# ============================================================================
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name   = ["clk*", "hclk", "*rst_n", "hresetn", "region_*", "scan_en", "scan_mode"]
+modes  = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4

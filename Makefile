@@ -1,0 +1,49 @@
+# ============================================================================
+# Makefile  FREEBOARD-RTR build, test and sign-off targets
+# ============================================================================
+
+SHELL     := /bin/bash
+SIGNOFF   ?= signoff
+CORES     ?= 8
+LEVELS    := crosspoint region
+
+.PHONY: all test mutants model early ci clean
+
+all: crosspoint-place region-place
+
+# ============================================================================
+# Function
+# ============================================================================
+test:
+	@status=0; for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants,goals -j $(CORES) \
+	    --out build/signoff/$$level.test || status=1; \
+	done; exit $$status
+
+mutants:
+	@status=0; for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only mutants -j $(CORES) \
+	    --out build/signoff/$$level.mutants || status=1; \
+	done; exit $$status
+
+model:
+	bash model/run.sh
+
+# ============================================================================
+# Constraints before routing
+# ============================================================================
+early: crosspoint-place region-synth
+	$(SIGNOFF) run signoff/crosspoint.toml --early $(CROSSPOINT_PLACED) -j $(CORES) \
+	  --out build/signoff/crosspoint.early
+	$(SIGNOFF) run signoff/region.toml --early $(REGION_SYNTH) -j $(CORES) \
+	  --out build/signoff/region.early
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+ci: test crosspoint-place early check-floorplan
+
+clean:
+	rm -rf build/flow build/signoff
+
+include flow/flow.mk

@@ -1,0 +1,221 @@
+# ==============================================================================
+# flow.mk  Physical flow targets for both levels
+# ==============================================================================
+
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow
+NUM_CORES    ?= 8
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+CROSSPOINT_SOURCES ?= $(PROJECT_ROOT)/rtl/router_pkg.sv \
+                      $(filter-out %/router_pkg.sv %/router_region.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+
+# The region reads the crosspoint as its abstract's Liberty cell. Its RTL is
+# left out, because slang gives the black box parameters that its view lacks.
+REGION_SOURCES     ?= $(PROJECT_ROOT)/rtl/router_pkg.sv \
+                      $(filter-out %/router_pkg.sv %/crosspoint.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+
+# ------------------------------------------------------------------------------
+# Outlines
+# ------------------------------------------------------------------------------
+
+CROSSPOINT_DIE_AREA  ?= 0 0 140.292 118.8
+CROSSPOINT_CORE_AREA ?= 0 0 140.292 118.8
+
+REGION_DIE_AREA  ?= 0 0 310.608 282.42
+REGION_CORE_AREA ?= 0 0 310.608 282.42
+
+# ------------------------------------------------------------------------------
+# Tool settings
+# ------------------------------------------------------------------------------
+
+# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no
+# scan twin, and SDF cells stay usable so that repair can size scan flops.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+OPENROAD       ?= openroad
+
+ORFS_SETTINGS = PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(NUM_CORES) \
+                DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+ORFS_CROSSPOINT = $(MAKE) -C $(FLOW_HOME) --no-print-directory $(ORFS_SETTINGS) \
+                  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/crosspoint/config.mk \
+                  WORK_HOME=$(FLOW_BUILD)/crosspoint \
+                  CROSSPOINT_SOURCES='$(CROSSPOINT_SOURCES)' \
+                  CROSSPOINT_DIE_AREA='$(CROSSPOINT_DIE_AREA)' \
+                  CROSSPOINT_CORE_AREA='$(CROSSPOINT_CORE_AREA)'
+
+ORFS_REGION = $(MAKE) -C $(FLOW_HOME) --no-print-directory $(ORFS_SETTINGS) \
+              DESIGN_CONFIG=$(PROJECT_ROOT)/flow/region/config.mk \
+              WORK_HOME=$(FLOW_BUILD)/region \
+              REGION_SOURCES='$(REGION_SOURCES)' \
+              CROSSPOINT_ABSTRACT=$(CROSSPOINT_ABSTRACT) \
+              REGION_DIE_AREA='$(REGION_DIE_AREA)' \
+              REGION_CORE_AREA='$(REGION_CORE_AREA)'
+
+CROSSPOINT_RESULTS  = $(FLOW_BUILD)/crosspoint/results/asap7/crosspoint/base
+CROSSPOINT_ABSTRACT = $(FLOW_BUILD)/crosspoint/abstract
+CROSSPOINT_PLACED   = $(CROSSPOINT_RESULTS)/3_place.odb
+REGION_RESULTS      = $(FLOW_BUILD)/region/results/asap7/region/base
+REGION_SYNTH        = $(REGION_RESULTS)/1_2_yosys.v
+REGION_PLACED       = $(REGION_RESULTS)/3_place.odb
+
+# ------------------------------------------------------------------------------
+# Content hashes
+# ------------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs or of the stage before it
+# changes. File dates are ignored, so a touched or checked-out file with the
+# same content reruns nothing.
+content_hash = $(firstword $(shell (echo '$(2)'; cat $(1)) | sha1sum))
+
+STAMPS = $(FLOW_BUILD)/stamps
+
+CROSSPOINT_SYNTH_HASH := $(call content_hash, \
+  $(CROSSPOINT_SOURCES) $(PROJECT_ROOT)/constraints/crosspoint.sdc \
+  $(PROJECT_ROOT)/flow/crosspoint/config.mk $(PROJECT_ROOT)/flow/scan_swap.tcl,$(DONT_USE_CELLS))
+CROSSPOINT_FLOORPLAN_HASH := $(call content_hash, \
+  $(PROJECT_ROOT)/flow/crosspoint/floorplan.mk $(PROJECT_ROOT)/flow/crosspoint/pins.tcl \
+  $(PROJECT_ROOT)/flow/crosspoint/macros.tcl $(PROJECT_ROOT)/flow/crosspoint/geometry.tcl \
+  $(PROJECT_ROOT)/flow/crosspoint/pdn.tcl, \
+  $(CROSSPOINT_SYNTH_HASH) $(CROSSPOINT_DIE_AREA) $(CROSSPOINT_CORE_AREA))
+CROSSPOINT_PLACE_HASH := $(call content_hash, \
+  $(PROJECT_ROOT)/flow/crosspoint/place.mk $(PROJECT_ROOT)/flow/report_timing.tcl, \
+  $(CROSSPOINT_FLOORPLAN_HASH))
+CROSSPOINT_ABSTRACT_HASH := $(call content_hash, \
+  $(PROJECT_ROOT)/flow/crosspoint/abstract.tcl,$(CROSSPOINT_PLACE_HASH))
+
+REGION_SYNTH_HASH := $(call content_hash, \
+  $(REGION_SOURCES) $(PROJECT_ROOT)/constraints/region.sdc \
+  $(PROJECT_ROOT)/flow/region/config.mk $(PROJECT_ROOT)/flow/scan_swap.tcl, \
+  $(DONT_USE_CELLS) $(CROSSPOINT_ABSTRACT_HASH))
+REGION_FLOORPLAN_HASH := $(call content_hash, \
+  $(PROJECT_ROOT)/flow/region/floorplan.mk $(PROJECT_ROOT)/flow/region/floorplan.tcl \
+  $(PROJECT_ROOT)/flow/region/pdn.tcl, \
+  $(REGION_SYNTH_HASH) $(REGION_DIE_AREA) $(REGION_CORE_AREA))
+REGION_PLACE_HASH := $(call content_hash, \
+  $(PROJECT_ROOT)/flow/region/place.mk $(PROJECT_ROOT)/flow/report_timing.tcl, \
+  $(REGION_FLOORPLAN_HASH))
+
+# ------------------------------------------------------------------------------
+# Crosspoint
+# ------------------------------------------------------------------------------
+
+.PHONY: crosspoint-synth crosspoint-floorplan crosspoint-place
+
+crosspoint-synth: $(STAMPS)/crosspoint-synth.$(CROSSPOINT_SYNTH_HASH)
+crosspoint-floorplan: $(STAMPS)/crosspoint-floorplan.$(CROSSPOINT_FLOORPLAN_HASH)
+crosspoint-place: $(STAMPS)/crosspoint-place.$(CROSSPOINT_PLACE_HASH)
+
+$(STAMPS)/crosspoint-synth.$(CROSSPOINT_SYNTH_HASH):
+	mkdir -p $(STAMPS)
+	rm -f $(CROSSPOINT_RESULTS)/clock_period.txt
+	$(ORFS_CROSSPOINT) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS_CROSSPOINT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap
+	rm -f $(STAMPS)/crosspoint-synth.*
+	touch $@
+
+$(STAMPS)/crosspoint-floorplan.$(CROSSPOINT_FLOORPLAN_HASH): $(STAMPS)/crosspoint-synth.$(CROSSPOINT_SYNTH_HASH)
+	$(ORFS_CROSSPOINT) do-floorplan
+	rm -f $(STAMPS)/crosspoint-floorplan.*
+	touch $@
+
+$(STAMPS)/crosspoint-place.$(CROSSPOINT_PLACE_HASH): $(STAMPS)/crosspoint-floorplan.$(CROSSPOINT_FLOORPLAN_HASH)
+	$(ORFS_CROSSPOINT) do-place
+	$(ORFS_CROSSPOINT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_timing.tcl \
+	  REPORT_DATABASE=$(CROSSPOINT_PLACED) REPORT_NAME=crosspoint_place RUN_LOG_NAME_STEM=3_6_report
+	rm -f $(STAMPS)/crosspoint-place.*
+	touch $@
+
+# Placed abstract, one corner an OpenROAD run
+
+.PHONY: crosspoint-abstract
+crosspoint-abstract: $(STAMPS)/crosspoint-abstract.$(CROSSPOINT_ABSTRACT_HASH)
+
+$(STAMPS)/crosspoint-abstract.$(CROSSPOINT_ABSTRACT_HASH): $(STAMPS)/crosspoint-place.$(CROSSPOINT_PLACE_HASH)
+	for corner in slow fast typical; do \
+	  $(ORFS_CROSSPOINT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/crosspoint/abstract.tcl \
+	    VIEW_CORNER=$$corner ABSTRACT_DIR=$(CROSSPOINT_ABSTRACT) RUN_LOG_NAME_STEM=3_7_abstract_$$corner || exit 1; \
+	done
+	rm -f $(STAMPS)/crosspoint-abstract.*
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Region
+# ------------------------------------------------------------------------------
+
+.PHONY: region-synth region-floorplan region-place
+
+region-synth: $(STAMPS)/region-synth.$(REGION_SYNTH_HASH)
+region-floorplan: $(STAMPS)/region-floorplan.$(REGION_FLOORPLAN_HASH)
+region-place: $(STAMPS)/region-place.$(REGION_PLACE_HASH)
+
+$(STAMPS)/region-synth.$(REGION_SYNTH_HASH): $(STAMPS)/crosspoint-abstract.$(CROSSPOINT_ABSTRACT_HASH)
+	rm -f $(REGION_RESULTS)/clock_period.txt
+	$(ORFS_REGION) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS_REGION) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap
+	rm -f $(STAMPS)/region-synth.*
+	touch $@
+
+$(STAMPS)/region-floorplan.$(REGION_FLOORPLAN_HASH): $(STAMPS)/region-synth.$(REGION_SYNTH_HASH)
+	$(ORFS_REGION) do-floorplan
+	rm -f $(STAMPS)/region-floorplan.*
+	touch $@
+
+$(STAMPS)/region-place.$(REGION_PLACE_HASH): $(STAMPS)/region-floorplan.$(REGION_FLOORPLAN_HASH)
+	$(ORFS_REGION) do-place
+	$(ORFS_REGION) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_timing.tcl \
+	  REPORT_DATABASE=$(REGION_PLACED) REPORT_NAME=region_place RUN_LOG_NAME_STEM=3_6_report
+	rm -f $(STAMPS)/region-place.*
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+KIT_LEF    = $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS  = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+IMAGES     = $(PROJECT_ROOT)/doc/images
+
+.PHONY: crosspoint-image region-image
+
+crosspoint-image: crosspoint-place
+	mkdir -p $(IMAGES) $(FLOW_BUILD)/images
+	DEF_DATABASE=$(CROSSPOINT_PLACED) DEF_FILE=$(FLOW_BUILD)/images/crosspoint.def \
+	  $(OPENROAD) -no_splash -exit $(PROJECT_ROOT)/flow/write_def.tcl
+	klayout -zz -rd def_file=$(FLOW_BUILD)/images/crosspoint.def \
+	  -rd lef_files="$(CELL_LEFS) $(KIT_LEF)/fakeregfile_64x64.lef" \
+	  -rd macros=fakeregfile_64x64:8.36x28 -rd image=$(IMAGES)/crosspoint_place.png \
+	  -r $(PROJECT_ROOT)/flow/render_layout.py
+
+region-image: region-place
+	mkdir -p $(IMAGES) $(FLOW_BUILD)/images
+	DEF_DATABASE=$(REGION_PLACED) DEF_FILE=$(FLOW_BUILD)/images/region.def \
+	  $(OPENROAD) -no_splash -exit $(PROJECT_ROOT)/flow/write_def.tcl
+	klayout -zz -rd def_file=$(FLOW_BUILD)/images/region.def \
+	  -rd lef_files="$(CELL_LEFS) $(CROSSPOINT_ABSTRACT)/crosspoint.lef" \
+	  -rd macros=crosspoint:$(word 3,$(CROSSPOINT_DIE_AREA))x$(word 4,$(CROSSPOINT_DIE_AREA)) \
+	  -rd image=$(IMAGES)/region_place.png -r $(PROJECT_ROOT)/flow/render_layout.py
+
+# ------------------------------------------------------------------------------
+# Floorplan check
+# ------------------------------------------------------------------------------
+
+check_floorplan = cd $(PROJECT_ROOT) && CHECK_DATABASE=$(1) CHECK_TARGETS=$(2) $(if $(3),CHECK_EDIT=$(3)) \
+                  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+# The broken case must fail, or the check has gone blind.
+.PHONY: check-floorplan check-region-floorplan
+check-floorplan: crosspoint-place
+	$(call check_floorplan,$(CROSSPOINT_PLACED),flow/crosspoint/targets.tcl)
+	if $(call check_floorplan,$(CROSSPOINT_PLACED),flow/crosspoint/targets.tcl,tests/cases/floorplan_broken.tcl) \
+	  > $(FLOW_BUILD)/check_floorplan_broken.log; then \
+	  echo "check_floorplan passed a broken floorplan"; exit 1; \
+	fi
+	grep '^FAIL' $(FLOW_BUILD)/check_floorplan_broken.log
+
+check-region-floorplan: region-place
+	$(call check_floorplan,$(REGION_PLACED),flow/region/targets.tcl)

@@ -1,0 +1,223 @@
+# ==============================================================================
+# check_floorplan.tcl  Hold a placed database to its floorplan targets
+# ==============================================================================
+
+# Usage: openroad -exit scripts/check_floorplan.tcl with CHECK_DATABASE and
+# CHECK_TARGETS set, from the project root. CHECK_EDIT may name a script that
+# alters the database first, to prove that a broken target fails.
+foreach variable {CHECK_DATABASE CHECK_TARGETS} {
+  if {![info exists ::env($variable)]} {
+    puts "check_floorplan: $variable is not set"
+    exit 2
+  }
+}
+
+read_db $::env(CHECK_DATABASE)
+source $::env(CHECK_TARGETS)
+if {[info exists ::env(CHECK_EDIT)]} {
+  source $::env(CHECK_EDIT)
+}
+
+set block    [ord::get_db_block]
+set die      [$block getDieArea]
+set flush_tolerance [ord::microns_to_dbu 0.048]
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# ------------------------------------------------------------------------------
+# Utilization
+# ------------------------------------------------------------------------------
+
+# Cells, taps and macros over the core, as the sign-off placement check counts
+set core [$block getCoreArea]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
+  set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $used / ([microns [$core dx]] * [microns [$core dy]])}]
+if {[info exists utilization_target]} {
+  if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+    fail [format "utilization %.1f%% is off the %.1f%% target by more than %.1f points" \
+      $utilization $utilization_target $utilization_tolerance]
+  } else {
+    puts [format "utilization %.1f%%" $utilization]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    lappend macros $inst
+  }
+}
+if {![llength $macros]} {
+  fail "no instance of $macro_master"
+}
+foreach inst $macros {
+  set name [$inst getName]
+  if {[$inst getOrient] ni $macro_orientations} {
+    fail "$name is [$inst getOrient], not one of $macro_orientations"
+  }
+  if {$macros_flush} {
+    set box [$inst getBBox]
+    set gap [expr {min([$box xMin] - [$die xMin], [$die xMax] - [$box xMax],
+                       [$box yMin] - [$die yMin], [$die yMax] - [$box yMax])}]
+    if {$gap > $flush_tolerance} {
+      fail [format "%s stands %.3f um off its edge" $name [microns $gap]]
+    }
+  }
+}
+puts "[llength $macros] macros checked for orientation and edge"
+
+# Plain channels between abutting macros of one row
+if {[info exists channel_limit]} {
+  foreach first $macros {
+    foreach second $macros {
+      set left  [$first getBBox]
+      set right [$second getBBox]
+      if {[$left xMax] > [$right xMin] || [$left yMax] <= [$right yMin] || [$left yMin] >= [$right yMax]} continue
+      set gap [microns [expr {[$right xMin] - [$left xMax]}]]
+      if {$gap > $channel_limit} {
+        fail [format "channel of %.3f um between %s and %s, above %.1f um" $gap [$first getName] [$second getName] $channel_limit]
+      }
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Keep-out channels
+# ------------------------------------------------------------------------------
+
+if {[info exists geometry_script]} {
+  source $geometry_script
+  dict for {buffer boxes} $keepouts {
+    foreach box $boxes {
+      lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set cell [$inst getBBox]
+        if {[$cell xMax] > $x1 && [$cell xMin] < $x2 && [$cell yMax] > $y1 && [$cell yMin] < $y2} {
+          fail "[$inst getName] lies in the $buffer pin channel"
+        }
+      }
+    }
+  }
+  puts "[dict size $keepouts] keep-out channels searched"
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+proc pin_edge {box} {
+  global die
+  set distances [dict create \
+    left   [expr {[$box xMin] - [$die xMin]}] \
+    right  [expr {[$die xMax] - [$box xMax]}] \
+    bottom [expr {[$box yMin] - [$die yMin]}] \
+    top    [expr {[$die yMax] - [$box yMax]}]]
+  return [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+}
+
+# Signal and supply limits from the level's limits file
+set top_layer    [exec sed -n {s/^top_layer *= *"\(M[0-9]\)".*/\1/p} $limits_file]
+set supply_layer [exec sed -n {s/^top_supply_layer *= *"\(M[0-9]\)".*/\1/p} $limits_file]
+set top_level    [[[$block getTech] findLayer $top_layer] getRoutingLevel]
+set supply_level [[[$block getTech] findLayer $supply_layer] getRoutingLevel]
+set pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set expected ""
+  foreach {pattern edge} $pin_edges {
+    if {[string match $pattern $name]} {
+      set expected $edge
+      break
+    }
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set edge [pin_edge $box]
+      if {$edge ne $expected} {
+        fail "pin $name is on the $edge edge, not the $expected edge"
+      }
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        fail "pin $name is on [[$box getTechLayer] getName], above $top_layer"
+      }
+    }
+  }
+  incr pins
+}
+puts "$pins pins checked for edge and layer"
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      set layer [$wire getTechLayer]
+      if {$layer eq "NULL"} continue
+      if {[$layer getRoutingLevel] > $supply_level} {
+        fail "[$net getName] has a wire on [$layer getName], above $supply_layer"
+        break
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != 10} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        fail "[$net getName] is routed on [$layer getName], above $top_layer"
+        break
+      }
+    }
+  }
+}
+puts "wires checked against $top_layer for signals and $supply_layer for supplies"
+
+# ------------------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------------------
+
+# Flops with an asynchronous reset (the reset synchronizers) have no scan twin.
+if {$scan_required} {
+  set scan 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      incr scan
+    } elseif {[regexp {^DFF[HL]Q} $master]} {
+      fail "[$inst getName] is a $master without scan"
+    }
+  }
+  if {!$scan} {
+    fail "no scan flop"
+  }
+  puts "$scan scan flops"
+}
+
+if {$failures} {
+  puts "check_floorplan: $failures failures in $::env(CHECK_DATABASE)"
+  exit 1
+}
+puts "check_floorplan: all targets met in $::env(CHECK_DATABASE)"
