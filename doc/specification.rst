@@ -28,21 +28,41 @@ trees and partition budgets are given in the Physical Design Plan.
 
 The levels, their instances and their sizes are listed below. The planned
 cell counts come from the specification's targets. The synthesized counts come
-from the first synthesis and are not available yet.
+from the flow's synthesis of runs xp-5 and region-3, listed in the run table.
 
 ============  ===================================  ==============  =================  ==========================
 Level         Instances                            Planned cells   Synthesized cells  Macros
 ============  ===================================  ==============  =================  ==========================
-crosspoint    ``u_xp_nw``, ``u_xp_ne`` (R0),       23,000 each     to be measured     10 ``fakeregfile_64x64``
+crosspoint    ``u_xp_nw``, ``u_xp_ne`` (R0),       23,000 each     33,249 each        10 ``fakeregfile_64x64``
               ``u_xp_sw``, ``u_xp_se`` (MX)
-region top    ``router_region``                    14,000 own      to be measured     none of its own
-region        top and four crosspoints             106,000         to be measured     40
+region top    ``router_region``                    14,000 own      7,141 own          none of its own
+region        top and four crosspoints             106,000         140,137            40
 ============  ===================================  ==============  =================  ==========================
 
 The number of VCs per port (``NUM_VCS`` in ``router_pkg``) sets the size of
-the crosspoint. It is chosen after the first synthesis, within 2 to 4, to
-bring the crosspoint nearest 23,000 cells. The RTL starts at 2, and every unit
-works at 2, 3 and 4. The parameters that follow from it are given below.
+the crosspoint. It was chosen after the first synthesis, within 2 to 4, to
+bring the crosspoint nearest 23,000 cells, and every unit works at 2, 3 and
+4. The counts of that synthesis are given below. The flow's count is from
+run xp-5, and the others are from a quick mapping of the same RTL with
+Yosys and ABC at the slow corner, which leaves out the buffers and tie cells
+of the flow's synthesis (26,332 of the flow's cells are neither).
+
+==========  ===========================  =====================
+NUM_VCS     Crosspoint cells             Source
+==========  ===========================  =====================
+2           33,249 (26,355 quick)        flow, run xp-5
+3           32,145 quick                 quick mapping
+4           40,201 quick                 quick mapping
+==========  ===========================  =====================
+
+``NUM_VCS`` is 2, the nearest to the plan and also the only value whose
+queue depth (32) holds the boundary window of 18 that one VC needs to stream
+at full rate. The crosspoint still comes out 1.45 times its planned size.
+Most of it is flit storage that the pipeline needs: three 130-bit slots per
+VC at five inputs, the SRAM write registers, the switch and output registers
+and the head and tail arrays, 7,939 flops in all. No function was cut to
+reach the planned size. The parameters that follow from ``NUM_VCS`` are given
+below.
 
 ================  ===================  ===================================================
 Parameter         Value (NUM_VCS = 2)  Rule
@@ -602,7 +622,16 @@ Run                        Contents
 -----------
 
 The runs print the figures below, and the sign-off limits are the
-specification's. No figure has been measured yet.
+specification's. The measured values come from ``make test`` on the RTL as
+committed.
+
+==================================  ==========
+Figure                              Measured
+==================================  ==========
+``port_gbps``                       128
+``row_latency_cycles``              8
+``column_latency_cycles``           9
+==================================  ==========
 
 ==================================  ==========================  ==========================
 Line printed                        Run                         Limit
@@ -677,7 +706,7 @@ these has been run yet.
 10 Status
 =========
 
-The RTL is not frozen. The crosspoint and the region top are being written,
-the first synthesis has not been run, and ``NUM_VCS`` is still at its
-starting value of 2. No figure in this document has been measured, and the
-windows in section 6 are derived. Nothing has been signed off.
+The RTL is complete at full size and is not frozen. Both levels are placed
+at 1.0 GHz (runs xp-5 and region-3). Clock trees, scan stitching, routing,
+GDS, the whole sign-off run and flat timing have not been run yet. The
+windows in section 6 are derived, and nothing has been signed off.
