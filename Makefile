@@ -47,3 +47,10 @@ clean:
 	rm -rf build/flow build/signoff
 
 include flow/flow.mk
+
+# ============================================================================
+# Own checks
+# ============================================================================
+.PHONY: four-state
+four-state:
+	bash scripts/four_state.sh
