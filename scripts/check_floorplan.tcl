@@ -216,6 +216,30 @@ if {$scan_required} {
   puts "$scan scan flops"
 }
 
+# ------------------------------------------------------------------------------
+# SLVT share
+# ------------------------------------------------------------------------------
+
+# Standard cells only, by the flavor suffix of the master name
+if {[info exists slvt_share_max]} {
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
+  if {$share > $slvt_share_max} {
+    fail [format "SLVT share %.1f%% of %d cells is above %.1f%%" $share $cells $slvt_share_max]
+  } else {
+    puts [format "SLVT share %.1f%% of %d cells" $share $cells]
+  }
+}
+
 if {$failures} {
   puts "check_floorplan: $failures failures in $::env(CHECK_DATABASE)"
   exit 1

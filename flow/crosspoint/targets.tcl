@@ -8,6 +8,7 @@ set macro_master          fakeregfile_64x64
 set macro_orientations    {R0 MY}
 set macros_flush          1
 set scan_required         1
+set slvt_share_max        32.0
 set limits_file           signoff/crosspoint.limits.toml
 set geometry_script       flow/crosspoint/geometry.tcl
 

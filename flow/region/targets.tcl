@@ -7,6 +7,7 @@ set macro_orientations {R0 MX}
 set macros_flush       0
 set channel_limit      12.0
 set scan_required      1
+set slvt_share_max     32.0
 set limits_file        signoff/region.limits.toml
 
 # Pin edges, first matching pattern wins

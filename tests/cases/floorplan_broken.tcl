@@ -50,3 +50,15 @@ foreach inst [$block getInsts] {
 
 # Utilization target moved far from the real one
 set utilization_target 70.0
+
+# Every RVT cell with an SLVT twin swapped to it
+set database [ord::get_db]
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_SL} twin]} {
+    set master [$database findMaster $twin]
+    if {$master ne "NULL"} {
+      $inst swapMaster $master
+    }
+  }
+}
