@@ -51,10 +51,10 @@ The wires of a boundary link carry no logic between the two regions. Both
 regions' port budgets (450 ps in and out) assume this, and the link is timed
 on the sender's clock at both ends.
 
-An edge of the mesh has no neighbor. On such an edge ``clk_X`` is held low
-outside scan shift, ``X_rst_n`` is held asserted, and the edge's ``rx_valid``
-and ``tx_credit`` inputs are tied low. The region then treats the missing neighbor as a receiver in
-reset. It sends nothing on that edge, counts its buffers as closed during a
+An edge of the mesh has no neighbor. On such an edge ``clk_X`` is tied to
+``clk``, so that the edge's synchronous resets take effect, ``X_rst_n`` is
+held asserted, and the edge's ``rx_valid`` and ``tx_credit`` inputs are tied
+low. The region then treats the missing neighbor as a receiver in reset. It sends nothing on that edge, counts its buffers as closed during a
 drain, and shows the edge's bit in LINK_RESET set. Dimension-order routing
 sends no flit with a destination inside the mesh off its edge.
 
@@ -104,7 +104,10 @@ The devices' link logic must reset with ``rst_n`` because the credits of a
 device link are held at both ends. A device that kept its credits through a
 region reset would hold twice its window after the release.
 
-The resets can be asserted in any order and at any time. Each domain's
+The resets can be asserted in any order and at any time. Each must be held
+for at least four cycles of the slowest clock of the domains that it
+reaches, with those clocks running, so that the synchronizers between the
+two sides of a buffer are flushed while it lasts. Each domain's
 logic uses its own clock and reset as listed below.
 
 ===================================  ==========================  ==================
@@ -142,8 +145,9 @@ A change is carried out as follows.
 
 A request can be withdrawn before ``freq_ack`` rises by dropping
 ``freq_req`` and returning ``freq_target`` to the step in force in the same
-cycle. The clock must then not change. After ``freq_req`` falls, for either
-reason, it must stay low for at least 8 ``clk`` cycles.
+cycle. The clock must then not change. ``freq_target`` is taken at the
+``clk`` edge that samples ``freq_req`` low, so a new request may follow as
+soon as ``freq_ack`` is low again.
 
 The drain relies on the region's neighbors and devices. A device must finish
 any packet that it has started as credits arrive, and the neighbors keep
