@@ -48,20 +48,34 @@ ORFS_CROSSPOINT = $(MAKE) -C $(FLOW_HOME) --no-print-directory $(ORFS_SETTINGS) 
                   CROSSPOINT_DIE_AREA='$(CROSSPOINT_DIE_AREA)' \
                   CROSSPOINT_CORE_AREA='$(CROSSPOINT_CORE_AREA)'
 
+# From the clock tree on, the stage settings are read on top of config.mk, so
+# that a change to them reruns only the stages that they affect.
+ORFS_CROSSPOINT_BACKEND = $(ORFS_CROSSPOINT) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/crosspoint/backend.mk
+
 ORFS_REGION = $(MAKE) -C $(FLOW_HOME) --no-print-directory $(ORFS_SETTINGS) \
               DESIGN_CONFIG=$(PROJECT_ROOT)/flow/region/config.mk \
               WORK_HOME=$(FLOW_BUILD)/region \
               REGION_SOURCES='$(REGION_SOURCES)' \
-              CROSSPOINT_ABSTRACT=$(CROSSPOINT_ABSTRACT) \
+              CROSSPOINT_ABSTRACT=$(REGION_PARTITION) \
               REGION_DIE_AREA='$(REGION_DIE_AREA)' \
               REGION_CORE_AREA='$(REGION_CORE_AREA)'
+
+ORFS_REGION_BACKEND = $(ORFS_REGION) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/region/backend.mk \
+                      REGION_PARTITION_TIMING=$(REGION_PARTITION_TIMING) \
+                      CROSSPOINT_GDS='$(wildcard $(CROSSPOINT_RESULTS)/6_final.gds)'
 
 CROSSPOINT_RESULTS  = $(FLOW_BUILD)/crosspoint/results/asap7/crosspoint/base
 CROSSPOINT_ABSTRACT = $(FLOW_BUILD)/crosspoint/abstract
 CROSSPOINT_PLACED   = $(CROSSPOINT_RESULTS)/3_place.odb
+CROSSPOINT_FINAL    = $(CROSSPOINT_RESULTS)/6_final.odb
+CROSSPOINT_VIEWS    = $(FLOW_BUILD)/crosspoint/views
 REGION_RESULTS      = $(FLOW_BUILD)/region/results/asap7/region/base
 REGION_SYNTH        = $(REGION_RESULTS)/1_2_yosys.v
 REGION_PLACED       = $(REGION_RESULTS)/3_place.odb
+REGION_CTS          = $(REGION_RESULTS)/4_cts.odb
+REGION_ROUTED       = $(REGION_RESULTS)/5_route.odb
+REGION_FINAL        = $(REGION_RESULTS)/6_final.odb
+REGION_PARTITION_TIMING = $(FLOW_BUILD)/region/partition
 
 # ------------------------------------------------------------------------------
 # Content hashes
@@ -83,22 +97,65 @@ CROSSPOINT_FLOORPLAN_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/crosspoint/pdn.tcl, \
   $(CROSSPOINT_SYNTH_HASH) $(CROSSPOINT_DIE_AREA) $(CROSSPOINT_CORE_AREA))
 CROSSPOINT_PLACE_HASH := $(call content_hash, \
-  $(PROJECT_ROOT)/flow/crosspoint/place.mk $(PROJECT_ROOT)/flow/report_timing.tcl, \
+  $(PROJECT_ROOT)/flow/crosspoint/place.mk $(PROJECT_ROOT)/flow/report_timing.tcl \
+  $(PROJECT_ROOT)/flow/connect_supplies.tcl, \
   $(CROSSPOINT_FLOORPLAN_HASH))
 CROSSPOINT_ABSTRACT_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/crosspoint/abstract.tcl,$(CROSSPOINT_PLACE_HASH))
+CROSSPOINT_SCAN_HASH := $(call content_hash, \
+  $(PROJECT_ROOT)/flow/crosspoint/scan_stitch.tcl,$(CROSSPOINT_PLACE_HASH))
+CROSSPOINT_CTS_HASH := $(call content_hash, \
+  $(PROJECT_ROOT)/flow/crosspoint/backend.mk $(PROJECT_ROOT)/flow/crosspoint/cts.mk \
+  $(PROJECT_ROOT)/flow/crosspoint/cts_pre.tcl $(PROJECT_ROOT)/flow/crosspoint/cts_post.tcl, \
+  $(CROSSPOINT_SCAN_HASH))
+CROSSPOINT_ROUTE_HASH := $(call content_hash, \
+  $(wildcard $(PROJECT_ROOT)/flow/crosspoint/route*),$(CROSSPOINT_CTS_HASH))
+CROSSPOINT_FINAL_HASH := $(call content_hash, \
+  $(wildcard $(PROJECT_ROOT)/flow/crosspoint/final*),$(CROSSPOINT_ROUTE_HASH))
+CROSSPOINT_VIEWS_HASH := $(call content_hash, \
+  $(PROJECT_ROOT)/flow/crosspoint/views.tcl,$(CROSSPOINT_FINAL_HASH))
+
+# The region reads the routed crosspoint's views once they are current, and
+# the placed abstract before. The abstract has ideal clocks inside, so the
+# top assumes the insertion delay (slow, fast, in ps) of the crosspoint's
+# first clock tree, 300 ps at the slow corner. The fast figure scales it by
+# the fast-to-slow ratio of the top's own tree (0.6).
+REGION_ASSUMED_INSERTION ?= 300 180
+
+ifneq ($(wildcard $(STAMPS)/crosspoint-views.$(CROSSPOINT_VIEWS_HASH)),)
+REGION_PARTITION       = $(CROSSPOINT_VIEWS)
+REGION_PARTITION_STAMP = $(STAMPS)/crosspoint-views.$(CROSSPOINT_VIEWS_HASH)
+REGION_PARTITION_HASH  = $(CROSSPOINT_VIEWS_HASH)
+else
+REGION_PARTITION       = $(CROSSPOINT_ABSTRACT)
+REGION_PARTITION_STAMP = $(STAMPS)/crosspoint-abstract.$(CROSSPOINT_ABSTRACT_HASH)
+REGION_PARTITION_HASH  = $(CROSSPOINT_ABSTRACT_HASH)
+endif
 
 REGION_SYNTH_HASH := $(call content_hash, \
   $(REGION_SOURCES) $(PROJECT_ROOT)/constraints/region.sdc \
   $(PROJECT_ROOT)/flow/region/config.mk $(PROJECT_ROOT)/flow/scan_swap.tcl, \
-  $(DONT_USE_CELLS) $(CROSSPOINT_ABSTRACT_HASH))
+  $(DONT_USE_CELLS) $(REGION_PARTITION_HASH))
 REGION_FLOORPLAN_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/region/floorplan.mk $(PROJECT_ROOT)/flow/region/floorplan.tcl \
   $(PROJECT_ROOT)/flow/region/pdn.tcl, \
   $(REGION_SYNTH_HASH) $(REGION_DIE_AREA) $(REGION_CORE_AREA))
 REGION_PLACE_HASH := $(call content_hash, \
-  $(PROJECT_ROOT)/flow/region/place.mk $(PROJECT_ROOT)/flow/report_timing.tcl, \
+  $(PROJECT_ROOT)/flow/region/place.mk $(PROJECT_ROOT)/flow/report_timing.tcl \
+  $(PROJECT_ROOT)/flow/connect_supplies.tcl, \
   $(REGION_FLOORPLAN_HASH))
+REGION_CTS_HASH := $(call content_hash, \
+  $(PROJECT_ROOT)/flow/region/backend.mk $(PROJECT_ROOT)/flow/region/cts.mk \
+  $(PROJECT_ROOT)/flow/region/cts_pre.tcl $(PROJECT_ROOT)/flow/region/cts_post.tcl \
+  $(PROJECT_ROOT)/flow/region/partition_timing.tcl, \
+  $(REGION_PLACE_HASH) $(REGION_ASSUMED_INSERTION))
+REGION_ROUTE_HASH := $(call content_hash, \
+  $(PROJECT_ROOT)/flow/region/route.mk $(wildcard $(PROJECT_ROOT)/flow/region/route_*.tcl), \
+  $(REGION_CTS_HASH))
+REGION_FINAL_HASH := $(call content_hash, \
+  $(PROJECT_ROOT)/flow/region/final.mk $(wildcard $(PROJECT_ROOT)/flow/region/final_*.tcl) \
+  $(wildcard $(CROSSPOINT_RESULTS)/6_final.gds), \
+  $(REGION_ROUTE_HASH))
 
 # ------------------------------------------------------------------------------
 # Crosspoint
@@ -130,6 +187,46 @@ $(STAMPS)/crosspoint-place.$(CROSSPOINT_PLACE_HASH): $(STAMPS)/crosspoint-floorp
 	rm -f $(STAMPS)/crosspoint-place.*
 	touch $@
 
+# Scan chains, stitched by clock and location on the placed database
+
+.PHONY: crosspoint-scan crosspoint-cts crosspoint-route crosspoint-final crosspoint-views
+
+crosspoint-scan: $(STAMPS)/crosspoint-scan.$(CROSSPOINT_SCAN_HASH)
+crosspoint-cts: $(STAMPS)/crosspoint-cts.$(CROSSPOINT_CTS_HASH)
+crosspoint-route: $(STAMPS)/crosspoint-route.$(CROSSPOINT_ROUTE_HASH)
+crosspoint-final: $(STAMPS)/crosspoint-final.$(CROSSPOINT_FINAL_HASH)
+crosspoint-views: $(STAMPS)/crosspoint-views.$(CROSSPOINT_VIEWS_HASH)
+
+$(STAMPS)/crosspoint-scan.$(CROSSPOINT_SCAN_HASH): $(STAMPS)/crosspoint-place.$(CROSSPOINT_PLACE_HASH)
+	$(ORFS_CROSSPOINT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/crosspoint/scan_stitch.tcl RUN_LOG_NAME_STEM=3_7_scan_stitch
+	rm -f $(STAMPS)/crosspoint-scan.*
+	touch $@
+
+$(STAMPS)/crosspoint-cts.$(CROSSPOINT_CTS_HASH): $(STAMPS)/crosspoint-scan.$(CROSSPOINT_SCAN_HASH)
+	$(ORFS_CROSSPOINT_BACKEND) do-cts
+	rm -f $(STAMPS)/crosspoint-cts.*
+	touch $@
+
+$(STAMPS)/crosspoint-route.$(CROSSPOINT_ROUTE_HASH): $(STAMPS)/crosspoint-cts.$(CROSSPOINT_CTS_HASH)
+	$(ORFS_CROSSPOINT_BACKEND) do-route
+	rm -f $(STAMPS)/crosspoint-route.*
+	touch $@
+
+$(STAMPS)/crosspoint-final.$(CROSSPOINT_FINAL_HASH): $(STAMPS)/crosspoint-route.$(CROSSPOINT_ROUTE_HASH)
+	$(ORFS_CROSSPOINT_BACKEND) do-finish
+	$(ORFS_CROSSPOINT_BACKEND) do-gds
+	rm -f $(STAMPS)/crosspoint-final.*
+	touch $@
+
+# Hand-off views from the routed database, one corner an OpenROAD run
+$(STAMPS)/crosspoint-views.$(CROSSPOINT_VIEWS_HASH): $(STAMPS)/crosspoint-final.$(CROSSPOINT_FINAL_HASH)
+	for corner in slow fast typical; do \
+	  $(ORFS_CROSSPOINT_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/crosspoint/views.tcl \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(CROSSPOINT_VIEWS) RUN_LOG_NAME_STEM=6_9_views_$$corner || exit 1; \
+	done
+	rm -f $(STAMPS)/crosspoint-views.*
+	touch $@
+
 # Placed abstract, one corner an OpenROAD run
 
 .PHONY: crosspoint-abstract
@@ -153,7 +250,7 @@ region-synth: $(STAMPS)/region-synth.$(REGION_SYNTH_HASH)
 region-floorplan: $(STAMPS)/region-floorplan.$(REGION_FLOORPLAN_HASH)
 region-place: $(STAMPS)/region-place.$(REGION_PLACE_HASH)
 
-$(STAMPS)/region-synth.$(REGION_SYNTH_HASH): $(STAMPS)/crosspoint-abstract.$(CROSSPOINT_ABSTRACT_HASH)
+$(STAMPS)/region-synth.$(REGION_SYNTH_HASH): $(REGION_PARTITION_STAMP)
 	rm -f $(REGION_RESULTS)/clock_period.txt
 	$(ORFS_REGION) do-yosys-canonicalize do-yosys do-1_synth
 	$(ORFS_REGION) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap
@@ -172,6 +269,34 @@ $(STAMPS)/region-place.$(REGION_PLACE_HASH): $(STAMPS)/region-floorplan.$(REGION
 	rm -f $(STAMPS)/region-place.*
 	touch $@
 
+# Clock tree, routing, fill and GDS
+
+.PHONY: region-cts region-route region-final
+
+region-cts: $(STAMPS)/region-cts.$(REGION_CTS_HASH)
+region-route: $(STAMPS)/region-route.$(REGION_ROUTE_HASH)
+region-final: $(STAMPS)/region-final.$(REGION_FINAL_HASH)
+
+$(STAMPS)/region-cts.$(REGION_CTS_HASH): $(STAMPS)/region-place.$(REGION_PLACE_HASH)
+	tclsh $(PROJECT_ROOT)/flow/region/partition_timing.tcl $(REGION_PARTITION) \
+	  $(REGION_PARTITION_TIMING) $(REGION_ASSUMED_INSERTION)
+	$(ORFS_REGION_BACKEND) do-cts
+	$(ORFS_REGION_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_timing.tcl \
+	  REPORT_DATABASE=$(REGION_CTS) REPORT_NAME=region_cts RUN_LOG_NAME_STEM=4_2_report
+	rm -f $(STAMPS)/region-cts.*
+	touch $@
+
+$(STAMPS)/region-route.$(REGION_ROUTE_HASH): $(STAMPS)/region-cts.$(REGION_CTS_HASH)
+	$(ORFS_REGION_BACKEND) do-route
+	rm -f $(STAMPS)/region-route.*
+	touch $@
+
+$(STAMPS)/region-final.$(REGION_FINAL_HASH): $(STAMPS)/region-route.$(REGION_ROUTE_HASH)
+	$(ORFS_REGION_BACKEND) do-finish
+	$(ORFS_REGION_BACKEND) do-gds
+	rm -f $(STAMPS)/region-final.*
+	touch $@
+
 # ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
@@ -180,7 +305,7 @@ KIT_LEF    = $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS  = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 IMAGES     = $(PROJECT_ROOT)/doc/images
 
-.PHONY: crosspoint-image region-image
+.PHONY: crosspoint-image crosspoint-route-image region-image
 
 crosspoint-image: crosspoint-place
 	mkdir -p $(IMAGES) $(FLOW_BUILD)/images
@@ -190,6 +315,14 @@ crosspoint-image: crosspoint-place
 	  -rd lef_files="$(CELL_LEFS) $(KIT_LEF)/fakeregfile_64x64.lef" \
 	  -rd macros=fakeregfile_64x64:8.36x28 -rd image=$(IMAGES)/crosspoint_place.png \
 	  -r $(PROJECT_ROOT)/flow/render_layout.py
+
+crosspoint-route-image: crosspoint-final
+	mkdir -p $(IMAGES) $(FLOW_BUILD)/images
+	DEF_DATABASE=$(CROSSPOINT_FINAL) DEF_FILE=$(FLOW_BUILD)/images/crosspoint_route.def \
+	  $(OPENROAD) -no_splash -exit $(PROJECT_ROOT)/flow/write_def.tcl
+	klayout -zz -rd def_file=$(FLOW_BUILD)/images/crosspoint_route.def \
+	  -rd lef_files="$(CELL_LEFS) $(KIT_LEF)/fakeregfile_64x64.lef" \
+	  -rd image=$(IMAGES)/crosspoint_route.png -r $(PROJECT_ROOT)/flow/crosspoint/render_route.py
 
 region-image: region-place
 	mkdir -p $(IMAGES) $(FLOW_BUILD)/images
@@ -219,3 +352,27 @@ check-floorplan: crosspoint-place
 
 check-region-floorplan: region-place
 	$(call check_floorplan,$(REGION_PLACED),flow/region/targets.tcl)
+
+# ------------------------------------------------------------------------------
+# Scan shift and clock trees
+# ------------------------------------------------------------------------------
+
+# The shift simulation runs on the routed netlist, and again with one flop
+# left out of its chain, which must fail.
+.PHONY: check-scan check-clocks
+check-scan: crosspoint-final
+	scripts/scan_shift.sh $(CROSSPOINT_FINAL) $(CROSSPOINT_RESULTS)/scan_chains.txt $(FLOW_BUILD)/scan_shift
+	if scripts/scan_shift.sh $(CROSSPOINT_FINAL) $(CROSSPOINT_RESULTS)/scan_chains.txt \
+	  $(FLOW_BUILD)/scan_shift_broken tests/cases/scan_broken.tcl > $(FLOW_BUILD)/scan_shift_broken.log; then \
+	  echo "scan shift passed a broken chain"; exit 1; \
+	fi
+	grep '^FAIL' $(FLOW_BUILD)/scan_shift_broken.log
+
+# Insertion delay and skew of each tree on the routed database, one corner a
+# run
+check-clocks: crosspoint-final
+	for corner in slow fast; do \
+	  $(ORFS_CROSSPOINT_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/clock_report.tcl \
+	    CLOCK_CORNER=$$corner CLOCK_DATABASE=$(CROSSPOINT_FINAL) CLOCK_SPEF=$(CROSSPOINT_RESULTS)/6_final.spef \
+	    CLOCK_REPORT=$(FLOW_BUILD)/clocks_$$corner.txt RUN_LOG_NAME_STEM=6_8_clocks_$$corner || exit 1; \
+	done

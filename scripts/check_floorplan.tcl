@@ -84,6 +84,31 @@ foreach inst $macros {
 }
 puts "[llength $macros] macros checked for orientation and edge"
 
+# Macros inside the core, on the manufacturing grid, apart and fixed
+set grid [[ord::get_db_tech] getManufacturingGrid]
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "$name lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    fail "$name is off the manufacturing grid"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "$name is [$inst getPlacementStatus], not fixed"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set second [$other getBBox]
+    if {[$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] &&
+        [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+      fail "$name overlaps [$other getName]"
+    }
+  }
+}
+
 # Plain channels between abutting macros of one row
 if {[info exists channel_limit]} {
   foreach first $macros {
@@ -214,6 +239,32 @@ if {$scan_required} {
     fail "no scan flop"
   }
   puts "$scan scan flops"
+}
+
+# ------------------------------------------------------------------------------
+# Supply pins
+# ------------------------------------------------------------------------------
+
+# Every power and ground pin of every cell and macro on a net of its kind
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      if {$unconnected < 5} {
+        fail "[$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+      }
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 5} {
+  fail "[expr {$unconnected - 5}] more supply pins are not on a net of their kind"
+}
+if {!$unconnected} {
+  puts "every supply pin connected"
 }
 
 # ------------------------------------------------------------------------------

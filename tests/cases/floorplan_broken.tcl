@@ -62,3 +62,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# One supply pin taken off its net, and a register file pushed onto another
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "POWER"} {
+      $iterm disconnect
+      break
+    }
+  }
+  break
+}
+set files {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    lappend files $inst
+  }
+}
+set target [[lindex $files 2] getBBox]
+[lindex $files 3] setPlacementStatus PLACED
+[lindex $files 3] setLocation [expr {[$target xMin] + 1000}] [$target yMin]
+[lindex $files 3] setPlacementStatus FIRM
