@@ -25,7 +25,7 @@ xp-2       crosspoint    placement    +3.4        0.0        -11.2       n/a    
 xp-3       crosspoint    placement    +10.3       0.0        -11.1       n/a        n/a    5,355
 xp-4       crosspoint    placement    +9.8        0.0        -11.3       n/a        n/a    5,348
 xp-5       crosspoint    placement    -1.2        -0.004     -11.2       n/a        n/a    5,347
-xp-6       crosspoint    placement    -1.2        -0.004     -11.2       n/a        n/a    5,347
+xp-5s      crosspoint    placement    -1.2        -0.004     -11.2       n/a        n/a    5,347
 region-1   region        placement    -487.8      -825.7     -0.5        n/a        n/a    1,799
 region-2   region        placement    +121.7      0.0        -0.6        n/a        n/a    1,795
 region-3   region        placement    +110.2      0.0        -0.5        n/a        n/a    1,787
@@ -34,10 +34,10 @@ region-3   region        placement    +110.2      0.0        -0.5        n/a    
 The stub run placed a partition of the same ports and register files with
 placeholder logic, to bring the flow up before the RTL was complete. xp-1 and
 region-1 are the runs that decided the port budgets and the scan-enable
-timing, and their records follow. xp-5 and region-3 were made by one end-to-end ``make region-place``. xp-6
-is xp-5 with the supplies of placement repair buffers connected before
-detailed placement, built from scratch on four threads; its figures equal
-xp-5's.
+timing, and their records follow. xp-5 and region-3 were made by one
+end-to-end ``make region-place``. xp-5s is xp-5 with the supplies of
+placement repair buffers connected before detailed placement, built from
+scratch on four threads, and its figures equal xp-5's.
 
 2 Records
 =========
