@@ -234,21 +234,44 @@ V8 spacing rules.
 =============
 
 Inside a partition the trees of ``clk``, ``clk_outer``, ``clk_west`` and
-``clk_east`` are built to one insertion-delay target, which is published with
-the partition budgets once the tree is built. The register files' clock pins
-are taken off the macro tree and hung on the register tree, and they may be
-tapped early to cover the files' 50 ps hold, because no file pin ends a port
-path. Clock wires are estimated on M5.
+``clk_east`` are built to one insertion-delay target of 300 ps at the slow
+corner, counted as the mean clock arrival at the registers. The target is
+what the tree of ``clk`` needs for its 6,800 flops with BUFx12 buffers and
+clock wires estimated on M5. The write-clock trees, of 389 flops each, come
+out 90 to 120 ps shorter, so BUFx4 buffers are added at their roots, one at
+a time, until each mean is no more than 8 ps below the target. The
+partition's budgets count from these means, and the top delays its own
+registers to match them.
+
+The means and skews of the built trees (run xp-9, placement parasitics) are
+listed below. The skew of ``clk`` comes from its 40 clock gates, which the
+tree builder balances against the free branches only coarsely.
+
+===========  ===================  ===================  ==================
+Clock        Slow mean (ps)       Fast mean (ps)       Slow skew (ps)
+===========  ===================  ===================  ==================
+clk          299.8                169.9                85.9
+clk_outer    300.9                174.6                33.9
+clk_west     297.3                172.0                10.3
+clk_east     300.3                173.8                6.0
+===========  ===================  ===================  ==================
+
+The register files' clock pins are taken off the net before the tree is
+built, so that the builder puts them on no macro tree. Afterwards each
+pair's write clock and read clock get a BUFx4 of their own, fed from the
+root of the register tree. The files are then clocked about 100 ps ahead
+of their registers at the fast corner, which covers their 50 ps hold. The
+early clock costs no budget, because no file pin ends a port path, and the
+read side keeps its hold because the files' clock-to-output is 218 ps.
 
 At the top, the ``clk`` root sits at the center of the spine. Its trunk feeds
 the partitions' ``clk`` pins on their inner edges, the row clock pins of each
 pair, the spine, and the north and south stations over M7. The top's own
 registers are delayed to match the partitions' registers.
 
-The trees are built by the clock tree stage, which has not run yet, so no
-insertion delay is published here. Until then the top is placed against the
-placed partition's abstract, whose Liberty view is written with its clock
-tree latency set to zero. Before the tree that latency is only the delay of
+Until the routed views exist the top is placed against the placed
+partition's abstract, whose Liberty view is written with its clock tree
+latency set to zero. Before the tree that latency is only the delay of
 unbuffered clock gates (about 400 ps), which a top with ideal clocks would
 take off every arc. Top timing at placement is therefore an estimate.
 
@@ -364,3 +387,36 @@ its limits file, and that every flop without an asynchronous reset is a scan
 flop. ``tests/cases/floorplan_broken.tcl`` breaks one of each on a copy of the
 placed database, and ``make check-floorplan`` runs both and fails unless the
 broken case fails.
+
+13 Scan Chains
+==============
+
+The crosspoint has eight scan chains, each on one clock, so no chain needs a
+lockup latch. They are listed below with their lengths (run xp-9).
+
+=========  ==============  =======
+Chains     Clock           Flops
+=========  ==============  =======
+0 to 3     ``clk``         1,357
+4          ``clk``         1,356
+5          ``clk_outer``   385
+6          ``clk_west``    385
+7          ``clk_east``    385
+=========  ==============  =======
+
+The chains are stitched after placement (``flow/crosspoint/scan_stitch.tcl``).
+Flops are grouped by the cell that drives their clock pin, a clock gate or
+the port, because a link between two gates' branches needs hold buffers.
+The groups follow each other in columns of 28 um, and each group is walked
+up one half and down the other. The ``clk`` sequence is then cut into five
+equal chains. Every link runs from ``QN`` to ``SI``, so each flop inverts and
+a chain of odd length returns its pattern inverted. No chain ends on the
+first stage of a synchronizer, and each scan port has a buffer of its own.
+The 20 flops of the reset synchronizers have an asynchronous reset and no
+scan twin, so they stay out of the chains.
+
+``make check-scan`` shifts a random pattern through every chain of the
+routed netlist (``scripts/scan_shift.sh``, Icarus with the kit's cell
+models) and fails on any mismatch. It runs again with one flop left out of
+its chain (``tests/cases/scan_broken.tcl``), which must fail.
+

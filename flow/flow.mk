@@ -57,11 +57,11 @@ ORFS_REGION = $(MAKE) -C $(FLOW_HOME) --no-print-directory $(ORFS_SETTINGS) \
               WORK_HOME=$(FLOW_BUILD)/region \
               REGION_SOURCES='$(REGION_SOURCES)' \
               CROSSPOINT_ABSTRACT=$(REGION_PARTITION) \
+              REGION_PARTITION_VIEWS=$(REGION_PARTITION_VIEWS) \
               REGION_DIE_AREA='$(REGION_DIE_AREA)' \
               REGION_CORE_AREA='$(REGION_CORE_AREA)'
 
 ORFS_REGION_BACKEND = $(ORFS_REGION) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/region/backend.mk \
-                      REGION_PARTITION_TIMING=$(REGION_PARTITION_TIMING) \
                       CROSSPOINT_GDS='$(wildcard $(CROSSPOINT_RESULTS)/6_final.gds)'
 
 CROSSPOINT_RESULTS  = $(FLOW_BUILD)/crosspoint/results/asap7/crosspoint/base
@@ -75,7 +75,7 @@ REGION_PLACED       = $(REGION_RESULTS)/3_place.odb
 REGION_CTS          = $(REGION_RESULTS)/4_cts.odb
 REGION_ROUTED       = $(REGION_RESULTS)/5_route.odb
 REGION_FINAL        = $(REGION_RESULTS)/6_final.odb
-REGION_PARTITION_TIMING = $(FLOW_BUILD)/region/partition
+REGION_PARTITION_VIEWS = $(FLOW_BUILD)/region/partition
 
 # ------------------------------------------------------------------------------
 # Content hashes
@@ -105,11 +105,12 @@ CROSSPOINT_ABSTRACT_HASH := $(call content_hash, \
 CROSSPOINT_SCAN_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/crosspoint/scan_stitch.tcl,$(CROSSPOINT_PLACE_HASH))
 CROSSPOINT_CTS_HASH := $(call content_hash, \
-  $(PROJECT_ROOT)/flow/crosspoint/backend.mk $(PROJECT_ROOT)/flow/crosspoint/cts.mk \
+  $(PROJECT_ROOT)/flow/crosspoint/cts.mk \
   $(PROJECT_ROOT)/flow/crosspoint/cts_pre.tcl $(PROJECT_ROOT)/flow/crosspoint/cts_post.tcl, \
   $(CROSSPOINT_SCAN_HASH))
 CROSSPOINT_ROUTE_HASH := $(call content_hash, \
-  $(wildcard $(PROJECT_ROOT)/flow/crosspoint/route*),$(CROSSPOINT_CTS_HASH))
+  $(PROJECT_ROOT)/flow/crosspoint/backend.mk $(wildcard $(PROJECT_ROOT)/flow/crosspoint/route*), \
+  $(CROSSPOINT_CTS_HASH))
 CROSSPOINT_FINAL_HASH := $(call content_hash, \
   $(wildcard $(PROJECT_ROOT)/flow/crosspoint/final*),$(CROSSPOINT_ROUTE_HASH))
 CROSSPOINT_VIEWS_HASH := $(call content_hash, \
@@ -134,7 +135,8 @@ endif
 
 REGION_SYNTH_HASH := $(call content_hash, \
   $(REGION_SOURCES) $(PROJECT_ROOT)/constraints/region.sdc \
-  $(PROJECT_ROOT)/flow/region/config.mk $(PROJECT_ROOT)/flow/scan_swap.tcl, \
+  $(PROJECT_ROOT)/flow/region/config.mk $(PROJECT_ROOT)/flow/scan_swap.tcl \
+  $(PROJECT_ROOT)/flow/region/partition_views.tcl, \
   $(DONT_USE_CELLS) $(REGION_PARTITION_HASH))
 REGION_FLOORPLAN_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/region/floorplan.mk $(PROJECT_ROOT)/flow/region/floorplan.tcl \
@@ -146,8 +148,7 @@ REGION_PLACE_HASH := $(call content_hash, \
   $(REGION_FLOORPLAN_HASH))
 REGION_CTS_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/region/backend.mk $(PROJECT_ROOT)/flow/region/cts.mk \
-  $(PROJECT_ROOT)/flow/region/cts_pre.tcl $(PROJECT_ROOT)/flow/region/cts_post.tcl \
-  $(PROJECT_ROOT)/flow/region/partition_timing.tcl, \
+  $(PROJECT_ROOT)/flow/region/cts_pre.tcl $(PROJECT_ROOT)/flow/region/cts_post.tcl, \
   $(REGION_PLACE_HASH) $(REGION_ASSUMED_INSERTION))
 REGION_ROUTE_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/region/route.mk $(wildcard $(PROJECT_ROOT)/flow/region/route_*.tcl), \
@@ -251,6 +252,8 @@ region-floorplan: $(STAMPS)/region-floorplan.$(REGION_FLOORPLAN_HASH)
 region-place: $(STAMPS)/region-place.$(REGION_PLACE_HASH)
 
 $(STAMPS)/region-synth.$(REGION_SYNTH_HASH): $(REGION_PARTITION_STAMP)
+	tclsh $(PROJECT_ROOT)/flow/region/partition_views.tcl $(REGION_PARTITION) \
+	  $(REGION_PARTITION_VIEWS) $(REGION_ASSUMED_INSERTION)
 	rm -f $(REGION_RESULTS)/clock_period.txt
 	$(ORFS_REGION) do-yosys-canonicalize do-yosys do-1_synth
 	$(ORFS_REGION) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap
@@ -278,8 +281,8 @@ region-route: $(STAMPS)/region-route.$(REGION_ROUTE_HASH)
 region-final: $(STAMPS)/region-final.$(REGION_FINAL_HASH)
 
 $(STAMPS)/region-cts.$(REGION_CTS_HASH): $(STAMPS)/region-place.$(REGION_PLACE_HASH)
-	tclsh $(PROJECT_ROOT)/flow/region/partition_timing.tcl $(REGION_PARTITION) \
-	  $(REGION_PARTITION_TIMING) $(REGION_ASSUMED_INSERTION)
+	tclsh $(PROJECT_ROOT)/flow/region/partition_views.tcl $(REGION_PARTITION) \
+	  $(REGION_PARTITION_VIEWS) $(REGION_ASSUMED_INSERTION)
 	$(ORFS_REGION_BACKEND) do-cts
 	$(ORFS_REGION_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_timing.tcl \
 	  REPORT_DATABASE=$(REGION_CTS) REPORT_NAME=region_cts RUN_LOG_NAME_STEM=4_2_report
@@ -294,6 +297,8 @@ $(STAMPS)/region-route.$(REGION_ROUTE_HASH): $(STAMPS)/region-cts.$(REGION_CTS_H
 $(STAMPS)/region-final.$(REGION_FINAL_HASH): $(STAMPS)/region-route.$(REGION_ROUTE_HASH)
 	$(ORFS_REGION_BACKEND) do-finish
 	$(ORFS_REGION_BACKEND) do-gds
+	$(ORFS_REGION_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/region/final_timing.tcl \
+	  RUN_LOG_NAME_STEM=6_9_final_timing
 	rm -f $(STAMPS)/region-final.*
 	touch $@
 
@@ -332,6 +337,16 @@ region-image: region-place
 	  -rd lef_files="$(CELL_LEFS) $(CROSSPOINT_ABSTRACT)/crosspoint.lef" \
 	  -rd macros=crosspoint:$(word 3,$(CROSSPOINT_DIE_AREA))x$(word 4,$(CROSSPOINT_DIE_AREA)) \
 	  -rd image=$(IMAGES)/region_place.png -r $(PROJECT_ROOT)/flow/render_layout.py
+
+.PHONY: region-route-image
+region-route-image: region-final
+	mkdir -p $(IMAGES) $(FLOW_BUILD)/images
+	DEF_DATABASE=$(REGION_FINAL) DEF_FILE=$(FLOW_BUILD)/images/region_route.def \
+	  $(OPENROAD) -no_splash -exit $(PROJECT_ROOT)/flow/write_def.tcl
+	klayout -zz -rd def_file=$(FLOW_BUILD)/images/region_route.def \
+	  -rd lef_files="$(CELL_LEFS) $(REGION_PARTITION_VIEWS)/crosspoint.lef" \
+	  -rd partition=crosspoint:$(word 3,$(CROSSPOINT_DIE_AREA))x$(word 4,$(CROSSPOINT_DIE_AREA)) \
+	  -rd image=$(IMAGES)/region_route.png -r $(PROJECT_ROOT)/flow/region/render_route.py
 
 # ------------------------------------------------------------------------------
 # Floorplan check

@@ -12,9 +12,17 @@ FREEBOARD-RTR Runs
 Every flow run that reached a stage is listed below. Timing is at the slow
 corner for setup and at the fast corner for hold, in the mode that the flow
 uses (func clocks, straps and scan controls free), with scan flops, clock
-gates, 5% derates and the specification's uncertainty. No run has a clock
-tree, so clocks are ideal, and no run is routed, so overflow and DRC counts
-do not exist yet. Area is standard-cell area without the register files.
+gates, 5% derates and the specification's uncertainty. Clocks are ideal up
+to placement and propagated from the tree stage on, and overflow and DRC
+counts exist only for the runs that reached routing. Area is standard-cell
+area without the register files. The region's tree runs rest on the placed
+crosspoint's abstract with an assumed partition insertion delay of 300 ps
+(slow) and 180 ps (fast), and region-5 and region-6 stopped in hold repair
+at the buffer limit. The detailed routing of xp-14 had 11 violations left
+after 21 iterations and was still running when this table was written, and
+the global route of region-8 was stopped in its incremental reroute after
+timing repair. Hold at xp-14's global route met the 10 ps repair margin and
+was not measured again after legalization.
 
 =========  ============  ===========  ==========  =========  ==========  =========  =====  ===========
 Run        Level         Stage        WNS (ps)    TNS (ns)   Hold (ps)   Overflow   DRC    Area (um2)
@@ -26,9 +34,20 @@ xp-3       crosspoint    placement    +10.3       0.0        -11.1       n/a    
 xp-4       crosspoint    placement    +9.8        0.0        -11.3       n/a        n/a    5,348
 xp-5       crosspoint    placement    -1.2        -0.004     -11.2       n/a        n/a    5,347
 xp-5s      crosspoint    placement    -1.2        -0.004     -11.2       n/a        n/a    5,347
+xp-6       crosspoint    tree         +0.6        n/a        stopped     n/a        n/a    n/a
+xp-8       crosspoint    tree         +1.0        n/a        +1.0        n/a        n/a    n/a
+xp-9       crosspoint    tree         +0.7        0.0        +0.6        n/a        n/a    6,011
+xp-10      crosspoint    global rt.   n/a         n/a        n/a         106        n/a    n/a
+xp-14      crosspoint    global rt.   +1.0        0.0        met         0          n/a    6,033
+xp-14      crosspoint    detail rt.   n/a         n/a        n/a         0          11     n/a
 region-1   region        placement    -487.8      -825.7     -0.5        n/a        n/a    1,799
 region-2   region        placement    +121.7      0.0        -0.6        n/a        n/a    1,795
 region-3   region        placement    +110.2      0.0        -0.5        n/a        n/a    1,787
+region-5   region        tree         stopped     n/a        -115.6      n/a        n/a    n/a
+region-6   region        tree         -316.4      n/a        -74.2       n/a        n/a    n/a
+region-7   region        tree         -314.9      -4.7       +4.0        n/a        n/a    2,437
+region-8   region        tree         -330.9      -4.8       +4.4        n/a        n/a    2,426
+region-8   region        global rt.   -368.1      -5.0       -36.5       0          n/a    n/a
 =========  ============  ===========  ==========  =========  ==========  =========  =====  ===========
 
 The stub run placed a partition of the same ports and register files with

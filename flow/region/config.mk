@@ -10,11 +10,12 @@ export DESIGN_NICKNAME = region
 # Sources
 # ------------------------------------------------------------------------------
 
-# The crosspoint enters as its placed abstract. The register file's view only
+# The crosspoint enters as its abstract, or as its routed views once they
+# exist, through the region's copy of its LEF. The register file's view only
 # keeps the crosspoint's units readable.
 export VERILOG_FILES   = $(REGION_SOURCES)
 export SDC_FILE        = $(PROJECT_ROOT)/constraints/region.sdc
-export ADDITIONAL_LEFS = $(CROSSPOINT_ABSTRACT)/crosspoint.lef
+export ADDITIONAL_LEFS = $(REGION_PARTITION_VIEWS)/crosspoint.lef
 export ADDITIONAL_LIBS = $(CROSSPOINT_ABSTRACT)/crosspoint_slow.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 

@@ -1,0 +1,9 @@
+# ==============================================================================
+# route.mk  Region routing settings
+# ==============================================================================
+
+# Signals route up to M7, the only layer that the partitions leave open.
+# Clock nets start on M4, as the platform sets them.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4

@@ -1,0 +1,114 @@
+.. ===========================================================================
+.. crosspoint_route.rst  Crosspoint global routing congestion at the edges
+.. ===========================================================================
+
+Crosspoint global routing: congestion at the link pins
+======================================================
+
+Global routing of the clock tree database of run xp-9 failed four times
+before it finished without overflow. Every run started from the same database, and
+only the routing capacity changed.
+
+Cause
+-----
+
+The stock setting derates every layer by 25%. Run xp-10 ended with 106
+gcells over capacity::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M4              382016        129548           33.91%             2 /  0 / 19
+    M5              390256         72336           18.54%             0 /  3 / 78
+    M6              269255         50176           18.64%             3 /  0 /  9
+    Total          1888646        577490           30.58%             5 /  3 / 106
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+All of them lay within 2.3 um of the inner edge between x = 56 and 84 um,
+and a few along the outer edge, where the link pins stand over register
+file pairs::
+
+    violation type: Horizontal congestion
+        srcs: net:inner_rx_tail net:inner_rx_data[11] net:inner_rx_data[0]
+        comment: capacity:1 usage:3 overflow:2
+        bbox = (57.0000, 0.5700) - (57.5700, 1.1400) on Layer -
+
+The register files block M1 to M4, and the first two gcell rows along the
+edge hold the M6 supply straps of VSS (0.369 to 0.657 um) and VDD (0.753
+to 1.041 um). A gcell there keeps one horizontal track, and a gcell beside
+an M5 strap pair keeps five vertical tracks for up to six pins at a pitch of
+0.096 um. The layers as a whole were used at 31%.
+
+Fix
+---
+
+The capacity settings were moved from the floorplan to a hook before global
+routing (``flow/crosspoint/route_layers.tcl``), because the platform's
+``FASTROUTE_TCL`` is read only at the floorplan and xp-11 ran with the old
+derating. Less derating on M5 and M6 (xp-12) left 32 gcells, all on the same
+edges. Region adjustments of 0 over the edge rows (xp-13) made it worse (170
+gcells at the 20th iteration), so that run was stopped and they were
+dropped. Run xp-14 derates M2 to M4 by 15% and M5 and M6 not at all, with
+60 congestion iterations. It was down to one gcell at the 20th iteration
+and finished clean::
+
+    M5              530686         56159           10.58%             0 /  0 /  0
+    M6              398125         43842           11.01%             0 /  0 /  0
+    Total          2295421        528150           23.01%             0 /  0 /  0
+
+The results are listed below. Timing is the flow's, in the merged mode with
+global-route parasitics, before and after the repair that follows routing.
+
+======  ===========================  ==========  ===================  ==================
+Run     Derating (M2-M4 / M5-M6)     Overflow    Setup WNS, before    Hold, after repair
+                                                 and after repair
+======  ===========================  ==========  ===================  ==================
+xp-10   25% / 25% (stock)            106         not reached          not reached
+xp-11   25% / 25% (hook not read)    106         not reached          not reached
+xp-12   20% / 5%                     32          not reached          not reached
+xp-13   20% / 5%, edge rows 0        stopped     not reached          not reached
+xp-14   15% / 0%                     0           -71.3 ps, +1.0 ps    met at 10 ps margin
+======  ===========================  ==========  ===================  ==================
+
+In xp-14 the repair resized 51 cells and added 277 hold buffers, and cell
+area rose from 6,011 to 6,033 um2 (utilization 50.2%, taps and register
+files included).
+
+Detailed routing (xp-14)
+------------------------
+
+Detailed routing started from the clean global route at 17:24 on 8
+threads. The router's violation count after each iteration is listed
+below.
+
+=========  ==========
+Iteration  Violations
+=========  ==========
+0          16,912
+1          2,839
+2          2,273
+3          157
+4          69
+5, 6       62
+7, 8       43
+9, 10      26
+11, 12     19
+13         17
+14, 15     16
+16 to 18   15
+19, 20     11
+=========  ==========
+
+The first three iterations took 13 to 15 minutes each, and the later ones
+under two. The violations left after the fifth iteration lie at the inner
+edge over the two ends of the inner register file pair (x = 56.7 to 57.8
+and 82.7 to 83.5 um, y below 2.4 um) and at the device pins on the outer
+edge::
+
+    srcs: net:inner_rx_data[10] net:inner_tx_valid
+    bbox = (56.7250, 0.2560) - (57.1070, 0.2880) on Layer M6
+    srcs: net:inner_rx_data[78] net:VSS
+    bbox = (83.4210, 0.1430) - (83.4220, 0.1450) on Layer M4
+
+Most are M6 shorts between link nets that leave their pins sideways under
+the M6 supply straps, because the register files below block M1 to M4. The
+run was still in its 21st iteration when this record was written, so its
+final count, timing after routing, fill and the GDS are not recorded here.

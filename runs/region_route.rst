@@ -1,0 +1,95 @@
+.. ===========================================================================
+.. region_route.rst  Region routing, pin access and results
+.. ===========================================================================
+
+Region routing: partition clock pins and route results
+======================================================
+
+No access point for the east partitions' clk pins (region-7)
+-------------------------------------------------------------
+
+The first global route of the region stopped in pin access::
+
+    [ERROR DRT-0073] No access point for u_xp_ne/clk (crosspoint).
+    [ERROR DRT-0073] No access point for u_xp_se/clk (crosspoint).
+    Error: global_route.tcl, 121 DRT-0073
+
+The same error came from the placed database and from the placement of run
+region-2, so the tree was not the cause. Moving a partition by one or two
+tracks, swapping ``u_xp_nw`` and ``u_xp_ne``, clearing the cells near the
+pin and changing the net's type changed nothing. A partition placed alone in
+an empty block failed the same way, and passed once the abstract's
+obstructions were cut back to its outline. They stand 22 nm beyond it::
+
+    OBS
+      LAYER M5 ;
+       RECT  0 -0.022 140.292 118.823 ;
+
+Why only ``clk`` is caught was not found. It is the one pin of the inner
+edge with 1.08 um free on its left. The west partitions passed only while
+an east twin of the same orientation was present, because the router shares
+access points between such instances.
+
+The region now reads its own copy of the crosspoint LEF, written by
+``flow/region/partition_views.tcl`` with every obstruction clipped to the
+outline, from synthesis on. Pin access then passed on the placed database
+(run region-8). A shape of the partition that reaches past its outline is no
+longer seen by the top's router, so the GDS check must cover the partition
+edges.
+
+Global route (region-8)
+-----------------------
+
+Region-8 reran the region from synthesis with the clipped LEF and the clock
+tree of region-7. The tree step ended as follows::
+
+    [INFO FLW-0042] clk slow: partition pins 306.8 ps, registers 602.3 ps, target 606.8 ps
+    [INFO RSZ-0046] Found 2242 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6668 hold buffers.
+    worst slack max -330.93
+    worst slack min 4.44
+
+The first global route had no overflow on any layer (total usage 7.0%, M7
+0.43%). With global-route parasitics the top's register trees came out later
+than at the tree step, so hold repair started again from 764 endpoints::
+
+    [INFO RSZ-0094] Found 44 endpoints with setup violations.
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -368.081 |   -40939.9 |    -5000.8 |     44 | scan_out[4]
+    [INFO RSZ-0046] Found 764 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -128.809 | -52829.785 | u_edge_out_ne_north.flit_out_data[70]$_DFF_P_/D
+        final |       0 |      11 |            0 |    +0.6% | -36.510 | -93.953 | u_edge_out_se_south.flit_out_data[83]$_DFF_P_/D
+    Took 914 seconds: repair_timing -setup_margin 0 -hold_margin 5 -repair_tns 100 -verbose
+
+The repair's table counts about 5,200 more hold buffers, and legalizing them
+raised the wire length by 28%. The incremental global route that follows then ran for
+more than 20 minutes without a line of output, and the run was stopped
+there, before detailed routing. The setup misses are the partitions' scan
+ports, as at the tree.
+
+The late registers are the cause to fix. The leaves and partition pins are
+balanced on placement estimates with clock wires on M5. A ``clk`` branch
+that crosses a partition can only use M7 over it, or else goes round it,
+which is the likely reason, though it was not checked. The balance should
+be measured again on global-route parasitics before timing repair, so that
+hold repair is left with the input ports.
+
+The runs are compared below. Area is standard-cell area without the
+partitions.
+
+========  =============  ==========  ==========  ==========  ========  =====  =========
+Run       Stage          Setup WNS   Setup TNS   Hold WNS    Overflow  DRC    Area
+                         (ps)        (ns)        (ps)                         (um2)
+========  =============  ==========  ==========  ==========  ========  =====  =========
+region-7  clock tree     -314.9      -4.7        +4.0        n/a       n/a    2,437
+region-8  clock tree     -330.9      -4.8        +4.4        n/a       n/a    2,426
+region-8  global route   -368.1      -5.0        -36.5       0         n/a    n/a
+========  =============  ==========  ==========  ==========  ========  =====  =========
+
+Region-7 stopped in pin access before any route. The clock tree rows are
+from the tree step's own session, and their areas from the report that
+follows it. The global-route row of region-8 is the repair's own last line
+(hold against a margin of 5 ps), and its area was never written because
+the run was stopped.
+
+Not done: detailed routing, fill, GDS and the picture of the routed region,
+and sign-off timing. No DRC count exists.
