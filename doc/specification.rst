@@ -707,6 +707,9 @@ these has been run yet.
 =========
 
 The RTL is complete at full size and is not frozen. Both levels are placed
-at 1.0 GHz (runs xp-5 and region-3). Clock trees, scan stitching, routing,
-GDS, the whole sign-off run and flat timing have not been run yet. The
+at 1.0 GHz (runs xp-5 and region-3). The crosspoint's scan chains are
+stitched, its clock trees are built (xp-9) and it is globally routed without
+overflow (xp-14), and the region's tree and global route rest on an assumed
+partition insertion delay (region-8). Detailed routing, GDS, the whole
+sign-off run and flat timing have not been completed at either level. The
 windows in section 6 are derived, and nothing has been signed off.

@@ -13,8 +13,10 @@ afterwards.
 
 The design is built at two levels: the `crosspoint` partition (one netlist,
 placed four times, 10 SRAMs each) and the `router_region` top. It is **not
-signed off**. Both levels are placed at 1.0 GHz; clock trees, routing, GDS
-and the full sign-off run are still to come.
+signed off**. Both levels are placed at 1.0 GHz. The crosspoint has its scan
+chains and clock trees and is globally routed without overflow; the region's
+tree and global route rest on an assumed partition insertion delay. Detailed
+routing, GDS, the full sign-off run and flat timing are still to come.
 
 ![Crosspoint floorplan at placement: SRAM pairs at their inputs' edges around kept pin channels](doc/images/crosspoint_place.png)
 
@@ -35,7 +37,11 @@ estimates of the final timing.
 | Top's own cells | about 14,000 | 7,141 | region-3 synthesis |
 | Crosspoint setup at 1.0 GHz, SS | WNS >= 0 | -1.2 ps (placed, ideal clocks) | xp-5 placement |
 | Region setup at 1.0 GHz, SS | WNS >= 0 | +110.2 ps (placed, ideal clocks) | region-3 placement |
-| Hold, FF | >= 0 | -11.2 ps before the tree (crosspoint) | xp-5 placement |
+| Hold, FF | >= 0 | crosspoint +0.6 ps after the tree; region -36.5 ps at global route | xp-9, region-8 |
+| Crosspoint setup after the tree | WNS >= 0 | +0.7 ps (two-corner flow session, no extraction) | xp-9 |
+| Crosspoint clock insertion | one target for all four trees | 297 to 301 ps mean at SS, skew 6 to 86 ps | xp-9, `scripts/clock_report.tcl` |
+| Crosspoint global route | no overflow | 0 overflowing gcells | xp-14 |
+| Region setup at global route | WNS >= 0 | -368.1 ps (assumed partition insertion delay) | region-8 |
 | Partition utilization | 48% | 46.1% placed | xp-5 placement |
 | Row channel | at most 12 um | 10.9 um | region-3 floorplan |
 | Region outline | about 1.1 wide as tall | 310.6 x 282.4 um (1.10) | region-3 floorplan |
