@@ -94,6 +94,13 @@ levels. `.ci/run` runs `make test`, the crosspoint flow through placement,
 `make early` (the sign-off command's early checks on the placed crosspoint
 and the synthesized top) and `make check-floorplan`.
 
-Other targets: `make crosspoint-place`, `make region-place` (placement of
-both levels, each stage redone only when the content of its inputs changes),
-`make model` (the Murphi models, outside CI) and `make mutants`.
+The flow's stages are make targets, each redone only when the content of
+its inputs changes: `crosspoint-synth`, `-floorplan`, `-place`, `-scan`,
+`-cts`, `-route`, `-final` and `-views`, and `region-synth` to
+`region-final`. The project's own checks are `make check-floorplan`,
+`check-region-floorplan`, `check-scan` (a shift simulation through every
+chain), `check-clocks` (insertion delay and skew) and `four-state`.
+`make model` runs the Murphi models outside CI. The final stages and the
+whole sign-off run (`signoff run signoff/crosspoint.toml`, then
+`signoff/region.toml`) have not completed yet, so there is no `make signoff`
+target.
