@@ -110,5 +110,7 @@ edge::
 
 Most are M6 shorts between link nets that leave their pins sideways under
 the M6 supply straps, because the register files below block M1 to M4. The
-run was still in its 21st iteration when this record was written, so its
-final count, timing after routing, fill and the GDS are not recorded here.
+run ended in its 22nd iteration with 11 violations and wrote no database, so
+timing after routing, fill and the GDS do not exist yet. The next attempt
+changes the pin plan or the grid at the inner edge, not the router's
+settings.

@@ -18,9 +18,9 @@ counts exist only for the runs that reached routing. Area is standard-cell
 area without the register files. The region's tree runs rest on the placed
 crosspoint's abstract with an assumed partition insertion delay of 300 ps
 (slow) and 180 ps (fast), and region-5 and region-6 stopped in hold repair
-at the buffer limit. The detailed routing of xp-14 had 11 violations left
-after 21 iterations and was still running when this table was written, and
-the global route of region-8 was stopped in its incremental reroute after
+at the buffer limit. The detailed routing of xp-14 ended with its run after
+21 iterations, with 11 violations left and no database written, and the
+global route of region-8 was stopped in its incremental reroute after
 timing repair. Hold at xp-14's global route met the 10 ps repair margin and
 was not measured again after legalization.
 
