@@ -17,9 +17,7 @@
     "rtl/crossbar.sv",
     "rtl/output_port.sv",
     "rtl/crosspoint.sv",
-    "rtl/edge_station_in.sv",
-    "rtl/edge_station_out.sv",
-    "rtl/spine_station.sv",
+    "rtl/link_station.sv",
     "rtl/ahb_registers.sv",
     "rtl/region_controller.sv",
     "rtl/router_region.sv"

@@ -403,7 +403,7 @@ module router_region
   // ==========================================================================
   // Edge stations
   // ==========================================================================
-  edge_station_in u_edge_in_nw_north (
+  link_station u_edge_in_nw_north (
     .clk            (clk_north),
     .rst_n          (north_rst_n),
     .flit_in_valid  (nw_north_rx_valid),
@@ -420,7 +420,7 @@ module router_region
     .credit_in      (nw_north_in_credit)
   );
 
-  edge_station_in u_edge_in_ne_north (
+  link_station u_edge_in_ne_north (
     .clk            (clk_north),
     .rst_n          (north_rst_n),
     .flit_in_valid  (ne_north_rx_valid),
@@ -437,7 +437,7 @@ module router_region
     .credit_in      (ne_north_in_credit)
   );
 
-  edge_station_in u_edge_in_sw_south (
+  link_station u_edge_in_sw_south (
     .clk            (clk_south),
     .rst_n          (south_rst_n),
     .flit_in_valid  (sw_south_rx_valid),
@@ -454,7 +454,7 @@ module router_region
     .credit_in      (sw_south_in_credit)
   );
 
-  edge_station_in u_edge_in_se_south (
+  link_station u_edge_in_se_south (
     .clk            (clk_south),
     .rst_n          (south_rst_n),
     .flit_in_valid  (se_south_rx_valid),
@@ -471,7 +471,7 @@ module router_region
     .credit_in      (se_south_in_credit)
   );
 
-  edge_station_in u_edge_in_nw_west (
+  link_station u_edge_in_nw_west (
     .clk            (clk_west),
     .rst_n          (west_rst_n),
     .flit_in_valid  (nw_west_rx_valid),
@@ -488,7 +488,7 @@ module router_region
     .credit_in      (nw_west_in_credit)
   );
 
-  edge_station_in u_edge_in_sw_west (
+  link_station u_edge_in_sw_west (
     .clk            (clk_west),
     .rst_n          (west_rst_n),
     .flit_in_valid  (sw_west_rx_valid),
@@ -505,7 +505,7 @@ module router_region
     .credit_in      (sw_west_in_credit)
   );
 
-  edge_station_in u_edge_in_ne_east (
+  link_station u_edge_in_ne_east (
     .clk            (clk_east),
     .rst_n          (east_rst_n),
     .flit_in_valid  (ne_east_rx_valid),
@@ -522,7 +522,7 @@ module router_region
     .credit_in      (ne_east_in_credit)
   );
 
-  edge_station_in u_edge_in_se_east (
+  link_station u_edge_in_se_east (
     .clk            (clk_east),
     .rst_n          (east_rst_n),
     .flit_in_valid  (se_east_rx_valid),
@@ -539,7 +539,7 @@ module router_region
     .credit_in      (se_east_in_credit)
   );
 
-  edge_station_out u_edge_out_nw_north (
+  link_station u_edge_out_nw_north (
     .clk            (clk),
     .rst_n          (rst_n),
     .flit_in_valid  (nw_north_out_valid),
@@ -556,7 +556,7 @@ module router_region
     .credit_in      (nw_north_tx_credit)
   );
 
-  edge_station_out u_edge_out_ne_north (
+  link_station u_edge_out_ne_north (
     .clk            (clk),
     .rst_n          (rst_n),
     .flit_in_valid  (ne_north_out_valid),
@@ -573,7 +573,7 @@ module router_region
     .credit_in      (ne_north_tx_credit)
   );
 
-  edge_station_out u_edge_out_sw_south (
+  link_station u_edge_out_sw_south (
     .clk            (clk),
     .rst_n          (rst_n),
     .flit_in_valid  (sw_south_out_valid),
@@ -590,7 +590,7 @@ module router_region
     .credit_in      (sw_south_tx_credit)
   );
 
-  edge_station_out u_edge_out_se_south (
+  link_station u_edge_out_se_south (
     .clk            (clk),
     .rst_n          (rst_n),
     .flit_in_valid  (se_south_out_valid),
@@ -607,7 +607,7 @@ module router_region
     .credit_in      (se_south_tx_credit)
   );
 
-  edge_station_out u_edge_out_nw_west (
+  link_station u_edge_out_nw_west (
     .clk            (clk),
     .rst_n          (rst_n),
     .flit_in_valid  (nw_west_out_valid),
@@ -624,7 +624,7 @@ module router_region
     .credit_in      (nw_west_tx_credit)
   );
 
-  edge_station_out u_edge_out_sw_west (
+  link_station u_edge_out_sw_west (
     .clk            (clk),
     .rst_n          (rst_n),
     .flit_in_valid  (sw_west_out_valid),
@@ -641,7 +641,7 @@ module router_region
     .credit_in      (sw_west_tx_credit)
   );
 
-  edge_station_out u_edge_out_ne_east (
+  link_station u_edge_out_ne_east (
     .clk            (clk),
     .rst_n          (rst_n),
     .flit_in_valid  (ne_east_out_valid),
@@ -658,7 +658,7 @@ module router_region
     .credit_in      (ne_east_tx_credit)
   );
 
-  edge_station_out u_edge_out_se_east (
+  link_station u_edge_out_se_east (
     .clk            (clk),
     .rst_n          (rst_n),
     .flit_in_valid  (se_east_out_valid),
@@ -675,7 +675,7 @@ module router_region
     .credit_in      (se_east_tx_credit)
   );
 
-  spine_station u_spine_nw_to_sw (
+  link_station u_spine_nw_to_sw (
     .clk            (clk),
     .rst_n          (rst_n),
     .flit_in_valid  (nw_inner_tx_valid),
@@ -692,7 +692,7 @@ module router_region
     .credit_in      (sw_inner_rx_credit)
   );
 
-  spine_station u_spine_sw_to_nw (
+  link_station u_spine_sw_to_nw (
     .clk            (clk),
     .rst_n          (rst_n),
     .flit_in_valid  (sw_inner_tx_valid),
@@ -709,7 +709,7 @@ module router_region
     .credit_in      (nw_inner_rx_credit)
   );
 
-  spine_station u_spine_ne_to_se (
+  link_station u_spine_ne_to_se (
     .clk            (clk),
     .rst_n          (rst_n),
     .flit_in_valid  (ne_inner_tx_valid),
@@ -726,7 +726,7 @@ module router_region
     .credit_in      (se_inner_rx_credit)
   );
 
-  spine_station u_spine_se_to_ne (
+  link_station u_spine_se_to_ne (
     .clk            (clk),
     .rst_n          (rst_n),
     .flit_in_valid  (se_inner_tx_valid),

@@ -70,3 +70,14 @@ The runs that decided something have a record of their own:
 - Region timing (region-1 to region-3): report excerpts. In region-1
   ``scan_en`` fed 2,980 flops across the top and missed by 488 ps when timed
   at 1 GHz. It is timed only in shift mode now, at 100 MHz.
+
+3 RTL After the Runs
+====================
+
+The three station modules of the top, which were the same register stage
+three times, were merged into one ``link_station`` after the runs above. The
+crosspoint's RTL did not change, and the top's logic is the same, so the
+figures stand. The bench, mutants (region 27 of 30 and 18 of 20, crosspoint
+28 of 30 and 20 of 20) and the four-state check were run again on the merged
+RTL with ``make test`` and ``make four-state``.
+

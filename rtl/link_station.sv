@@ -1,8 +1,8 @@
 // ============================================================================
-// edge_station_out.sv  Outbound boundary link stage on the region clock
+// link_station.sv  Link register stage, flits in and credits back
 // ============================================================================
 
-module edge_station_out
+module link_station
   import router_pkg::*;
 (
   input  logic                   clk,

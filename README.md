@@ -47,7 +47,7 @@ estimates of the final timing.
 | Region outline | about 1.1 wide as tall | 310.6 x 282.4 um (1.10) | region-3 floorplan |
 | SLVT share | at most 32% of cells | crosspoint 5.0%, top 1.2% (placed) | xp-5, region-3, `make check-floorplan` |
 | Coverage | 90% lines and branches | region 99.1% / 98.8%, crosspoint 99.6% / 99.4% | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | region 26 and 18, crosspoint 28 and 20 | `signoff --only mutants` |
+| Mutants | 26 of 30, 14 of 20 control | region 27 and 18, crosspoint 28 and 20 | `make test` |
 | Static IR drop | 3% (1% partition, 2% top) | not measured yet | |
 | Flat timing with parasitics | met at both levels | not run yet | |
 
