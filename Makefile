@@ -27,6 +27,7 @@ mutants:
 	done; exit $$status
 
 model:
+	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	bash model/run.sh
 
 # ============================================================================
