@@ -7,7 +7,7 @@ SIGNOFF   ?= signoff
 CORES     ?= 8
 LEVELS    := crosspoint region
 
-.PHONY: all test mutants model early ci clean
+.PHONY: all test mutants model early ci clean signoff
 
 all: crosspoint-place region-place
 
@@ -16,7 +16,7 @@ all: crosspoint-place region-place
 # ============================================================================
 test:
 	@status=0; for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants,goals -j $(CORES) \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants,goals -j $(CORES) \
 	    --out build/signoff/$$level.test || status=1; \
 	done; exit $$status
 
@@ -38,6 +38,15 @@ early: crosspoint-place region-synth
 	  --out build/signoff/crosspoint.early
 	$(SIGNOFF) run signoff/region.toml --early $(REGION_SYNTH) -j $(CORES) \
 	  --out build/signoff/region.early
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# The crosspoint first, since the region's levels check reads its run.
+signoff: crosspoint-views region-final
+	@status=0; for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(CORES) --out build/signoff/$$level || status=1; \
+	done; exit $$status
 
 # ============================================================================
 # Continuous integration

@@ -61,10 +61,21 @@ switch $mode {
 # The crosspoint ties low the outputs that NUM_VCS leaves unused (credit
 # lines and VC bits of higher VCs), so its view has no arc to them. Device
 # ports pass them out without a station, and they are declared constant here.
-foreach pin [get_pins -of_objects [get_cells u_xp_*] -filter "direction == output"] {
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == crosspoint" u_xp_*] -filter "direction == output"] {
   if {![llength [get_timing_edges -to $pin]]} {
     # Tied low inside the partition
     set_case_analysis 0 $pin
+  }
+}
+
+# Each row input of the crosspoint's view is checked against its row clock
+# for a boundary link and against clk for a pair link, whose flits bypass into
+# clk registers. On the region edge the pair strap is tied low, so the bypass
+# is off and the checks against clk are disabled.
+foreach {partition side} {u_xp_nw west u_xp_sw west u_xp_ne east u_xp_se east} {
+  foreach pin [get_pins $partition/${side}_rx_* -filter "direction == input"] {
+    # strap_${side}_pair tied low, no path to a clk register
+    set_disable_timing -from clk -to [get_property $pin lib_pin_name] [get_cells $partition]
   }
 }
 

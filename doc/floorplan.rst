@@ -138,7 +138,8 @@ device port, in                  outer   137    centered on the device pair's
                                                 channel
 device port, out                 outer   137    right of the device pair
 inner link                       inner   274    centered on the inner pair,
-                                                rx and tx bits alternating
+                                                rx and tx bits alternating,
+                                                pitch 0.144 um
 ``clk``, ``rst_n``, ``ctrl_*``   inner   25     right of the inner link
 straps, scan                     inner   26     left of the inner link
 west link, ``clk_west``,         west    276    in the row stack's channel,
@@ -152,7 +153,11 @@ to ``data[127]``, ``credit[0]`` to ``credit[3]``.
 
 On the inner edge, ``inner_rx`` and ``inner_tx`` bits alternate. The mirrored
 twin across the spine then presents its matching bit one pitch over, and the
-spine stations take both buses straight.
+spine stations take both buses straight. The inner link stands every third
+M5 track, so its 39.5 um span reaches 6.4 um past each end of the inner pair.
+At 0.096 um the pins at the ends of the span stood over the register files,
+which block M1 to M4, and their nets met at the partition edge in shorts on
+M4 and M6 that detailed routing could not clear (run xp-14).
 
 On the row edges, every ``west_rx`` pin lies at the height of the matching
 ``east_tx`` pin, and every ``west_tx`` pin at the height of the matching
@@ -220,6 +225,7 @@ both     M1, M2    0.018  0.54        rows        rails
 both     M5        0.12   5.4         vertical    core straps (partitions' phase at
                                                   the top)
 both     M6        0.288  5.4         horizontal  core straps, partition supply pins
+                                                  (crosspoint: offset 2.364 um)
 region   M7        0.544  10.8        vertical    over everything
 region   M8        1.6    25.0        horizontal  bump grid
 region   M9        1.6    25.0        vertical    bump grid, region supply pins

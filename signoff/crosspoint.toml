@@ -57,3 +57,47 @@ input_ns  = [0.0, 4.5]
 output_ns = [0.0, 7.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
+
+# ============================================================================
+# Clock domain crossings
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_buffer[*].u_buffer.u_read.read_gray", "g_buffer[*].u_buffer.u_read.read_pointer",
+          "g_buffer[*].u_buffer.u_write.write_gray", "g_buffer[*].u_buffer.u_write.all_closed",
+          "g_buffer[*].u_buffer.u_write.error_closed_toggle", "g_buffer[*].u_buffer.u_write.error_credit_toggle",
+          "g_buffer[*].u_buffer.u_window_sync.request", "g_buffer[*].u_buffer.u_window_sync.acknowledge",
+          "withhold"]
+reason = "Gray pointers (synthesis merges the top pointer bit with its Gray bit), event toggles, the closed and withhold levels and the window handshake, each bit into a two-flop sync_bit"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "outer_rst_n", "west_rst_n", "east_rst_n"]
+modes  = ["func", "func_pair"]
+reason = "each reset is asserted asynchronously and released through a reset_sync in every domain that it reaches"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_buffer[*].u_buffer.u_window_sync.held_data"]
+to     = ["g_buffer[*].u_buffer.u_window_sync.dest_data"]
+reason = "the window value is held by the source until the acknowledge returns, and loaded once the request has passed its sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_buffer[*].u_buffer.head_tail_array"]
+to     = ["g_buffer[*].u_buffer.u_read.landing_head_tail"]
+reason = "head and tail flags are written with the SRAM word and read only at slots that the synchronized write pointer shows as filled"
+
+[[crossing]]
+scheme = "static"
+from   = ["strap_column", "strap_row", "strap_region_x", "strap_region_y"]
+reason = "position straps are tied at the top and never change while a clock runs"
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops after synthesis and stitched after placement, and the RTL ties scan_out low"

@@ -31,11 +31,13 @@ vars = { REGION_MODE = "shift" }
 name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
+# The region routes against its copy of the routed crosspoint's LEF, whose
+# obstructions are clipped to the outline.
 [[macro]]
 name = "crosspoint"
-lef  = "build/flow/crosspoint/abstract/crosspoint.lef"
+lef  = "build/flow/region/partition/crosspoint.lef"
 gds  = "build/flow/crosspoint/results/asap7/crosspoint/base/6_final.gds"
-lib  = { slow = "build/flow/crosspoint/abstract/crosspoint_slow.lib", fast = "build/flow/crosspoint/abstract/crosspoint_fast.lib", typical = "build/flow/crosspoint/abstract/crosspoint_typical.lib" }
+lib  = { slow = "build/flow/crosspoint/views/crosspoint_slow.lib", fast = "build/flow/crosspoint/views/crosspoint_fast.lib", typical = "build/flow/crosspoint/views/crosspoint_typical.lib" }
 
 # ============================================================================
 # Port budgets beyond the specification's
@@ -60,3 +62,51 @@ input_ns  = [0.0, 7.0]
 output_ns = [0.0, 7.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
+
+# ============================================================================
+# Clock domain crossings
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.u_*_crossing.request", "u_registers.u_*_crossing.acknowledge"]
+reason = "four-phase handshakes between clk and hclk, each request and acknowledge into a two-flop sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.u_*_crossing.held_data"]
+to     = ["u_registers.u_*_crossing.dest_data"]
+reason = "the source holds the value until the acknowledge returns, and the destination loads it once the request has passed its sync_bit"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "hresetn", "north_rst_n", "south_rst_n", "east_rst_n", "west_rst_n"]
+to     = ["u_region_reset_sync.*", "u_registers.u_*_reset_sync.*", "u_edge_in_*.u_reset_sync.*"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through a reset_sync in every top domain that it reaches"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "north_rst_n", "south_rst_n", "east_rst_n", "west_rst_n"]
+to     = ["u_xp_*.rst_n", "u_xp_*.outer_rst_n", "u_xp_*.east_rst_n", "u_xp_*.west_rst_n"]
+modes  = ["func"]
+reason = "raw resets enter the crosspoints, which release them through their own reset_sync cells, judged by the crosspoint's crossings check"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_edge_in_*.flit_out_*"]
+to     = ["u_xp_*.west_rx_*", "u_xp_*.east_rx_*"]
+reason = "flits from the edge stations enter the crosspoint's write side on their own row clock; the view also checks them against clk for the pair bypass, which the tied pair strap keeps off on the region edge"
+
+[[crossing]]
+scheme = "static"
+from   = ["region_x", "region_y"]
+reason = "region position straps are tied by the integrator and never change while a clock runs"
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's flops are swapped for scan flops after synthesis and stitched after placement, and the RTL ties the top's scan_out bits low"

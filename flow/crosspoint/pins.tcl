@@ -100,10 +100,17 @@ place_edge [link_pins device tx] top [expr {$device_left + $pair_width + 1.0}] $
 # ------------------------------------------------------------------------------
 
 # Receive and transmit bits alternate, so the mirrored twin's bus lands one
-# pitch over and both meet the spine stations straight.
+# pitch over and both meet the spine stations straight. They stand every
+# third M5 track, so the span (39.5 um) reaches 6.4 um past each end of the
+# inner register file pair: at two tracks the end pins stood over the
+# register files, whose M1 to M4 blockage left their nets only M6 under the
+# first supply strap, and detailed routing ended with shorts there.
+set step 0.144
 set inner_pins [interleave [link_pins inner rx] [link_pins inner tx]]
 set inner_start [expr {$inner_left + $pair_width / 2 - [span [llength $inner_pins] $step] / 2}]
 set inner_end [place_edge $inner_pins bottom $inner_start $step]
+
+set step 0.096
 
 set control_pins [concat clk rst_n ctrl_withhold ctrl_load \
   [bus_pins ctrl_window_boundary 6] [bus_pins ctrl_window_internal 6] [bus_pins ctrl_window_device 6] \
