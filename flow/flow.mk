@@ -146,10 +146,12 @@ REGION_PLACE_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/region/place.mk $(PROJECT_ROOT)/flow/report_timing.tcl \
   $(PROJECT_ROOT)/flow/connect_supplies.tcl, \
   $(REGION_FLOORPLAN_HASH))
+REGION_SCAN_HASH := $(call content_hash, \
+  $(PROJECT_ROOT)/flow/region/scan_stitch.tcl,$(REGION_PLACE_HASH))
 REGION_CTS_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/region/backend.mk $(PROJECT_ROOT)/flow/region/cts.mk \
   $(PROJECT_ROOT)/flow/region/cts_pre.tcl $(PROJECT_ROOT)/flow/region/cts_post.tcl, \
-  $(REGION_PLACE_HASH) $(REGION_ASSUMED_INSERTION))
+  $(REGION_SCAN_HASH) $(REGION_ASSUMED_INSERTION))
 REGION_ROUTE_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/region/route.mk $(wildcard $(PROJECT_ROOT)/flow/region/route_*.tcl), \
   $(REGION_CTS_HASH))
@@ -272,6 +274,16 @@ $(STAMPS)/region-place.$(REGION_PLACE_HASH): $(STAMPS)/region-floorplan.$(REGION
 	rm -f $(STAMPS)/region-place.*
 	touch $@
 
+# Scan chains of the top's own flops, stitched by clock and location
+
+.PHONY: region-scan
+region-scan: $(STAMPS)/region-scan.$(REGION_SCAN_HASH)
+
+$(STAMPS)/region-scan.$(REGION_SCAN_HASH): $(STAMPS)/region-place.$(REGION_PLACE_HASH)
+	$(ORFS_REGION) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/region/scan_stitch.tcl RUN_LOG_NAME_STEM=3_7_scan_stitch
+	rm -f $(STAMPS)/region-scan.*
+	touch $@
+
 # Clock tree, routing, fill and GDS
 
 .PHONY: region-cts region-route region-final
@@ -280,7 +292,7 @@ region-cts: $(STAMPS)/region-cts.$(REGION_CTS_HASH)
 region-route: $(STAMPS)/region-route.$(REGION_ROUTE_HASH)
 region-final: $(STAMPS)/region-final.$(REGION_FINAL_HASH)
 
-$(STAMPS)/region-cts.$(REGION_CTS_HASH): $(STAMPS)/region-place.$(REGION_PLACE_HASH)
+$(STAMPS)/region-cts.$(REGION_CTS_HASH): $(STAMPS)/region-scan.$(REGION_SCAN_HASH)
 	tclsh $(PROJECT_ROOT)/flow/region/partition_views.tcl $(REGION_PARTITION) \
 	  $(REGION_PARTITION_VIEWS) $(REGION_ASSUMED_INSERTION)
 	$(ORFS_REGION_BACKEND) do-cts
@@ -382,6 +394,19 @@ check-scan: crosspoint-final
 	  echo "scan shift passed a broken chain"; exit 1; \
 	fi
 	grep '^FAIL' $(FLOW_BUILD)/scan_shift_broken.log
+
+# The region's shift runs through the crosspoints' chains too, and again with
+# two chains crossed, which must fail.
+.PHONY: check-region-scan
+check-region-scan: region-final crosspoint-final
+	scripts/scan_shift_region.sh $(REGION_FINAL) $(REGION_RESULTS)/scan_chains.txt \
+	  $(CROSSPOINT_FINAL) $(CROSSPOINT_RESULTS)/scan_chains.txt $(FLOW_BUILD)/scan_shift_region
+	if scripts/scan_shift_region.sh $(REGION_FINAL) $(REGION_RESULTS)/scan_chains.txt \
+	  $(CROSSPOINT_FINAL) $(CROSSPOINT_RESULTS)/scan_chains.txt $(FLOW_BUILD)/scan_shift_region_broken \
+	  tests/cases/scan_broken_region.tcl > $(FLOW_BUILD)/scan_shift_region_broken.log; then \
+	  echo "region scan shift passed crossed chains"; exit 1; \
+	fi
+	grep '^FAIL' $(FLOW_BUILD)/scan_shift_region_broken.log
 
 # Insertion delay and skew of each tree on the routed database, one corner a
 # run
