@@ -90,7 +90,11 @@ set_timing_derate -late  1.05 -cell_delay -net_delay
 # Drive and load
 # ------------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without a driving cell, which would be counted
+# into every arc.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # ------------------------------------------------------------------------------

@@ -111,8 +111,10 @@ CROSSPOINT_CTS_HASH := $(call content_hash, \
 CROSSPOINT_ROUTE_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/crosspoint/backend.mk $(wildcard $(PROJECT_ROOT)/flow/crosspoint/route*), \
   $(CROSSPOINT_CTS_HASH))
+CROSSPOINT_ECO_HASH := $(call content_hash, \
+  $(PROJECT_ROOT)/flow/crosspoint/eco.tcl,$(CROSSPOINT_ROUTE_HASH))
 CROSSPOINT_FINAL_HASH := $(call content_hash, \
-  $(wildcard $(PROJECT_ROOT)/flow/crosspoint/final*),$(CROSSPOINT_ROUTE_HASH))
+  $(wildcard $(PROJECT_ROOT)/flow/crosspoint/final*),$(CROSSPOINT_ECO_HASH))
 CROSSPOINT_VIEWS_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/crosspoint/views.tcl,$(CROSSPOINT_FINAL_HASH))
 
@@ -159,6 +161,8 @@ REGION_FINAL_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/region/final.mk $(wildcard $(PROJECT_ROOT)/flow/region/final_*.tcl) \
   $(wildcard $(CROSSPOINT_RESULTS)/6_final.gds), \
   $(REGION_ROUTE_HASH))
+REGION_VIEWS_HASH := $(call content_hash, \
+  $(PROJECT_ROOT)/flow/region/views.tcl,$(REGION_FINAL_HASH))
 
 # ------------------------------------------------------------------------------
 # Crosspoint
@@ -215,7 +219,16 @@ $(STAMPS)/crosspoint-route.$(CROSSPOINT_ROUTE_HASH): $(STAMPS)/crosspoint-cts.$(
 	rm -f $(STAMPS)/crosspoint-route.*
 	touch $@
 
-$(STAMPS)/crosspoint-final.$(CROSSPOINT_FINAL_HASH): $(STAMPS)/crosspoint-route.$(CROSSPOINT_ROUTE_HASH)
+# Reroute around the detailed router's last violations
+.PHONY: crosspoint-eco
+crosspoint-eco: $(STAMPS)/crosspoint-eco.$(CROSSPOINT_ECO_HASH)
+
+$(STAMPS)/crosspoint-eco.$(CROSSPOINT_ECO_HASH): $(STAMPS)/crosspoint-route.$(CROSSPOINT_ROUTE_HASH)
+	$(ORFS_CROSSPOINT_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/crosspoint/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(STAMPS)/crosspoint-eco.*
+	touch $@
+
+$(STAMPS)/crosspoint-final.$(CROSSPOINT_FINAL_HASH): $(STAMPS)/crosspoint-eco.$(CROSSPOINT_ECO_HASH)
 	$(ORFS_CROSSPOINT_BACKEND) do-finish
 	$(ORFS_CROSSPOINT_BACKEND) do-gds
 	rm -f $(STAMPS)/crosspoint-final.*
@@ -313,6 +326,41 @@ $(STAMPS)/region-final.$(REGION_FINAL_HASH): $(STAMPS)/region-route.$(REGION_ROU
 	  RUN_LOG_NAME_STEM=6_9_final_timing
 	rm -f $(STAMPS)/region-final.*
 	touch $@
+
+# Hand-off views from the routed database, one corner an OpenROAD run
+REGION_VIEWS = $(FLOW_BUILD)/region/views
+
+.PHONY: region-views
+region-views: $(STAMPS)/region-views.$(REGION_VIEWS_HASH)
+
+$(STAMPS)/region-views.$(REGION_VIEWS_HASH): $(STAMPS)/region-final.$(REGION_FINAL_HASH)
+	for corner in slow fast typical; do \
+	  $(ORFS_REGION_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/region/views.tcl \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(REGION_VIEWS) CROSSPOINT_VIEWS=$(CROSSPOINT_VIEWS) \
+	    RUN_LOG_NAME_STEM=6_9_views_$$corner || exit 1; \
+	done
+	rm -f $(STAMPS)/region-views.*
+	touch $@
+
+# Hand-off set of each level: GDS, LEF, Liberty by corner, netlist, SPEF and
+# the SDC
+HANDOFF = $(PROJECT_ROOT)/build/handoff
+
+.PHONY: handoff
+handoff: crosspoint-views region-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/crosspoint $(HANDOFF)/router_region
+	cp $(CROSSPOINT_RESULTS)/6_final.gds $(HANDOFF)/crosspoint/crosspoint.gds
+	cp $(CROSSPOINT_RESULTS)/6_final.v $(HANDOFF)/crosspoint/crosspoint.v
+	cp $(CROSSPOINT_RESULTS)/6_final.spef $(HANDOFF)/crosspoint/crosspoint.spef
+	cp $(CROSSPOINT_VIEWS)/crosspoint.lef $(CROSSPOINT_VIEWS)/crosspoint_*.lib $(HANDOFF)/crosspoint/
+	cp $(PROJECT_ROOT)/constraints/crosspoint.sdc $(HANDOFF)/crosspoint/
+	cp $(REGION_RESULTS)/6_final.gds $(HANDOFF)/router_region/router_region.gds
+	cp $(REGION_RESULTS)/6_final.v $(HANDOFF)/router_region/router_region.v
+	cp $(REGION_RESULTS)/6_final.spef $(HANDOFF)/router_region/router_region.spef
+	cp $(REGION_VIEWS)/router_region.lef $(REGION_VIEWS)/router_region_*.lib $(HANDOFF)/router_region/
+	cp $(PROJECT_ROOT)/constraints/region.sdc $(HANDOFF)/router_region/
+	ls -l $(HANDOFF)/*
 
 # ------------------------------------------------------------------------------
 # Pictures
