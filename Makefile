@@ -61,6 +61,21 @@ include flow/flow.mk
 # ============================================================================
 # Own checks
 # ============================================================================
+# Flat timing reads both levels' routed netlists and SPEF from the full
+# sign-off runs, one corner a session. The late-input case must fail, or the
+# check has gone blind.
+FLAT_TIMING = $(FLOW_BUILD)/flat_timing
+
+.PHONY: flat-timing
+flat-timing:
+	scripts/flat_timing.sh $(FLAT_TIMING) slow fast typical
+	if scripts/flat_timing.sh \
+	  -e tests/cases/flat_timing_late_input.tcl $(FLAT_TIMING)/late_input slow \
+	  > $(FLAT_TIMING)/late_input.log 2>&1; then \
+	  echo "flat timing passed a late partition input"; exit 1; \
+	fi
+	grep '^FAIL budget u_xp_ne west_rx setup' $(FLAT_TIMING)/late_input/slow.txt
+
 .PHONY: four-state
 four-state:
 	bash scripts/four_state.sh
