@@ -68,13 +68,14 @@ FLAT_TIMING = $(FLOW_BUILD)/flat_timing
 
 .PHONY: flat-timing
 flat-timing:
-	scripts/flat_timing.sh $(FLAT_TIMING) slow fast typical
+	mkdir -p $(FLAT_TIMING)
 	if scripts/flat_timing.sh \
 	  -e tests/cases/flat_timing_late_input.tcl $(FLAT_TIMING)/late_input slow \
 	  > $(FLAT_TIMING)/late_input.log 2>&1; then \
 	  echo "flat timing passed a late partition input"; exit 1; \
 	fi
 	grep '^FAIL budget u_xp_ne west_rx setup' $(FLAT_TIMING)/late_input/slow.txt
+	scripts/flat_timing.sh $(FLAT_TIMING) slow fast typical
 
 .PHONY: four-state
 four-state:
