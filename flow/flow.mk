@@ -69,6 +69,7 @@ CROSSPOINT_ABSTRACT = $(FLOW_BUILD)/crosspoint/abstract
 CROSSPOINT_PLACED   = $(CROSSPOINT_RESULTS)/3_place.odb
 CROSSPOINT_FINAL    = $(CROSSPOINT_RESULTS)/6_final.odb
 CROSSPOINT_VIEWS    = $(FLOW_BUILD)/crosspoint/views
+CROSSPOINT_TREE_VIEWS = $(FLOW_BUILD)/crosspoint/tree_views
 REGION_RESULTS      = $(FLOW_BUILD)/region/results/asap7/region/base
 REGION_SYNTH        = $(REGION_RESULTS)/1_2_yosys.v
 REGION_PLACED       = $(REGION_RESULTS)/3_place.odb
@@ -117,6 +118,8 @@ CROSSPOINT_FINAL_HASH := $(call content_hash, \
   $(wildcard $(PROJECT_ROOT)/flow/crosspoint/final*),$(CROSSPOINT_ECO_HASH))
 CROSSPOINT_VIEWS_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/crosspoint/views.tcl,$(CROSSPOINT_FINAL_HASH))
+CROSSPOINT_TREE_VIEWS_HASH := $(call content_hash, \
+  $(PROJECT_ROOT)/flow/crosspoint/views.tcl,$(CROSSPOINT_CTS_HASH))
 
 # The region reads the routed crosspoint's views once they are current, and
 # the placed abstract before. The abstract has ideal clocks inside, so the
@@ -129,6 +132,10 @@ ifneq ($(wildcard $(STAMPS)/crosspoint-views.$(CROSSPOINT_VIEWS_HASH)),)
 REGION_PARTITION       = $(CROSSPOINT_VIEWS)
 REGION_PARTITION_STAMP = $(STAMPS)/crosspoint-views.$(CROSSPOINT_VIEWS_HASH)
 REGION_PARTITION_HASH  = $(CROSSPOINT_VIEWS_HASH)
+else ifneq ($(wildcard $(STAMPS)/crosspoint-tree-views.$(CROSSPOINT_TREE_VIEWS_HASH)),)
+REGION_PARTITION       = $(CROSSPOINT_TREE_VIEWS)
+REGION_PARTITION_STAMP = $(STAMPS)/crosspoint-tree-views.$(CROSSPOINT_TREE_VIEWS_HASH)
+REGION_PARTITION_HASH  = $(CROSSPOINT_TREE_VIEWS_HASH)
 else
 REGION_PARTITION       = $(CROSSPOINT_ABSTRACT)
 REGION_PARTITION_STAMP = $(STAMPS)/crosspoint-abstract.$(CROSSPOINT_ABSTRACT_HASH)
@@ -237,10 +244,23 @@ $(STAMPS)/crosspoint-final.$(CROSSPOINT_FINAL_HASH): $(STAMPS)/crosspoint-eco.$(
 # Hand-off views from the routed database, one corner an OpenROAD run
 $(STAMPS)/crosspoint-views.$(CROSSPOINT_VIEWS_HASH): $(STAMPS)/crosspoint-final.$(CROSSPOINT_FINAL_HASH)
 	for corner in slow fast typical; do \
-	  $(ORFS_CROSSPOINT_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/crosspoint/views.tcl \
+	  $(ORFS_CROSSPOINT_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/crosspoint/views.tcl VIEW_SOURCE=final \
 	    VIEW_CORNER=$$corner VIEWS_DIR=$(CROSSPOINT_VIEWS) RUN_LOG_NAME_STEM=6_9_views_$$corner || exit 1; \
 	done
 	rm -f $(STAMPS)/crosspoint-views.*
+	touch $@
+
+# Early views from the clock tree database, one corner an OpenROAD run
+
+.PHONY: crosspoint-tree-views
+crosspoint-tree-views: $(STAMPS)/crosspoint-tree-views.$(CROSSPOINT_TREE_VIEWS_HASH)
+
+$(STAMPS)/crosspoint-tree-views.$(CROSSPOINT_TREE_VIEWS_HASH): $(STAMPS)/crosspoint-cts.$(CROSSPOINT_CTS_HASH)
+	for corner in slow fast typical; do \
+	  $(ORFS_CROSSPOINT_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/crosspoint/views.tcl VIEW_SOURCE=tree \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(CROSSPOINT_TREE_VIEWS) RUN_LOG_NAME_STEM=4_9_views_$$corner || exit 1; \
+	done
+	rm -f $(STAMPS)/crosspoint-tree-views.*
 	touch $@
 
 # Placed abstract, one corner an OpenROAD run
