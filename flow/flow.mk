@@ -476,11 +476,31 @@ check-region-scan: region-final crosspoint-final
 	fi
 	grep '^FAIL' $(FLOW_BUILD)/scan_shift_region_broken.log
 
-# Insertion delay and skew of each tree on the routed database, one corner a
-# run
-check-clocks: crosspoint-final
+# Insertion delay and skew of each tree on the routed databases, one corner a
+# run. The crosspoint's trees are held to their 300 ps target, and the top's
+# registers to the partitions' registers, both within 10 ps at the slow
+# corner. A clock made 40 ps late must fail.
+CLOCK_CHECK = CLOCK_TARGET=300 CLOCK_TOLERANCE=10
+
+crosspoint_clocks = $(ORFS_CROSSPOINT_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/clock_report.tcl $(CLOCK_CHECK) \
+  CLOCK_SDC=$(PROJECT_ROOT)/constraints/crosspoint.sdc CLOCK_JUDGED='clk clk_outer clk_west clk_east' \
+  CLOCK_DATABASE=$(CROSSPOINT_FINAL) CLOCK_SPEF=$(CROSSPOINT_RESULTS)/6_final.spef
+region_clocks = $(ORFS_REGION_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/clock_report.tcl $(CLOCK_CHECK) \
+  CLOCK_SDC=$(PROJECT_ROOT)/constraints/region.sdc CLOCK_JUDGED='clk clk_north clk_south clk_east clk_west' \
+  CLOCK_PARTITION_LIB=$(REGION_PARTITION_VIEWS)/crosspoint_slow.lib \
+  CLOCK_DATABASE=$(REGION_FINAL) CLOCK_SPEF=$(REGION_RESULTS)/6_final.spef
+
+check-clocks: crosspoint-final region-final
 	for corner in slow fast; do \
-	  $(ORFS_CROSSPOINT_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/clock_report.tcl \
-	    CLOCK_CORNER=$$corner CLOCK_DATABASE=$(CROSSPOINT_FINAL) CLOCK_SPEF=$(CROSSPOINT_RESULTS)/6_final.spef \
-	    CLOCK_REPORT=$(FLOW_BUILD)/clocks_$$corner.txt RUN_LOG_NAME_STEM=6_8_clocks_$$corner || exit 1; \
+	  $(crosspoint_clocks) CLOCK_CORNER=$$corner CLOCK_REPORT=$(FLOW_BUILD)/clocks_crosspoint_$$corner.txt \
+	    RUN_LOG_NAME_STEM=6_8_clocks_$$corner || exit 1; \
+	done
+	if $(crosspoint_clocks) CLOCK_CORNER=slow CLOCK_EDIT=$(PROJECT_ROOT)/tests/cases/clock_late.tcl \
+	  CLOCK_REPORT=$(FLOW_BUILD)/clocks_crosspoint_late.txt RUN_LOG_NAME_STEM=6_8_clocks_late; then \
+	  echo "the clock check passed a late clock"; exit 1; \
+	fi
+	grep '^FAIL clk_west' $(FLOW_BUILD)/clocks_crosspoint_late.txt
+	for corner in slow fast; do \
+	  $(region_clocks) CLOCK_CORNER=$$corner CLOCK_REPORT=$(FLOW_BUILD)/clocks_region_$$corner.txt \
+	    RUN_LOG_NAME_STEM=6_8_clocks_$$corner || exit 1; \
 	done

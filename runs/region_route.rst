@@ -93,3 +93,33 @@ the run was stopped.
 
 Not done: detailed routing, fill, GDS and the picture of the routed region,
 and sign-off timing. No DRC count exists.
+
+
+Incremental reroute after repair (region-9)
+-------------------------------------------
+
+Region-9 ran the same scripts from synthesis on the placed crosspoint
+abstract of the earlier pin plan, to bring up routing and the later stages
+while the crosspoint was routed. Global routing finished in 24 seconds
+without overflow. The repair on global-route parasitics then inserted 1,134
+hold buffers and still missed::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 1134 hold buffers.
+    Took 906 seconds: repair_timing -setup_margin 0 -hold_margin 5 -repair_tns 100 -verbose
+    total displacement      41321.9 u
+    delta HPWL                   26 %
+
+The incremental global route that followed ran for 30 minutes, as in
+region-8, and the run was stopped. A full global route of the same database
+takes under a minute, and a second ``global_route`` in one session was seen
+to work (5 and 6 seconds on the tree database without pin access). The
+region now skips the stock repair step and repairs in its own hook after
+global routing, which then routes the whole design again
+(``flow/region/route_repair.tcl``).
+
+The misses of region-9 lie on the partitions' outputs into the edge
+stations, at setup and hold alike (-79.8 ps on
+``u_edge_out_se_south.flit_out_data[83]``), and come from the placed
+abstract, whose arcs have no repair inside the partition. They were not
+analysed further, since the next runs read the crosspoint's built tree.

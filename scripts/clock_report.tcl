@@ -1,10 +1,17 @@
 # ==============================================================================
-# clock_report.tcl  Insertion delay and skew of each crosspoint clock
+# clock_report.tcl  Insertion delay and skew of each tree, against its target
 # ==============================================================================
 
 # One corner a run (CLOCK_CORNER), from a database with its SPEF, or with
 # placement parasitics and clock wires on M5, as the tree was built, where no
-# SPEF is given.
+# SPEF is given. CLOCK_SDC names the level's constraints, and CLOCK_EDIT may
+# name a script that alters the timing first, to prove that a miss fails.
+#
+# At the slow corner each tree's mean must lie within CLOCK_TOLERANCE of
+# CLOCK_TARGET (ps). At the top, a partition's registers count at their clock
+# pin's arrival plus the insertion delay that its view gives for that pin, and
+# the mean of the top's own registers must lie within CLOCK_TOLERANCE of
+# theirs.
 set corner $::env(CLOCK_CORNER)
 define_corners $corner
 foreach library $::env([string toupper $corner]_LIB_FILES) {
@@ -12,7 +19,7 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(CLOCK_DATABASE)
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/crosspoint.sdc
+read_sdc $::env(CLOCK_SDC)
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
 } else {
@@ -20,31 +27,80 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
+if {[info exists ::env(CLOCK_EDIT)] && $::env(CLOCK_EDIT) ne ""} {
+  source $::env(CLOCK_EDIT)
+}
+
+# ------------------------------------------------------------------------------
+# Partition insertion delay by clock pin
+# ------------------------------------------------------------------------------
+
+set partition_delay [dict create]
+if {[info exists ::env(CLOCK_PARTITION_LIB)] && $::env(CLOCK_PARTITION_LIB) ne ""} {
+  set stream [open $::env(CLOCK_PARTITION_LIB)]
+  set pin ""
+  set type ""
+  foreach line [split [read $stream] \n] {
+    regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin
+    regexp {timing_type : (\w+);} $line -> type
+    if {$type eq "max_clock_tree_path" && [regexp {values\("([-0-9.]+)"\)} $line -> value]} {
+      dict set partition_delay $pin $value
+      set type ""
+    }
+  }
+  close $stream
+  if {![dict size $partition_delay]} {
+    puts "FAIL no clock tree path in $::env(CLOCK_PARTITION_LIB)"
+    exit 1
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Register arrivals by clock
 # ------------------------------------------------------------------------------
 
-# Rising-edge latency at each flop's clock pin, midway between the early and
-# the late arrival, so the derates do not count as skew. Clock gates and
-# register files are not sinks of the register tree.
+# Rising-edge latency at each clock pin, midway between the early and the late
+# arrival, so the derates do not count as skew. Clock gates and register
+# files are not sinks of the register tree.
+proc mid_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set early_path [sta::vertex_worst_arrival_path_rf $vertex rise min]
+  set late_path  [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$early_path eq "NULL" || $late_path eq "NULL"} {
+    return ""
+  }
+  return [sta::time_sta_ui [expr {([$early_path arrival] + [$late_path arrival]) / 2}]]
+}
+
 set arrivals [dict create]
 report_worst_slack -max
 report_worst_slack -min
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} continue
-  set vertex [lindex [$pin vertices] 0]
-  set early_path [sta::vertex_worst_arrival_path_rf $vertex rise min]
-  set late_path  [sta::vertex_worst_arrival_path_rf $vertex rise max]
-  if {$early_path eq "NULL" || $late_path eq "NULL"} {
+  set master [get_property [get_lib_cells -of_objects $cell] name]
+  if {[string match ICG* $master] || [string match fakeregfile* $master]} continue
+  set arrival [mid_arrival $pin]
+  if {$arrival eq ""} {
     puts "no clock arrival at [get_full_name $pin]"
     continue
   }
-  set early [$early_path arrival]
-  set late  [$late_path arrival]
   foreach clock [get_property $pin clocks] {
-    dict lappend arrivals [get_name $clock] [sta::time_sta_ui [expr {($early + $late) / 2}]]
+    dict lappend arrivals [get_name $clock] $arrival
+  }
+}
+
+set partition_pins 0
+set partition_arrivals [dict create]
+foreach cell [get_cells -quiet -filter "ref_name == crosspoint" *] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    set name [get_property $pin lib_pin_name]
+    if {![dict exists $partition_delay $name]} continue
+    set arrival [mid_arrival $pin]
+    if {$arrival eq ""} continue
+    foreach clock [get_property $pin clocks] {
+      dict lappend partition_arrivals [get_name $clock] [expr {$arrival + [dict get $partition_delay $name]}]
+    }
+    incr partition_pins
   }
 }
 
@@ -52,14 +108,44 @@ foreach pin [all_registers -clock_pins] {
 # Report
 # ------------------------------------------------------------------------------
 
+set target    $::env(CLOCK_TARGET)
+set tolerance $::env(CLOCK_TOLERANCE)
+set failures 0
 set report [open $::env(CLOCK_REPORT) w]
-puts $report [format "%-10s %-8s %7s %9s %9s %9s %9s" clock corner flops "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
-dict for {clock times} $arrivals {
+puts $report "partition clock pins counted: $partition_pins"
+puts $report [format "%-10s %-8s %7s %9s %9s %9s %9s" clock corner sinks "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
+if {![dict size $arrivals]} {
+  puts $report "FAIL no register clock arrival found"
+  incr failures
+}
+proc summary {times} {
   set minimum [tcl::mathfunc::min {*}$times]
   set maximum [tcl::mathfunc::max {*}$times]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  puts $report [format "%-10s %-8s %7d %9.1f %9.1f %9.1f %9.1f" $clock $corner [llength $times] \
-    $minimum $mean $maximum [expr {$maximum - $minimum}]]
+  return [list [llength $times] $minimum $mean $maximum [expr {$maximum - $minimum}]]
+}
+
+dict for {clock times} $arrivals {
+  lassign [summary $times] count minimum mean maximum skew
+  puts $report [format "%-10s %-8s %7d %9.1f %9.1f %9.1f %9.1f" $clock $corner $count $minimum $mean $maximum $skew]
+  if {$corner ne "slow" || $clock ni $::env(CLOCK_JUDGED)} continue
+  if {[dict exists $partition_arrivals $clock]} {
+    lassign [summary [dict get $partition_arrivals $clock]] count minimum reference maximum skew
+    puts $report [format "%-10s %-8s %7d %9.1f %9.1f %9.1f %9.1f  (partition registers)" \
+      $clock $corner $count $minimum $reference $maximum $skew]
+    set what "the partitions' registers"
+  } else {
+    set reference $target
+    set what "the target"
+  }
+  if {abs($mean - $reference) > $tolerance} {
+    puts $report [format "FAIL %s mean %.1f ps is off %s (%.1f ps) by more than %.1f ps" \
+      $clock $mean $what $reference $tolerance]
+    incr failures
+  }
 }
 close $report
 puts [exec cat $::env(CLOCK_REPORT)]
+if {$failures} {
+  exit 1
+}
