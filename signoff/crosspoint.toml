@@ -59,6 +59,19 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
 
 # ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "constant_output"
+names  = ["*_rx_credit[2]", "*_rx_credit[3]", "*_tx_vc[1]"]
+reason = "links carry four VCs; with NUM_VCS = 2 the credits and VC bit of VCs 2 and 3 are driven low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["*_tx_credit[2]", "*_tx_credit[3]"]
+reason = "with NUM_VCS = 2 no credit for VC 2 or 3 is ever returned, and the lines are not read"
+
+# ============================================================================
 # Clock domain crossings
 # ============================================================================
 [[crossing]]

@@ -64,6 +64,23 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4
 
 # ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "constant_output"
+names  = ["hrdata[6]", "hrdata[7]", "hrdata[9]", "hrdata[10]", "hrdata[11]", "hrdata[12]", "hrdata[13]",
+          "hrdata[14]", "hrdata[15]", "hrdata[16]", "hrdata[17]", "hrdata[19]", "hrdata[21]", "hrdata[23]",
+          "hrdata[24]", "hrdata[26]", "hrdata[27]", "hrdata[29]", "hrdata[31]"]
+reason = "bits that no register of the map uses read as zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[0]", "haddr[1]", "haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]",
+          "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]",
+          "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]", "htrans[0]", "hburst", "hprot"]
+reason = "registers are word-wide in a 4 KB window that hsel selects; bursts, protection and the sequential bit of htrans do not change an access"
+
+# ============================================================================
 # Clock domain crossings
 # ============================================================================
 [[crossing]]
