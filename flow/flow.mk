@@ -448,6 +448,12 @@ check-floorplan: crosspoint-place
 check-region-floorplan: region-place
 	$(call check_floorplan,$(REGION_PLACED),flow/region/targets.tcl)
 
+# The same targets on the finished databases of both levels
+.PHONY: check-final-floorplan
+check-final-floorplan: crosspoint-final region-final
+	$(call check_floorplan,$(CROSSPOINT_FINAL),flow/crosspoint/targets.tcl)
+	$(call check_floorplan,$(REGION_FINAL),flow/region/targets.tcl)
+
 # ------------------------------------------------------------------------------
 # Scan shift and clock trees
 # ------------------------------------------------------------------------------

@@ -95,12 +95,28 @@ levels. `.ci/run` runs `make test`, the crosspoint flow through placement,
 and the synthesized top) and `make check-floorplan`.
 
 The flow's stages are make targets, each redone only when the content of
-its inputs changes: `crosspoint-synth`, `-floorplan`, `-place`, `-scan`,
-`-cts`, `-route`, `-final` and `-views`, and `region-synth` to
-`region-final`. The project's own checks are `make check-floorplan`,
-`check-region-floorplan`, `check-scan` (a shift simulation through every
-chain), `check-clocks` (insertion delay and skew) and `four-state`.
-`make model` runs the Murphi models outside CI. The final stages and the
-whole sign-off run (`signoff run signoff/crosspoint.toml`, then
-`signoff/region.toml`) have not completed yet, so there is no `make signoff`
-target.
+its inputs changes:
+
+| Level | Stages, in order |
+|---|---|
+| crosspoint | `crosspoint-synth`, `-floorplan`, `-place`, `-scan`, `-cts`, `-route`, `-eco` (reroute around the router's last violations), `-final` (fill, GDS), `-views` (LEF and Liberty per corner); `crosspoint-tree-views` writes early views from the tree database |
+| region | `region-synth`, `-floorplan`, `-place`, `-scan`, `-cts`, `-route`, `-final`, `-views` |
+
+The region reads the routed crosspoint's views once they exist, its tree
+views before that, and its placed abstract before either. `make handoff`
+gathers the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in
+`build/handoff/`, and `make signoff` runs the whole sign-off of the
+crosspoint and then of the region.
+
+The project's own checks are listed below. Each was seen to fail on the bad
+input named in the table.
+
+| Target | What it checks | Bad input that fails |
+|---|---|---|
+| `check-floorplan`, `check-final-floorplan` | utilization, macros, channels, pins, layers, scan, supplies, SLVT share, on the placed or the finished databases | `tests/cases/floorplan_broken.tcl` |
+| `check-scan`, `check-region-scan` | a pattern shifted through every chain of one or both levels (Icarus) | `tests/cases/scan_broken.tcl`, `scan_broken_region.tcl` |
+| `check-clocks` | each tree's mean insertion against its target, top registers against partition registers | `tests/cases/clock_late.tcl` |
+| `flat-timing` | both levels flat with extracted parasitics, link stages, partition budgets in all four placements | `tests/cases/flat_timing_late_input.tcl` |
+| `four-state` | no control output unknown after reset (Icarus) | the bench's no-reset case |
+
+`make model` runs the Murphi models outside CI.
