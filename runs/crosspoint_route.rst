@@ -114,3 +114,44 @@ run ended in its 22nd iteration with 11 violations and wrote no database, so
 timing after routing, fill and the GDS do not exist yet. The next attempt
 changes the pin plan or the grid at the inner edge, not the router's
 settings.
+
+
+Pin plan and grid at the edges (xp-15)
+--------------------------------------
+
+Two changes went into xp-15, which ran from the floorplan on:
+
+- The inner link pins stand every third M5 track (0.144 um) instead of
+  every second, so that the 274 pins span 39.5 um and reach 6.4 um past
+  each end of the inner register file pair.
+- The M6 straps sit mid-period, with offset 2.364 um, so that both the outer
+  and inner edges have a band of 36 free M6 tracks. Before, the first strap
+  pair lay 0.37 um from the inner edge.
+
+The spread inner pins cost placement timing (-10.9 ps against -1.2 ps in
+xp-5). After the tree, setup was -8.7 ps and hold -0.1 ps, and the repair
+after global routing ended at +0.3 ps setup with hold met at the 10 ps margin
+(349 hold buffers). Global routing had no overflow at the stock settings of
+xp-14.
+
+Detailed routing converged faster than in xp-14 but not to zero. The
+violation count after each iteration was::
+
+    iteration   0      1     2    3   4   5   7   9  11  13  18  21..48  49  51  52
+    violations  16922  2979  2192 136 79  39  20  18  12  7   6   5       17  13  12
+
+From iteration 21 on, the five left were shorts and spacing faults on M4 and
+M6 at the corner of the inner pair's east register file (x = 83.4 um, y
+below 2.4 um), where the inner link nets that cross the register file turn
+down to the cells beside it::
+
+    Short  net:inner_rx_data[72]  inst:g_buffer[1].u_buffer.u_sram_high.u_sram  M4
+    Short  net:inner_rx_data[91]  net:inner_tx_data[101]  (83.17, 0.90) M6
+    Metal Spacing  net:inner_tx_data[102]  inst:...u_sram_high.u_sram  M4
+
+The outer edge's faults of the early iterations (x = 33 to 35.5 um, under
+the top edge) were cleared. From iteration 49 the router's stubborn-tile
+passes took about six minutes each. The last violations are rerouted by the
+scripted stage ``crosspoint-eco``, which removes the wires of the nets at
+each violation and of every net with a pin within 3 um of it, and runs the
+router again on the routed database.
