@@ -6,6 +6,11 @@ include = "signoff/region.limits.toml"
 design  = "designs/region.json"
 patience = 4
 
+# The routed crosspoint's views; -D crosspoint_views=build/flow/crosspoint/tree_views
+# times the region against the early views instead.
+[vars]
+crosspoint_views = "build/flow/crosspoint/views"
+
 [files]
 synth = "build/flow/region/results/asap7/region/base/1_2_yosys.v"
 odb   = "build/flow/region/results/asap7/region/base/6_final.odb"
@@ -37,7 +42,7 @@ model = ["macros/fakeregfile_64x64.sv"]
 name = "crosspoint"
 lef  = "build/flow/region/partition/crosspoint.lef"
 gds  = "build/flow/crosspoint/results/asap7/crosspoint/base/6_final.gds"
-lib  = { slow = "build/flow/crosspoint/views/crosspoint_slow.lib", fast = "build/flow/crosspoint/views/crosspoint_fast.lib", typical = "build/flow/crosspoint/views/crosspoint_typical.lib" }
+lib  = { slow = "$crosspoint_views/crosspoint_slow.lib", fast = "$crosspoint_views/crosspoint_fast.lib", typical = "$crosspoint_views/crosspoint_typical.lib" }
 
 # ============================================================================
 # Port budgets beyond the specification's

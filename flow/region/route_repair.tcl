@@ -7,7 +7,12 @@
 # from scratch instead, which takes under a minute.
 estimate_parasitics -global_routing
 repair_design_helper
-repair_timing_helper
+
+# Hold repair can reach its buffer limit where a miss is not mendable, and
+# the design is routed with what it has then.
+if {[catch {repair_timing_helper -max_buffer_percent 60} message]} {
+  utl::warn FLW 70 "timing repair stopped: $message"
+}
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
