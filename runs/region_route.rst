@@ -123,3 +123,33 @@ stations, at setup and hold alike (-79.8 ps on
 ``u_edge_out_se_south.flit_out_data[83]``), and come from the placed
 abstract, whose arcs have no repair inside the partition. They were not
 analysed further, since the next runs read the crosspoint's built tree.
+
+
+Clock skew at the fast corner (region-10)
+-----------------------------------------
+
+Region-10 read the crosspoint's early views, written from its tree database
+(xp-15) with placement parasitics, whose clock tree paths are 319.6 ps at the
+slow corner and 214.6 ps at the fast one. The tree balanced the top's
+``clk`` registers to 555.5 ps against the partitions' 559.6 ps at the slow
+corner. Hold repair after the tree inserted 6,555 buffers. After global
+routing, hold repair inserted 4,960 more and stopped the flow at its limit::
+
+    final |  0 | 4960 | 0 | +0.5% | -91.135 | -10661.075 | u_edge_out_se_south.flit_out_data[77]$_DFF_P_/D
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The worst endpoint, timed at the fast corner on the tree database, is
+clocked 165 ps after the mean arrival of 346 ps. Its leaf buffer's line
+carries 184 ps, nearly all of it the wire from a fourth-level buffer of the
+tree::
+
+    37.73  11.00   30.15  326.59 ^ clkbuf_4_8_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
+     9.66  23.58  184.24  510.83 ^ clkbuf_leaf_134_clk_regs/Y (BUFx12_ASAP7_75t_L)
+          25.58    1.07  192.39 ^ u_xp_se/clk (crosspoint)
+     1.19   6.36  248.71  441.10 v u_xp_se/outer_tx_data[77] (crosspoint)
+                         -78.78   slack (VIOLATED)
+
+At the slow corner the same register is 54 ps late, so the balance, done at
+the slow corner, does not see it. The next run buffers the tree's wires
+every 60 um (``CTS_BUF_DISTANCE``), and the repair hook routes the design
+with what it has when hold repair reaches its limit.
