@@ -4,7 +4,8 @@
 
 # The stock incremental reroute after repair ran for over 30 minutes once
 # hold buffers had moved most cells (region-9). The design is routed again
-# from scratch instead, which takes under a minute.
+# from scratch in a session of its own instead (route_again.tcl), because a
+# second global route in one session counts the first one's usage too.
 estimate_parasitics -global_routing
 repair_design_helper
 
@@ -19,10 +20,6 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 detailed_placement
 check_placement -verbose
 
-# Reroute
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-write_guides $::env(RESULTS_DIR)/route.guide
