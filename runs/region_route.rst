@@ -153,3 +153,30 @@ At the slow corner the same register is 54 ps late, so the balance, done at
 the slow corner, does not see it. The next run buffers the tree's wires
 every 60 um (``CTS_BUF_DISTANCE``), and the repair hook routes the design
 with what it has when hold repair reaches its limit.
+
+
+Second global route in one session (region-11)
+----------------------------------------------
+
+Region-11 buffered the tree every 60 um. The tree stage's own session, with
+placement parasitics, ended at +4.3 ps hold after 7,156 buffers and
+-161.3 ps setup on the scan ports. The separate report of the same database
+read -112.3 ps of hold at the fast corner on the south stations, whose
+leaf buffer still sits 125 um from its fourth-level driver in the spine::
+
+    45.96  13.57   30.75  328.04 ^ clkbuf_4_2__f_clk_regs/Y (BUFx12_ASAP7_75t_L)
+     8.92  24.95  203.00  531.03 ^ clkbuf_leaf_146_clk_regs/Y (BUFx12_ASAP7_75t_L)
+
+The branch crosses a partition, which leaves only M7 and no place for a
+buffer, so the buffer distance had no effect there. Hold repair on
+global-route parasitics then reached its margin with 5,905 more buffers and
+raised the wire length by 29%. The hook's second ``global_route`` in the same
+session counted the first route's usage as well and failed::
+
+    Total          3040180        651447           21.43%             9 /  9 / 1239
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+against 7.8% usage and no overflow for the first route. The repaired design
+is now routed again in a session of its own (``route_again.tcl``). Feeding
+the north and south stations from buffers in their own bands, through the
+row channel, remains to be done.
