@@ -334,12 +334,8 @@ $(STAMPS)/region-cts.$(REGION_CTS_HASH): $(STAMPS)/region-scan.$(REGION_SCAN_HAS
 	rm -f $(STAMPS)/region-cts.*
 	touch $@
 
-# Global routing with timing repair, a fresh global route of the repaired
-# design in a session of its own, then detailed routing and fill
 $(STAMPS)/region-route.$(REGION_ROUTE_HASH): $(STAMPS)/region-cts.$(REGION_CTS_HASH)
-	$(ORFS_REGION_BACKEND) do-5_1_grt
-	$(ORFS_REGION_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/region/route_again.tcl RUN_LOG_NAME_STEM=5_1_grt_again
-	$(ORFS_REGION_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_REGION_BACKEND) do-route
 	rm -f $(STAMPS)/region-route.*
 	touch $@
 

@@ -180,3 +180,22 @@ against 7.8% usage and no overflow for the first route. The repaired design
 is now routed again in a session of its own (``route_again.tcl``). Feeding
 the north and south stations from buffers in their own bands, through the
 row channel, remains to be done.
+
+
+Hold buffers that do not route (region-12)
+------------------------------------------
+
+Region-12 routed the repaired design again in a session of its own. The
+repair had reached +5.0 ps of hold with 5,905 buffers, on top of the 7,156
+of the tree stage, and the fresh route still overflowed::
+
+    Total          3040180        637667           20.97%             9 / 11 / 995
+    [INFO GRT-0018] Total wirelength: 414795 um
+
+The route before the repair was 161,531 um long, at 7.8% usage and without
+overflow. The buffers sit in the edge bands, in front of the stations whose
+registers the long branch clocks late, and the bands cannot take them. The
+region is therefore routed without repair after global routing
+(region-13), and its hold misses at the fast corner are left for sign-off to
+report. The fix belongs in the tree: the bands' leaves need a driver of
+their own in the band, fed through the row channel.

@@ -8,7 +8,8 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-# Repair after global routing is done in a hook, which routes the design
-# again from scratch instead of the stock incremental reroute.
+# Timing is repaired after the tree only. After global routing, hold repair
+# needed 5,905 more buffers, which raised the wire length from 162 to 415 mm
+# and left 995 gcells over capacity (region-12). The stock incremental
+# reroute after that repair ran for over 30 minutes (region-9).
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/region/route_repair.tcl

@@ -58,6 +58,13 @@ switch and output registers and the head and tail flop arrays. The top holds
 about half of its planned cells, because its stations are single register
 stages and no logic was added to reach a size.
 
+## RTL freeze
+
+The RTL is frozen at commit `b01c27c`, the last change to `rtl/`, on which
+both levels were routed. From then on a change to `rtl/` or `macros/` needs
+a reason from a report, a review or a failing test, named in its commit
+message.
+
 ## Layout of the repository
 
 | Folder | Contents |
