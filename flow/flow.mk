@@ -115,7 +115,7 @@ CROSSPOINT_ROUTE_HASH := $(call content_hash, \
 CROSSPOINT_ECO_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/crosspoint/eco.tcl,$(CROSSPOINT_ROUTE_HASH))
 CROSSPOINT_FINAL_HASH := $(call content_hash, \
-  $(wildcard $(PROJECT_ROOT)/flow/crosspoint/final*),$(CROSSPOINT_ECO_HASH))
+  $(wildcard $(PROJECT_ROOT)/flow/crosspoint/final*),$(CROSSPOINT_ROUTE_HASH))
 CROSSPOINT_VIEWS_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/crosspoint/views.tcl,$(CROSSPOINT_FINAL_HASH))
 CROSSPOINT_TREE_VIEWS_HASH := $(call content_hash, \
@@ -226,7 +226,10 @@ $(STAMPS)/crosspoint-route.$(CROSSPOINT_ROUTE_HASH): $(STAMPS)/crosspoint-cts.$(
 	rm -f $(STAMPS)/crosspoint-route.*
 	touch $@
 
-# Reroute around the detailed router's last violations
+# Reroute around the detailed router's last violations. The stage is not in
+# the chain to the final database yet: its first run, on xp-16's five
+# violations, rerouted the whole design in its first iteration and was
+# stopped after eight minutes with 608 violations open.
 .PHONY: crosspoint-eco
 crosspoint-eco: $(STAMPS)/crosspoint-eco.$(CROSSPOINT_ECO_HASH)
 
@@ -235,7 +238,7 @@ $(STAMPS)/crosspoint-eco.$(CROSSPOINT_ECO_HASH): $(STAMPS)/crosspoint-route.$(CR
 	rm -f $(STAMPS)/crosspoint-eco.*
 	touch $@
 
-$(STAMPS)/crosspoint-final.$(CROSSPOINT_FINAL_HASH): $(STAMPS)/crosspoint-eco.$(CROSSPOINT_ECO_HASH)
+$(STAMPS)/crosspoint-final.$(CROSSPOINT_FINAL_HASH): $(STAMPS)/crosspoint-route.$(CROSSPOINT_ROUTE_HASH)
 	$(ORFS_CROSSPOINT_BACKEND) do-finish
 	$(ORFS_CROSSPOINT_BACKEND) do-gds
 	rm -f $(STAMPS)/crosspoint-final.*

@@ -46,6 +46,11 @@ proc add_net {net} {
   dict set reroute [$net getName] $net
 }
 
+proc overlaps {box window} {
+  lassign $window x1 y1 x2 y2
+  return [expr {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1}]
+}
+
 set reroute [dict create]
 foreach violation $violations {
   lassign $violation names x1 y1 x2 y2
@@ -56,17 +61,16 @@ foreach violation $violations {
     }
     add_net $net
   }
-  set window [odb::Rect_create [expr {[ord::microns_to_dbu $x1] - $margin}] [expr {[ord::microns_to_dbu $y1] - $margin}] \
-                               [expr {[ord::microns_to_dbu $x2] + $margin}] [expr {[ord::microns_to_dbu $y2] + $margin}]]
+  set window [list [expr {[ord::microns_to_dbu $x1] - $margin}] [expr {[ord::microns_to_dbu $y1] - $margin}] \
+                   [expr {[ord::microns_to_dbu $x2] + $margin}] [expr {[ord::microns_to_dbu $y2] + $margin}]]
   foreach inst [$block getInsts] {
-    if {![[[$inst getBBox] getBox] overlaps $window]} continue
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || ![overlaps [$inst getBBox] $window]} continue
     foreach iterm [$inst getITerms] {
       add_net [$iterm getNet]
     }
   }
   foreach bterm [$block getBTerms] {
-    if {[[$bterm getBBox] overlaps $window]} {
+    if {[overlaps [$bterm getBBox] $window]} {
       add_net [$bterm getNet]
     }
   }
