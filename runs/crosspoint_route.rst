@@ -155,3 +155,27 @@ passes took about six minutes each. The last violations are rerouted by the
 scripted stage ``crosspoint-eco``, which removes the wires of the nets at
 each violation and of every net with a pin within 3 um of it, and runs the
 router again on the routed database.
+
+
+Detailed routing to 22 iterations (xp-16)
+-----------------------------------------
+
+Xp-15's router was stopped in its 54th iteration, which wrote no database,
+and xp-16 ran detailed routing again from xp-15's global route with the
+iterations capped at 22. It repeated xp-15's counts exactly (the thread
+count was the same, 8) and ended in 71 minutes with the same five
+violations at the inner pair's corner::
+
+    Short          net:inner_rx_data[72]   inst:g_buffer[1].u_buffer.u_sram_high.u_sram  M4
+    Short          net:inner_rx_data[91]   net:inner_tx_data[101]                         M6
+    Short          net:inner_tx_data[98]   net:inner_rx_data[102]                         M6
+    Metal Spacing  net:inner_rx_data[74]   inst:...u_sram_high.u_sram                     M4
+    Metal Spacing  net:inner_tx_data[102]  inst:...u_sram_high.u_sram                     M4
+
+The reroute stage removed the wires of 233 nets within 3 um of them and ran
+the router on the routed database. Its first iteration worked through the
+whole die again and had 608 violations open after eight minutes, so it was
+stopped, and the final stage reads xp-16's route with its five violations.
+A smaller reroute (the violating nets alone, with the router's iterations
+limited to the tiles around them) or a pin plan that keeps the link nets
+away from the register file's corner is the next step.
