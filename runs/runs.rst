@@ -48,7 +48,33 @@ region-6   region        tree         -316.4      n/a        -74.2       n/a    
 region-7   region        tree         -314.9      -4.7       +4.0        n/a        n/a    2,437
 region-8   region        tree         -330.9      -4.8       +4.4        n/a        n/a    2,426
 region-8   region        global rt.   -368.1      -5.0       -36.5       0          n/a    n/a
+xp-15      crosspoint    placement    -10.9       -0.762     -11.3       n/a        n/a    5,345
+xp-15      crosspoint    tree         -8.7        -0.012     -0.1        n/a        n/a    n/a
+xp-15      crosspoint    global rt.   +0.3        n/a        met         0          n/a    n/a
+xp-15      crosspoint    detail rt.   n/a         n/a        n/a         0          n/a    n/a
+xp-16      crosspoint    detail rt.   n/a         n/a        n/a         0          5      6,066
+xp-16      crosspoint    sign-off     -16.5       n/a        -10.8       0          5      5,997
+region-9   region        global rt.   stopped     n/a        n/a         0          n/a    n/a
+region-10  region        tree         -218.2      -4.98      -92.3       n/a        n/a    2,426
+region-10  region        global rt.   stopped     n/a        -91.1       0          n/a    n/a
+region-11  region        global rt.   -182.9      -36.1      +5.0        1,239      n/a    n/a
+region-12  region        global rt.   -182.9      -36.1      +5.0        995        n/a    n/a
+region-13  region        tree         -227.9      -5.51      -112.3      n/a        n/a    2,474
+region-13  region        detail rt.   -141.6      -2.97      -80.0       0          0      n/a
 =========  ============  ===========  ==========  =========  ==========  =========  =====  ===========
+
+From xp-15 on, the crosspoint's inner link pins stand every third track
+and its M6 straps sit mid-period. Xp-15's detailed routing was stopped in
+its 54th iteration without a database, and xp-16 repeated it from the same
+global route, stopping after 22 iterations. Area is from the router's own
+report for xp-16 and from sign-off for its sign-off row, which is the worst
+of all modes and corners of the whole ``signoff run``. From region-10 on,
+the region reads the crosspoint's early views (tree database, placement
+parasitics). The region-10 tree row and the region-13 rows come from the
+separate report sessions (placement parasitics for the tree, extracted
+parasitics after routing), and the region-11 and region-12 rows from the
+repair's own last line. Their overflow is that of the route after the
+repair. Region-13 skips repair after global routing.
 
 The stub run placed a partition of the same ports and register files with
 placeholder logic, to bring the flow up before the RTL was complete. xp-1 and

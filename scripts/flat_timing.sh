@@ -45,6 +45,15 @@ require "$region_run/layout/final.v"
 require "$platform/config.mk"
 require "$platform/lib/NLDM/fakeregfile_64x64.lib"
 [ -z "$edit" ] || require "$edit"
+# Sign-off names its parasitics by the kit's corner
+spef_name() {
+  case $1 in
+    slow) echo SS ;;
+    fast) echo FF ;;
+    typical) echo TT ;;
+  esac
+}
+
 for corner in "$@"; do
   case $corner in
     slow|fast|typical) ;;
@@ -53,8 +62,8 @@ for corner in "$@"; do
   if [ $no_spef = 1 ]; then
     echo "SKIP read_spef at $corner: test run without parasitics (-n)"
   else
-    require "$crosspoint_run/parasitics/$corner.spef"
-    require "$region_run/parasitics/$corner.spef"
+    require "$crosspoint_run/parasitics/$(spef_name $corner).spef"
+    require "$region_run/parasitics/$(spef_name $corner).spef"
   fi
 done
 [ $missing = 0 ] || exit 1
@@ -94,8 +103,8 @@ for corner in "$@"; do
     FLAT_LIBERTY="$liberty $platform/lib/NLDM/fakeregfile_64x64.lib" \
     FLAT_CROSSPOINT_NETLIST=$crosspoint_run/layout/final.v \
     FLAT_REGION_NETLIST=$region_run/layout/final.v \
-    FLAT_CROSSPOINT_SPEF=$crosspoint_run/parasitics/$corner.spef \
-    FLAT_REGION_SPEF=$region_run/parasitics/$corner.spef \
+    FLAT_CROSSPOINT_SPEF=$crosspoint_run/parasitics/$(spef_name $corner).spef \
+    FLAT_REGION_SPEF=$region_run/parasitics/$(spef_name $corner).spef \
     FLAT_NO_SPEF=$no_spef FLAT_EDIT=$edit \
     FLAT_REPORT=$report FLAT_PATHS=$work/${corner}_paths.txt \
     sta -no_splash -threads "$threads" -exit "$root/scripts/flat_timing.tcl" > "$work/$corner.log" 2>&1

@@ -54,6 +54,8 @@ module link_sink
   // ==========================================================================
   // Receiver
   // ==========================================================================
+  localparam int FIRST_EDGES_UNJUDGED = 4;
+
   int     sender_reset_edges = 0;
   int     read_reset_edges   = 0;
   longint edge_count         = 0;
@@ -133,7 +135,9 @@ module link_sink
       end
       if (!write_ready && write_ready_before) board.close_open(LINK);
 
-      if (valid) take_flit(state);
+      // A netlist's outputs hold their power-up state until the first reset
+      // has been applied, so the first edges are not judged.
+      if (valid && edge_count > FIRST_EDGES_UNJUDGED) take_flit(state);
 
       if (!write_ready) begin
         state.clear();

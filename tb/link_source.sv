@@ -51,6 +51,8 @@ module link_source
   // ==========================================================================
   // Sender
   // ==========================================================================
+  localparam int FIRST_EDGES_UNJUDGED = 4;
+
   int     own_reset_edges      = 0;
   int     receiver_reset_edges = 0;
   longint edge_count           = 0;
@@ -193,7 +195,9 @@ module link_source
     end
 
     if (state != null) begin
-      take_credits(state);
+      // A netlist's outputs hold their power-up state until the first reset
+      // has been applied, so the first edges are not judged.
+      if (edge_count > FIRST_EDGES_UNJUDGED) take_credits(state);
 
       if (!own_ready) begin
         valid <= 1'b0;
