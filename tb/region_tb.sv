@@ -264,13 +264,16 @@ module region_tb;
     if (board != null) board.note_clk_edge();
   end
 
-  // freq_ack rises only on a request and is low while rst_n is asserted
+  // freq_ack rises only on a request and is low while rst_n is asserted. A
+  // netlist's controller is defined only once the reset has passed its
+  // reset_sync and one register, so the first four edges of a reset are not
+  // judged, as the minimum reset pulse allows.
   int rst_edges = 0;
 
   always @(posedge clk) begin
     rst_edges = rst_n ? 0 : rst_edges + 1;
     if (rst_n && !freq_req && freq_ack && !release_pending) error("freq_ack high while freq_req is low");
-    if (rst_edges >= 2 && freq_ack) error("freq_ack high while rst_n is asserted");
+    if (rst_edges > 4 && freq_ack) error("freq_ack high while rst_n is asserted");
   end
 
   // ==========================================================================

@@ -1,0 +1,33 @@
+name,figure,value
+crosspoint,bench_column_latency_cycles,9
+crosspoint,bench_port_gbps,128
+crosspoint,bench_row_latency_cycles,8
+crosspoint,cell_area_um2,5997.44
+crosspoint,core_area_um2,16666.7
+crosspoint,die_area_um2,16666.7
+crosspoint,excepted_endpoints,5516
+crosspoint,exceptions,15
+crosspoint,hold_slack_ns,-0.010758
+crosspoint,max_delays_ns,1
+crosspoint,period_ns,1
+crosspoint,power_mw,93.3453
+crosspoint,setup_slack_ns,-0.016462
+crosspoint,synth_cells,33239
+crosspoint,timed_endpoints,54172
+crosspoint,wire_length_um,304974
+region,bench_column_latency_cycles,9
+region,bench_port_gbps,128
+region,bench_row_latency_cycles,8
+region,cell_area_um2,2280.46
+region,core_area_um2,87721.9
+region,die_area_um2,87721.9
+region,excepted_endpoints,352
+region,exceptions,12
+region,hold_slack_ns,-0.099863
+region,max_delays_ns,1
+region,period_ns,1
+region,power_mw,16.2596
+region,setup_slack_ns,-0.139018
+region,synth_cells,7141
+region,timed_endpoints,20966
+region,wire_length_um,135760
