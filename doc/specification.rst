@@ -698,18 +698,21 @@ written are listed in the model folder and became testbench cases.
 The ``signoff`` command checks the testbench on RTL and netlists, coverage,
 mutants, equivalence, clock-domain crossings, timing in every mode and
 corner, and the physical checks. The project's own scripts cover a scan
-shift simulation through every chain, a short four-state simulation in
-Icarus in which no control output is unknown after reset, flat timing across
-both levels, and the targets that the command does not measure. None of
-these has been run yet.
+shift simulation through every chain of both levels, a short four-state
+simulation in Icarus in which no control output is unknown after reset,
+flat timing across both levels with the partition budgets in all four
+placements, the clock trees' insertion delay against their targets, and the
+floorplan targets that the command does not measure. Each of them fails on
+a bad input kept in the tests folder. Their figures are in the runs folder.
 
 10 Status
 =========
 
-The RTL is complete at full size and is not frozen. Both levels are placed
-at 1.0 GHz (runs xp-5 and region-3). The crosspoint's scan chains are
-stitched, its clock trees are built (xp-9) and it is globally routed without
-overflow (xp-14), and the region's tree and global route rest on an assumed
-partition insertion delay (region-8). Detailed routing, GDS, the whole
-sign-off run and flat timing have not been completed at either level. The
-windows in section 6 are derived, and nothing has been signed off.
+The RTL is frozen at commit b01c27c. Both levels are routed and streamed to
+GDS (runs xp-16 and region-13), and the whole sign-off run has been made at
+both levels in every mode. Nothing is signed off. The open items are listed
+with their figures in the sign-off pending list, and the largest are the
+power grid's bottom VSS rail at both levels, the region's clock branches to
+the north and south stations (hold at the fast corner), five routing
+violations at the crosspoint's inner register file pair, and one
+gate-level run of the neighbor reset test.

@@ -13,43 +13,50 @@ afterwards.
 
 The design is built at two levels: the `crosspoint` partition (one netlist,
 placed four times, 10 SRAMs each) and the `router_region` top. It is **not
-signed off**. Both levels are placed at 1.0 GHz. The crosspoint has its scan
-chains and clock trees and is globally routed without overflow; the region's
-tree and global route rest on an assumed partition insertion delay. Detailed
-routing, GDS, the full sign-off run and flat timing are still to come.
+signed off**. Both levels are routed and streamed to GDS at 1.0 GHz, and
+the whole `signoff run` has been made at both levels in every mode
+(crosspoint: func, func_pair, shift; region: func, shift). The crosspoint
+passes 20 checks and fails 7, the region passes 21 and fails 8. Every miss
+is listed with its figure in `signoff/pending` and summarised under
+"Open items" below.
 
-![Crosspoint floorplan at placement: SRAM pairs at their inputs' edges around kept pin channels](doc/images/crosspoint_place.png)
+![Routed crosspoint (run xp-16)](doc/images/crosspoint_route.png)
+
+![Routed region with its four partitions (run region-13)](doc/images/region_route.png)
 
 ## Targets and measured results
 
 The table gives each target of the specification against the figure
-measured so far, with the run that gave it. Placement figures are at the slow
-corner with scan flops, clock gates, 5% derates, the locked uncertainty and
-ideal clocks, before any clock tree or extracted parasitics, so they are
-estimates of the final timing.
+measured, with the run that gave it. Sign-off figures are the worst over
+every mode and corner of the whole run, with extracted parasitics, 5%
+derates and the locked uncertainty. The region was built against the
+crosspoint's early views (tree database, placement parasitics) and signed
+off against its routed views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Port throughput | 128 Gb/s per direction | 128 Gb/s on the lowest of 12 ports | `test=workload`, `make test` |
 | Row latency from E0 | at most 8 cycles | 8 | `test=row_latency`, `make test` |
 | Column latency from E0 | at most 9 cycles | 9 | `test=column_latency`, `make test` |
-| Crosspoint cells | about 23,000 (`NUM_VCS` 2 to 4) | 33,249 at `NUM_VCS` = 2 | xp-5 synthesis |
-| Top's own cells | about 14,000 | 7,141 | region-3 synthesis |
-| Crosspoint setup at 1.0 GHz, SS | WNS >= 0 | -1.2 ps (placed, ideal clocks) | xp-5 placement |
-| Region setup at 1.0 GHz, SS | WNS >= 0 | +110.2 ps (placed, ideal clocks) | region-3 placement |
-| Hold, FF | >= 0 | crosspoint +0.6 ps after the tree; region -36.5 ps at global route | xp-9, region-8 |
-| Crosspoint setup after the tree | WNS >= 0 | +0.7 ps (two-corner flow session, no extraction) | xp-9 |
-| Crosspoint clock insertion | one target for all four trees | 297 to 301 ps mean at SS, skew 6 to 86 ps | xp-9, `scripts/clock_report.tcl` |
-| Crosspoint global route | no overflow | 0 overflowing gcells | xp-14 |
-| Region setup at global route | WNS >= 0 | -368.1 ps (assumed partition insertion delay) | region-8 |
-| Partition utilization | 48% | 46.1% placed | xp-5 placement |
-| Row channel | at most 12 um | 10.9 um | region-3 floorplan |
-| Region outline | about 1.1 wide as tall | 310.6 x 282.4 um (1.10) | region-3 floorplan |
-| SLVT share | at most 32% of cells | crosspoint 5.0%, top 1.2% (placed) | xp-5, region-3, `make check-floorplan` |
-| Coverage | 90% lines and branches | region 99.1% / 98.8%, crosspoint 99.6% / 99.4% | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | region 27 and 18, crosspoint 28 and 20 | `make test` |
-| Static IR drop | 3% (1% partition, 2% top) | not measured yet | |
-| Flat timing with parasitics | met at both levels | not run yet | |
+| Crosspoint cells | about 23,000 (`NUM_VCS` 2 to 4) | 33,239 synthesised, 30,444 logic cells, at `NUM_VCS` = 2 | xp-16 sign-off |
+| Top's own cells | about 14,000 | 7,141 synthesised, 6,948 logic cells | region-13 sign-off |
+| Crosspoint setup, SS | WNS >= 0 | -3.9 ps func, -16.5 ps func_pair | xp-16 sign-off |
+| Crosspoint hold | >= 0 | +4.4 ps func (FF), -10.8 ps func_pair (FF) | xp-16 sign-off |
+| Region setup, SS | WNS >= 0 | -139.0 ps, on the scan ports in func mode | region-13 sign-off |
+| Region hold | >= 0 | -99.9 ps (FF), partition outputs into the north and south stations | region-13 sign-off |
+| Crosspoint clock insertion | one target for all four trees (300 ps SS) | 281 to 290 ps mean at SS, skew 71 ps | xp-16 sign-off |
+| Port register skew | 5% of the period or 30 ps | crosspoint 39.9 ps (passes), region 74.7 ps (fails) | xp-16, region-13 sign-off |
+| Detailed routing | no violation | crosspoint 5, region 0 | xp-16, region-13 |
+| DRC (flow deck) | no marker beyond a stock block's | 0 at both levels | xp-16, region-13 sign-off |
+| Partition utilization | 48% | 46.1% placed, 50.4% routed | xp-15 placement, xp-16 sign-off |
+| Row channel | at most 12 um | 10.9 um | region-13 floorplan |
+| Region outline | about 1.1 wide as tall | 310.6 x 282.4 um (1.10) | region-13 |
+| SLVT share | at most 32% of cells | crosspoint 5.0%, top 1.2% (placed) | xp-15, region-3, `make check-floorplan` |
+| Coverage | 90% lines and branches | crosspoint 99.6% / 99.4%, region 99.1% / 98.8% | xp-16, region-13 sign-off |
+| Mutants | 85% of 30, 70% of 20 control | crosspoint 93.3% and 100% | xp-16 sign-off |
+| Static IR drop | 1% partition, 2% top | crosspoint 3.31% VDD, region 5.16% VDD; VSS not judged (bottom rail open) | xp-16, region-13 sign-off |
+| Power at the workload | none set | crosspoint 93.3 mW (67.2 mW of it register files), top's own 16.3 mW | xp-16, region-13 sign-off |
+| Flat timing with parasitics | met at both levels | see `runs/flat_timing.txt` | `make flat-timing` |
 
 The crosspoint is 1.45 times its planned size although `NUM_VCS` is at its
 smallest accepted value. Its 7,939 flops are mostly flit storage: three
@@ -57,6 +64,37 @@ smallest accepted value. Its 7,939 flops are mostly flit storage: three
 switch and output registers and the head and tail flop arrays. The top holds
 about half of its planned cells, because its stations are single register
 stages and no logic was added to reach a size.
+
+## Open items
+
+Each row of `signoff/pending` is one of these.
+
+- Gate-level simulation (both levels). The first runs failed within 7 ns on
+  outputs that still held their power-up state. The bench now leaves the
+  first four edges of each link and of a reset unjudged. At the crosspoint,
+  `test=reset_neighbor` still fails at every start: a credit reaches
+  `nw_north` two edges into that neighbor's reset, which the RTL does not
+  show.
+- Power grid (both levels). The bottom row's VSS rail has no via to the
+  grid, so VSS is not in one piece, and VDD drops 3.31% in the crosspoint
+  (1% allowed) and 5.16% at the top (2% allowed).
+- Crosspoint routing. Five violations, two of them M6 shorts that LVS
+  also reports, remain at the corner of the inner register file pair.
+- Crosspoint timing. Setup misses by 3.9 ps (func) and 16.5 ps (func_pair) in
+  the bypass VC decode, hold by 10.8 ps in func_pair into a Gray pointer's
+  synchroniser, and 39 pins of one 128-load net exceed the fast library's
+  320 ps slew.
+- Region clock tree. The branches to the north and south stations cross a
+  partition on M7 with no buffer, so those registers are late, more so at
+  the fast corner. Hold misses by up to 99.9 ps and port skew reaches
+  74.7 ps. Repairing hold after routing needed 5,905 buffers that did not
+  route (region-12).
+- Region scan ports. In func mode they are timed at 700 ps outside, which
+  the east-end scan pins cannot meet (-139.0 ps), and the stations' scan
+  inputs reach 893 ps of slew.
+- Levels. The region's `levels` check needs a passing crosspoint run.
+- The reroute stage for the crosspoint's last violations is not in the
+  flow's chain yet (`crosspoint-eco`, see `runs/crosspoint_route.rst`).
 
 ## RTL freeze
 
