@@ -93,6 +93,11 @@ The runs that decided something have a record of their own:
   not registered at the pins, so the split moved from 700/300 ps to
   450/550 ps on inputs and 750/250 ps on outputs.
 - Crosspoint timing and size (xp-5): report excerpts and the worst paths.
+- First whole sign-off runs of both levels (xp-16, region-13): verdicts,
+  excerpts of the misses, and the gate-level simulation.
+- Crosspoint routing (xp-10 to xp-16) and region routing (region-8 to
+  region-13): congestion, the pin plan at the inner edge, and the region's
+  clock branches over the partitions.
 - Region timing (region-1 to region-3): report excerpts. In region-1
   ``scan_en`` fed 2,980 flops across the top and missed by 488 ps when timed
   at 1 GHz. It is timed only in shift mode now, at 100 MHz.
