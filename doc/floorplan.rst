@@ -236,6 +236,12 @@ top, the vias between M6 and M7 and between M8 and M9 have their cuts spread
 to 0.078 and 0.114 um, because the stock via arrays break the deck's V6 and
 V8 spacing rules.
 
+The grid generator places no via on the VSS rail that runs along the die's
+bottom edge, at either level, so that rail and the cells on it are cut off
+from the grid (runs xp-16 and region-13). The grid must be given a
+connection there, which is still open. The region's bumps are taken 50 um
+apart on each rail, on the M8 and M9 straps.
+
 8 Clock Trees
 =============
 
@@ -275,11 +281,20 @@ the partitions' ``clk`` pins on their inner edges, the row clock pins of each
 pair, the spine, and the north and south stations over M7. The top's own
 registers are delayed to match the partitions' registers.
 
-Until the routed views exist the top is placed against the placed
-partition's abstract, whose Liberty view is written with its clock tree
-latency set to zero. Before the tree that latency is only the delay of
-unbuffered clock gates (about 400 ps), which a top with ideal clocks would
-take off every arc. Top timing at placement is therefore an estimate.
+Until the routed views exist the top is built against the partition's
+early views, written from its clock tree database with placement
+parasitics, whose insertion delay is 319.6 ps at the slow corner and
+214.6 ps at the fast one (run xp-15). Before the tree exists it uses the
+placed abstract with an assumed insertion delay of 300 and 180 ps.
+
+The branches of the top's tree that reach the north and south stations run
+over a partition on M7, where no buffer can stand, about 125 um from their
+fourth-level driver in the spine. At the fast corner their wire delay does
+not shrink with the cells, so those stations are clocked up to 185 ps after
+the mean arrival, against 54 ps at the slow corner at which the tree is
+balanced (run region-11). Buffering the tree every 60 um did not reach
+them. Those stations need leaves driven from within their band, fed through
+the row channel, which is still open.
 
 9 Timing Modes
 ==============
