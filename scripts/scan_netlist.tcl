@@ -9,9 +9,11 @@ if {[info exists ::env(SCAN_EDIT)] && $::env(SCAN_EDIT) ne ""} {
 
 # Taps, fill and decaps have no logic and no model.
 set physical {}
-foreach master [[lindex [[ord::get_db] getLibs] 0] getMasters] {
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-    lappend physical [$master getName]
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
   }
 }
 write_verilog -remove_cells $physical $::env(SCAN_NETLIST)

@@ -1,0 +1,51 @@
+.. ===========================================================================
+.. flat_timing.rst  Flat timing of both routed levels
+.. ===========================================================================
+
+Flat Timing of Both Levels
+==========================
+
+``make flat-timing`` linked the routed region of run region-13 with four
+copies of the routed crosspoint of run xp-16, read sign-off's extracted
+parasitics of both levels (each crosspoint's under its instance), and timed
+func mode at the slow corner. Its case with one pair input delayed by
+400 ps failed as it must::
+
+    FAIL budget u_xp_ne west_rx setup: 1 of 132 pins miss, worst u_xp_ne/west_rx_valid by 233.3 ps
+
+The slow corner's slack by clock group, in ps, was::
+
+    group                   setup WNS    setup TNS   misses   hold WNS     hold TNS   misses
+    clk                        -148.7      -2469.9       33      -47.1      -5797.8      466
+    clk_east                     -0.9         -0.9        1       -0.1         -0.1        1
+    clk_north                  -112.6       -162.8        2       22.9          0.0        0
+    clk_south                  -115.0       -187.7        2       31.2          0.0        0
+    clk_west                   -109.8       -308.6        6       30.6          0.0        0
+    hclk                        457.0          0.0        0       32.4          0.0        0
+
+The cause of most misses is the balance of the two levels. Flat, the
+partitions' ``clk`` registers are clocked at 458 to 465 ps and the top's own
+at 527 ps, because the top was balanced against the crosspoint's early
+views (319.6 ps of insertion) while the routed crosspoint has 281 ps. The
+top's late registers then miss hold on every partition output (``tx``,
+credits, ``ctrl_out``), and the partitions' inputs from the top miss setup
+by up to 55 ps. The region must be built again on the routed views, which
+the flow does once they exist. The budget table of the four placements
+(margin in ps, negative where missed) begins::
+
+    mean clock arrival at the top's own registers: clk 527.4, clk_east 411.6, clk_north 402.6, clk_west 405.3, clk_south 402.1
+    partition ports          clock          mean   pins      setup       hold  verdict
+    u_xp_nw   outer_rx       clk_north     369.1    133      211.2       87.4  holds
+    u_xp_nw   outer_credit   clk_north     369.1      2      669.6      -44.9  missed
+    u_xp_nw   inner_rx       clk           460.9    133      156.7       78.9  holds
+    u_xp_nw   device_rx      clk           460.9    133      -16.4       -9.4  missed
+    u_xp_nw   tx             clk           460.9    660      232.2     -151.2  missed
+    u_xp_se   inner_rx       clk           458.3    133      -54.6       78.1  missed
+
+Of the 14 port groups, 5 hold their budget in every placement (outer_rx,
+west_rx, east_rx, device_credit, ctrl_in) and 9 miss in at least one. The
+row and column link stages between the levels met setup by at least 202 ps
+at this corner, and 9 of the 28 stages, all of them from a partition's
+output into a top register, missed hold by 9.7 to 45.0 ps, for the same
+cause. The fast and typical corners were not complete when this record was
+written.
