@@ -71,10 +71,16 @@ Each row of `signoff/pending` is one of these.
 
 - Gate-level simulation (both levels). The first runs failed within 7 ns on
   outputs that still held their power-up state. The bench now leaves the
-  first four edges of each link and of a reset unjudged. At the crosspoint,
-  `test=reset_neighbor` still fails at every start: a credit reaches
-  `nw_north` two edges into that neighbor's reset, which the RTL does not
-  show.
+  first four edges of each link and of a reset unjudged. Twenty of the 22
+  runs of each level then pass. `test=reset_neighbor` still fails at every
+  start at both levels: a credit reaches `nw_north` two edges into that
+  neighbor's reset, which the RTL run does not show. The cause has not been
+  found yet.
+- Clock balance between the levels. The top was balanced to the early
+  views' insertion delay (319.6 ps) and the routed crosspoint has 281 ps,
+  so flat timing puts the top's registers 67 ps after the partitions'. The
+  region must be built again on the routed views, which `make` does once
+  they exist.
 - Power grid (both levels). The bottom row's VSS rail has no via to the
   grid, so VSS is not in one piece, and VDD drops 3.31% in the crosspoint
   (1% allowed) and 5.16% at the top (2% allowed).
