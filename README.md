@@ -31,7 +31,10 @@ measured, with the run that gave it. Sign-off figures are the worst over
 every mode and corner of the whole run, with extracted parasitics, 5%
 derates and the locked uncertainty. The region was built against the
 crosspoint's early views (tree database, placement parasitics) and signed
-off against its routed views.
+off against its routed views. The runs were made from the RTL of commit
+`b01c27c` and the flow scripts of commit `c9f52ba`, with the final stages'
+drop setting of `40d4b0d`; the bench change of `0330531` came after the
+whole sign-off runs and was checked by `make test` and the gate-level check.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
