@@ -47,5 +47,12 @@ west_rx, east_rx, device_credit, ctrl_in) and 9 miss in at least one. The
 row and column link stages between the levels met setup by at least 202 ps
 at this corner, and 9 of the 28 stages, all of them from a partition's
 output into a top register, missed hold by 9.7 to 45.0 ps, for the same
-cause. The fast and typical corners were not complete when this record was
-written.
+cause. The fast and typical corners gave, in ps::
+
+    corner    clk setup WNS   clk hold WNS   clk hold misses
+    fast             -4.8         -114.1              1482
+    typical         -59.7          -89.0               889
+
+Hold at the fast corner is worst, as in the region's own sign-off run
+(-99.9 ps), since the late branches to the stations add more at that
+corner.

@@ -169,9 +169,9 @@ input named in the table.
 | Target | What it checks | Result | Bad input that fails |
 |---|---|---|---|
 | `check-floorplan`, `check-final-floorplan` | utilization, macros, channels, pins, layers, scan, supplies, SLVT share, on the placed or the finished databases | placed crosspoint passes in CI (46.1%, SLVT 5.0%); on the finished databases the layer scan of the routed wires did not end within 15 minutes and was stopped | `tests/cases/floorplan_broken.tcl` |
-| `check-scan`, `check-region-scan` | a pattern shifted through every chain of one or both levels (Icarus) | crosspoint passes on the final netlist; the region's 38 chains passed on the placed and tree databases, not yet run on the final one | `tests/cases/scan_broken.tcl`, `scan_broken_region.tcl` |
+| `check-scan`, `check-region-scan` | a pattern shifted through every chain of one or both levels (Icarus) | both pass on the final netlists (38 chains through both levels) | `tests/cases/scan_broken.tcl`, `scan_broken_region.tcl` |
 | `check-clocks` | each tree's mean insertion against its target, top registers against partition registers | fails: crosspoint means 281 to 290 ps against 300 ps; the top's registers 8 to 21 ps after the partitions' | `tests/cases/clock_late.tcl` |
-| `flat-timing` | both levels flat with extracted parasitics, link stages, partition budgets in all four placements | fails at the slow corner (`runs/flat_timing.rst`): the top's registers are 67 ps later than the partitions' | `tests/cases/flat_timing_late_input.tcl` |
+| `flat-timing` | both levels flat with extracted parasitics, link stages, partition budgets in all four placements | fails at all three corners (`runs/flat_timing.rst`), hold down to -114.1 ps at the fast one: the top's registers are 67 ps later than the partitions' | `tests/cases/flat_timing_late_input.tcl` |
 | `four-state` | no control output unknown after reset (Icarus) | passes in CI | the bench's no-reset case |
 
 `make model` runs the Murphi models outside CI.
