@@ -28,3 +28,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 140.292 x 118.800 um at 48% utilization, within 1%
+
+[[goal]]
+figure = "die_area_um2"
+max = 16834

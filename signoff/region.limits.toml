@@ -89,3 +89,9 @@ max = 8
 [[goal]]
 figure = "bench_max_column_latency_cycles"
 max = 9
+
+# Outline at RTL freeze: 310.608 x 282.420 um, four partitions, channels and bands, within 1%
+
+[[goal]]
+figure = "die_area_um2"
+max = 88600
