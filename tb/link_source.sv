@@ -53,6 +53,20 @@ module link_source
   // ==========================================================================
   localparam int FIRST_EDGES_UNJUDGED = 4;
 
+  // Reset against clock edge
+  // A reset that changes in the time step of a clock edge reaches the
+  // synchronized stations one edge later than it reaches this model, so the
+  // edge counts below would be off by one. Such a tie is a fault of the test.
+  realtime edge_ns         = -1.0;
+  realtime reset_change_ns = -1.0;
+
+  always @(rst_n) begin
+    reset_change_ns = $realtime;
+    if ($realtime > 0.0 && $realtime == edge_ns) begin
+      error($sformatf("%s: sender reset changes on a clock edge", LINK_NAME[LINK]));
+    end
+  end
+
   int     own_reset_edges      = 0;
   int     receiver_reset_edges = 0;
   longint edge_count           = 0;
@@ -181,6 +195,11 @@ module link_source
     source_state state;
     int          channel;
     state = source[LINK];
+
+    edge_ns = $realtime;
+    if ($realtime > 0.0 && $realtime == reset_change_ns) begin
+      error($sformatf("%s: sender reset changes on a clock edge", LINK_NAME[LINK]));
+    end
 
     own_reset_edges      = rst_n ? 0 : own_reset_edges + 1;
     receiver_reset_edges = receiver_rst_n ? 0 : receiver_reset_edges + 1;
