@@ -88,6 +88,13 @@ if {![info exists ::env(TIMING_VIEW)]} {
 }
 set_load 4 [all_outputs]
 
+# Repair in the flow splits nets above 32 loads. A 128-load decode net broke
+# the fast library's 320 ps slew limit after routing, though repair had met
+# it on estimated wires.
+if {$mode eq "merged"} {
+  set_max_fanout 32 [current_design]
+}
+
 # ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
@@ -194,6 +201,10 @@ set_false_path -hold -from $strap_ports ;# static, so no hold check
 # Clock domain crossings
 # ------------------------------------------------------------------------------
 
+# The flow's merged mode keeps hold timed on every crossing below. In
+# func_pair the row clocks are clk itself, so a pair's pointer and head-tail
+# paths are ordinary same-clock paths there, and repair must see them.
+
 # Names of the clocks that reach a register, none for other cells
 proc register_clocks {cell} {
   set clocks {}
@@ -227,7 +238,9 @@ dict for {clock pins} [data_pins_by_clock [get_cells -hierarchical *.stage*]] {
   # The bound keeps each bit's skew under one destination cycle, so a sampled
   # Gray pointer is never more than one step off.
   set_max_delay 1000 -ignore_clock_latency -from $sources -to $pins
-  set_false_path -hold -from $sources -to $pins ;# unrelated clocks, no hold check
+  if {$mode ne "merged"} {
+    set_false_path -hold -from $sources -to $pins ;# unrelated clocks, no hold check
+  }
 }
 
 # Window values cross as held data into the handshake_sync destination.
@@ -236,7 +249,9 @@ dict for {clock pins} [data_pins_by_clock [get_cells -hierarchical *.dest_data*]
   # The destination loads only after the request has passed two flops, so the
   # held value has a full cycle to settle.
   set_max_delay 1000 -ignore_clock_latency -from $sources -to $pins
-  set_false_path -hold -from $sources -to $pins ;# unrelated clocks, no hold check
+  if {$mode ne "merged"} {
+    set_false_path -hold -from $sources -to $pins ;# unrelated clocks, no hold check
+  }
 }
 
 # Head and tail bits are read from the flop array beside the register files
@@ -250,4 +265,6 @@ foreach cell [get_cells -hierarchical *.head_tail_array*] {
 # A read follows the synchronized write pointer, so the bits have been
 # stable for two cycles when they are read.
 set_max_delay 1000 -ignore_clock_latency -from $head_tail_cells -to [get_clocks clk]
-set_false_path -hold -from $head_tail_cells -to [get_clocks clk] ;# unrelated clocks, no hold check
+if {$mode ne "merged"} {
+  set_false_path -hold -from $head_tail_cells -to [get_clocks clk] ;# unrelated clocks, no hold check
+}

@@ -12,5 +12,8 @@ export MACRO_ROWS_HALO_X    = 0.5
 export MACRO_ROWS_HALO_Y    = 0.54
 export MAX_ROUTING_LAYER    = M6
 export HOLD_SLACK_MARGIN    = 10
-export SETUP_SLACK_MARGIN   = 0
+
+# Sign-off's extraction read setup 4 to 17 ps worse than the flow's global
+# route estimate (xp-16), so repair leaves 20 ps.
+export SETUP_SLACK_MARGIN   = 20
 

@@ -62,7 +62,7 @@ proc place_sram {inst x y orientation} {
 
 # Outer and inner pairs face their pins across the channel, so the left
 # macro is mirrored.
-foreach {buffer left y} [list outer $outer_left $top_y device $device_left $top_y inner $inner_left 0] {
+foreach {buffer left y} [list outer $outer_left $top_y device $device_left $top_y inner $inner_left $inner_y] {
   lassign [lsort -integer -index 0 [dict get $pairs $buffer]] low high
   place_sram [lindex $low 1]  $left $y MY
   place_sram [lindex $high 1] [expr {$left + $sram_width + $pair_channel}] $y R0

@@ -20,10 +20,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
-# The M6 pairs sit mid-period (2.364 um from each edge), which leaves the
+# The M6 pairs sit mid-period (2.364 um from each die edge), which leaves the
 # link pins on the outer and inner edges a band of 36 free M6 tracks to turn
-# sideways in.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.364
+# sideways in. The offset counts from the core, which stands 0.54 um inside.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.824
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -32,7 +32,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Register files
 # ------------------------------------------------------------------------------
 
-# Their supplies are M4 bars, reached from the core grid's M5 straps.
+# Their supplies are eighteen M4 bars each. A wide M5 pair over the middle
+# of each file gives every bar a seven-cut via to the M6 straps. Through the
+# core grid's single 0.12 um strap, one two-cut via carried a file's 1.7 mA,
+# and the drop reached 1.5% (xp-17 placement).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -orient {R0 MY} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid sram -layer M5 -width 0.408 -spacing 0.096 -pitch 8.0 -offset 3.724
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

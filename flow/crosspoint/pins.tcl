@@ -54,7 +54,7 @@ proc bus_pins {name width} {
 # Places pins one after the other from start, every step um, on tracks of the
 # edge's layer: M5 on the outer and inner edges, M4 on the row edges.
 proc place_edge {pins edge start step} {
-  global core_width core_height track_offset track_pitch strap_pitch strap_low strap_high
+  global die_width die_height track_offset track_pitch strap_pitch strap_low strap_high
   set position [expr {$track_offset + ceil(($start - $track_offset) / $track_pitch) * $track_pitch}]
   foreach pin $pins {
     if {$edge in {top bottom}} {
@@ -63,10 +63,10 @@ proc place_edge {pins edge start step} {
       }
     }
     switch $edge {
-      top    { set layer M5; set location [list $position $core_height]; set size {0.024 0.2} }
+      top    { set layer M5; set location [list $position $die_height]; set size {0.024 0.2} }
       bottom { set layer M5; set location [list $position 0];            set size {0.024 0.2} }
       west   { set layer M4; set location [list 0 $position];            set size {0.2 0.024} }
-      east   { set layer M4; set location [list $core_width $position];  set size {0.2 0.024} }
+      east   { set layer M4; set location [list $die_width $position];   set size {0.2 0.024} }
     }
     place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
     set position [expr {$position + $step}]

@@ -5,7 +5,8 @@
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/crosspoint/route_layers.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 
-# The router cleared all but five violations by its 21st iteration, and
-# from the 49th on an iteration took six to ten minutes without a gain
-# (xp-15). It stops after 22, and the reroute stage takes the rest.
-export DETAILED_ROUTE_END_ITERATION = 22
+# With the inner pair on the edge, the router cleared all but five
+# violations by its 21st iteration, and from the 49th on an iteration took
+# six to ten minutes without a gain (xp-15). A run that has not converged by
+# the 30th is stopped there.
+export DETAILED_ROUTE_END_ITERATION = 30
