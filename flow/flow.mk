@@ -23,8 +23,10 @@ REGION_SOURCES     ?= $(PROJECT_ROOT)/rtl/router_pkg.sv \
 # Outlines
 # ------------------------------------------------------------------------------
 
+# The crosspoint's core stands two rows inside the top and bottom edges, so
+# that the edge rails reach their straps clear of the M5 link pins.
 CROSSPOINT_DIE_AREA  ?= 0 0 140.292 118.8
-CROSSPOINT_CORE_AREA ?= 0 0 140.292 118.8
+CROSSPOINT_CORE_AREA ?= 0 0.54 140.292 118.26
 
 REGION_DIE_AREA  ?= 0 0 310.608 282.42
 REGION_CORE_AREA ?= 0 0 310.608 282.42
@@ -370,25 +372,63 @@ $(STAMPS)/region-views.$(REGION_VIEWS_HASH): $(STAMPS)/region-final.$(REGION_FIN
 	rm -f $(STAMPS)/region-views.*
 	touch $@
 
-# Hand-off set of each level: GDS, LEF, Liberty by corner, netlist, SPEF and
-# the SDC
-HANDOFF = $(PROJECT_ROOT)/build/handoff
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
 
-.PHONY: handoff
-handoff: crosspoint-views region-views
+# Every view is taken from the final databases of both levels. The region's
+# views are made by a second make, because the crosspoint views that the
+# region reads are chosen when make starts.
+HANDOFF          ?= $(PROJECT_ROOT)/build/handoff
+CROSSPOINT_MODES  = func func_pair shift
+REGION_MODES      = func shift
+VIEW_CORNERS      = slow fast typical
+
+HANDOFF_VIEWS = router_region.gds crosspoint.lef router_region.lef crosspoint.v router_region.v \
+                $(foreach corner,$(VIEW_CORNERS),crosspoint_$(corner).lib router_region_$(corner).lib) \
+                $(foreach corner,$(VIEW_CORNERS),crosspoint_$(corner).spef router_region_$(corner).spef) \
+                $(foreach mode,$(CROSSPOINT_MODES),crosspoint_$(mode).sdc) \
+                $(foreach mode,$(REGION_MODES),router_region_$(mode).sdc)
+
+.PHONY: handoff handoff-views
+handoff:
+	$(MAKE) --no-print-directory crosspoint-views
+	$(MAKE) --no-print-directory region-views
+	$(MAKE) --no-print-directory handoff-views
+
+# The crosspoint's LEF is the region's copy, with which the region was routed
+# and streamed.
+handoff-views:
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/crosspoint $(HANDOFF)/router_region
-	cp $(CROSSPOINT_RESULTS)/6_final.gds $(HANDOFF)/crosspoint/crosspoint.gds
-	cp $(CROSSPOINT_RESULTS)/6_final.v $(HANDOFF)/crosspoint/crosspoint.v
-	cp $(CROSSPOINT_RESULTS)/6_final.spef $(HANDOFF)/crosspoint/crosspoint.spef
-	cp $(CROSSPOINT_VIEWS)/crosspoint.lef $(CROSSPOINT_VIEWS)/crosspoint_*.lib $(HANDOFF)/crosspoint/
-	cp $(PROJECT_ROOT)/constraints/crosspoint.sdc $(HANDOFF)/crosspoint/
-	cp $(REGION_RESULTS)/6_final.gds $(HANDOFF)/router_region/router_region.gds
-	cp $(REGION_RESULTS)/6_final.v $(HANDOFF)/router_region/router_region.v
-	cp $(REGION_RESULTS)/6_final.spef $(HANDOFF)/router_region/router_region.spef
-	cp $(REGION_VIEWS)/router_region.lef $(REGION_VIEWS)/router_region_*.lib $(HANDOFF)/router_region/
-	cp $(PROJECT_ROOT)/constraints/region.sdc $(HANDOFF)/router_region/
-	ls -l $(HANDOFF)/*
+	mkdir -p $(HANDOFF)
+	cp $(REGION_RESULTS)/6_final.gds $(HANDOFF)/router_region.gds
+	cp $(REGION_PARTITION_VIEWS)/crosspoint.lef $(REGION_VIEWS)/router_region.lef $(HANDOFF)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(CROSSPOINT_VIEWS)/crosspoint_$(corner).lib) $(HANDOFF)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(REGION_VIEWS)/router_region_$(corner).lib) $(HANDOFF)/
+	cp $(CROSSPOINT_RESULTS)/6_final.v $(HANDOFF)/crosspoint.v
+	cp $(REGION_RESULTS)/6_final.v $(HANDOFF)/router_region.v
+
+	$(ORFS_CROSSPOINT_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/handoff_spef.tcl \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_NAME=crosspoint RUN_LOG_NAME_STEM=7_1_handoff_spef
+	for mode in $(CROSSPOINT_MODES); do \
+	  $(ORFS_CROSSPOINT_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/handoff_sdc.tcl CROSSPOINT_MODE=$$mode \
+	    HANDOFF_DIR=$(HANDOFF) HANDOFF_NAME=crosspoint HANDOFF_MODE=$$mode \
+	    RUN_LOG_NAME_STEM=7_2_handoff_sdc_$$mode || exit 1; \
+	done
+	$(ORFS_REGION_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/handoff_spef.tcl \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_NAME=router_region RUN_LOG_NAME_STEM=7_1_handoff_spef
+	for mode in $(REGION_MODES); do \
+	  $(ORFS_REGION_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/handoff_sdc.tcl REGION_MODE=$$mode \
+	    HANDOFF_DIR=$(HANDOFF) HANDOFF_NAME=router_region HANDOFF_MODE=$$mode \
+	    RUN_LOG_NAME_STEM=7_2_handoff_sdc_$$mode || exit 1; \
+	done
+
+	@status=0; for view in $(HANDOFF_VIEWS); do \
+	  if [ ! -s $(HANDOFF)/$$view ]; then echo "handoff: $$view is missing or empty"; status=1; fi; \
+	done; exit $$status
+	klayout -b -rd gds=$(HANDOFF)/router_region.gds -rd partition=crosspoint -rd copies=4 \
+	  -r $(PROJECT_ROOT)/flow/handoff_gds.py
+	ls -l $(HANDOFF)
 
 # ------------------------------------------------------------------------------
 # Pictures
@@ -440,8 +480,12 @@ region-route-image: region-final
 # Floorplan check
 # ------------------------------------------------------------------------------
 
+# The check reads every wire of a routed database in well under a minute. The
+# time limit makes a check that hangs fail instead of holding up the others.
+CHECK_FLOORPLAN_LIMIT ?= 900
+
 check_floorplan = cd $(PROJECT_ROOT) && CHECK_DATABASE=$(1) CHECK_TARGETS=$(2) $(if $(3),CHECK_EDIT=$(3)) \
-                  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+                  timeout $(CHECK_FLOORPLAN_LIMIT) $(OPENROAD) -no_splash -threads 1 -exit scripts/check_floorplan.tcl
 
 # The broken case must fail, or the check has gone blind.
 .PHONY: check-floorplan check-region-floorplan
@@ -456,11 +500,22 @@ check-floorplan: crosspoint-place
 check-region-floorplan: region-place
 	$(call check_floorplan,$(REGION_PLACED),flow/region/targets.tcl)
 
-# The same targets on the finished databases of both levels
+# The same targets on the finished databases of both levels. Both levels are
+# checked before the result is given, and a crosspoint with one signal and one
+# supply wire on M7 must fail.
 .PHONY: check-final-floorplan
 check-final-floorplan: crosspoint-final region-final
-	$(call check_floorplan,$(CROSSPOINT_FINAL),flow/crosspoint/targets.tcl)
-	$(call check_floorplan,$(REGION_FINAL),flow/region/targets.tcl)
+	@status=0; \
+	$(call check_floorplan,$(CROSSPOINT_FINAL),flow/crosspoint/targets.tcl) || status=1; \
+	$(call check_floorplan,$(REGION_FINAL),flow/region/targets.tcl) || status=1; \
+	if $(call check_floorplan,$(CROSSPOINT_FINAL),flow/crosspoint/targets.tcl,tests/cases/route_layers_broken.tcl) \
+	  > $(FLOW_BUILD)/check_final_floorplan_broken.log; then \
+	  echo "check_floorplan passed wires above the top layers"; status=1; \
+	elif ! grep '^FAIL .* is routed on M7' $(FLOW_BUILD)/check_final_floorplan_broken.log || \
+	     ! grep '^FAIL .* supply wire on M7' $(FLOW_BUILD)/check_final_floorplan_broken.log; then \
+	  echo "check_floorplan failed the broken layers without naming them"; status=1; \
+	fi; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Scan shift and clock trees
@@ -491,30 +546,30 @@ check-region-scan: region-final crosspoint-final
 	grep '^FAIL' $(FLOW_BUILD)/scan_shift_region_broken.log
 
 # Insertion delay and skew of each tree on the routed databases, one corner a
-# run. The crosspoint's trees are held to their 300 ps target, and the top's
-# registers to the partitions' registers, both within 10 ps at the slow
-# corner. A clock made 40 ps late must fail.
-CLOCK_CHECK = CLOCK_TARGET=300 CLOCK_TOLERANCE=10
+# run. The crosspoint's trees are held to their targets (Physical Design
+# Plan), and the top's registers to the partitions' registers, within 10 ps
+# at both corners. A clock made 40 ps late must fail.
+CLOCK_CHECK = CLOCK_TARGET_SLOW=285 CLOCK_TARGET_FAST=165 CLOCK_TOLERANCE=10
 
 crosspoint_clocks = $(ORFS_CROSSPOINT_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/clock_report.tcl $(CLOCK_CHECK) \
   CLOCK_SDC=$(PROJECT_ROOT)/constraints/crosspoint.sdc CLOCK_JUDGED='clk clk_outer clk_west clk_east' \
   CLOCK_DATABASE=$(CROSSPOINT_FINAL) CLOCK_SPEF=$(CROSSPOINT_RESULTS)/6_final.spef
 region_clocks = $(ORFS_REGION_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/clock_report.tcl $(CLOCK_CHECK) \
   CLOCK_SDC=$(PROJECT_ROOT)/constraints/region.sdc CLOCK_JUDGED='clk clk_north clk_south clk_east clk_west' \
-  CLOCK_PARTITION_LIB=$(REGION_PARTITION_VIEWS)/crosspoint_slow.lib \
+  CLOCK_PARTITION_LIB=$(REGION_PARTITION_VIEWS)/crosspoint_$$corner.lib \
   CLOCK_DATABASE=$(REGION_FINAL) CLOCK_SPEF=$(REGION_RESULTS)/6_final.spef
 
 check-clocks: crosspoint-final region-final
+	status=0; \
 	for corner in slow fast; do \
 	  $(crosspoint_clocks) CLOCK_CORNER=$$corner CLOCK_REPORT=$(FLOW_BUILD)/clocks_crosspoint_$$corner.txt \
-	    RUN_LOG_NAME_STEM=6_8_clocks_$$corner || exit 1; \
-	done
+	    RUN_LOG_NAME_STEM=6_8_clocks_$$corner || status=1; \
+	  $(region_clocks) CLOCK_CORNER=$$corner CLOCK_REPORT=$(FLOW_BUILD)/clocks_region_$$corner.txt \
+	    RUN_LOG_NAME_STEM=6_8_clocks_$$corner || status=1; \
+	done; \
 	if $(crosspoint_clocks) CLOCK_CORNER=slow CLOCK_EDIT=$(PROJECT_ROOT)/tests/cases/clock_late.tcl \
 	  CLOCK_REPORT=$(FLOW_BUILD)/clocks_crosspoint_late.txt RUN_LOG_NAME_STEM=6_8_clocks_late; then \
-	  echo "the clock check passed a late clock"; exit 1; \
-	fi
-	grep '^FAIL clk_west' $(FLOW_BUILD)/clocks_crosspoint_late.txt
-	for corner in slow fast; do \
-	  $(region_clocks) CLOCK_CORNER=$$corner CLOCK_REPORT=$(FLOW_BUILD)/clocks_region_$$corner.txt \
-	    RUN_LOG_NAME_STEM=6_8_clocks_$$corner || exit 1; \
-	done
+	  echo "the clock check passed a late clock"; status=1; \
+	fi; \
+	grep '^FAIL clk_west' $(FLOW_BUILD)/clocks_crosspoint_late.txt || status=1; \
+	exit $$status

@@ -1,5 +1,5 @@
 # ==============================================================================
-# check_floorplan.tcl  Hold a placed database to its floorplan targets
+# check_floorplan.tcl  Hold a placed or finished database to its targets
 # ==============================================================================
 
 # Usage: openroad -exit scripts/check_floorplan.tcl with CHECK_DATABASE and
@@ -75,10 +75,16 @@ foreach inst $macros {
   }
   if {$macros_flush} {
     set box [$inst getBBox]
-    set gap [expr {min([$box xMin] - [$die xMin], [$die xMax] - [$box xMax],
-                       [$box yMin] - [$die yMin], [$die yMax] - [$box yMax])}]
-    if {$gap > $flush_tolerance} {
-      fail [format "%s stands %.3f um off its edge" $name [microns $gap]]
+    set gap [expr {min([$box xMin] - [$core xMin], [$core xMax] - [$box xMax],
+                       [$box yMin] - [$core yMin], [$core yMax] - [$box yMax])}]
+    set placed 0
+    foreach standoff $macro_standoffs {
+      if {abs($gap - [ord::microns_to_dbu $standoff]) <= $flush_tolerance} {
+        set placed 1
+      }
+    }
+    if {!$placed} {
+      fail [format "%s stands %.3f um off its core edge, not at one of %s um" $name [microns $gap] $macro_standoffs]
     }
   }
 }
@@ -128,13 +134,15 @@ if {[info exists channel_limit]} {
 # Keep-out channels
 # ------------------------------------------------------------------------------
 
+# Fill cells of a finished database fill the channels too, and hold no logic
 if {[info exists geometry_script]} {
   source $geometry_script
   dict for {buffer boxes} $keepouts {
     foreach box $boxes {
       lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
       foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
         set cell [$inst getBBox]
         if {[$cell xMax] > $x1 && [$cell xMin] < $x2 && [$cell yMax] > $y1 && [$cell yMin] < $y2} {
           fail "[$inst getName] lies in the $buffer pin channel"
@@ -194,31 +202,75 @@ puts "$pins pins checked for edge and layer"
 # Routing layers
 # ------------------------------------------------------------------------------
 
+# Supply boxes by their layer, vias by their top layer
+proc box_level {box} {
+  if {![$box isVia]} {
+    return [[$box getTechLayer] getRoutingLevel]
+  }
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return [[$via getTopLayer] getRoutingLevel]
+}
+
+set supply_wires 0
+set high_supplies 0
 foreach net [$block getNets] {
+  set level 0
   foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      set layer [$wire getTechLayer]
-      if {$layer eq "NULL"} continue
-      if {[$layer getRoutingLevel] > $supply_level} {
-        fail "[$net getName] has a wire on [$layer getName], above $supply_layer"
-        break
-      }
+    foreach box [$swire getWires] {
+      incr supply_wires
+      set level [expr {max($level, [box_level $box])}]
     }
   }
+  if {$level > $supply_level} {
+    if {$high_supplies < 5} {
+      fail "[$net getName] has a supply wire on [[[$block getTech] findRoutingLayer $level] getName], above $supply_layer"
+    }
+    incr high_supplies
+  }
+}
+if {$high_supplies > 5} {
+  fail "[expr {$high_supplies - 5}] more nets have supply wires above $supply_layer"
+}
+
+# Each signal wire is decoded for the layer of every path, junction and short
+# and the top layer of every via. At the end the decoder keeps returning
+# END_DECODE, so the loop must stop on that code alone, or it never ends.
+set decoder [odb::dbWireDecoder]
+set path_codes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                     $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+set signal_wires 0
+set high_signals 0
+foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set opcode [$decoder next]] != 10} {
+  if {$wire eq "NULL"} continue
+  incr signal_wires
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $path_codes} {
       set layer [$decoder getLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } else {
+      continue
+    }
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      if {$high_signals < 5} {
         fail "[$net getName] is routed on [$layer getName], above $top_layer"
-        break
       }
+      incr high_signals
+      break
     }
   }
 }
-puts "wires checked against $top_layer for signals and $supply_layer for supplies"
+if {$high_signals > 5} {
+  fail "[expr {$high_signals - 5}] more nets are routed above $top_layer"
+}
+puts "$signal_wires signal wires checked against $top_layer, $supply_wires supply boxes against $supply_layer"
 
 # ------------------------------------------------------------------------------
 # Scan flops
@@ -271,13 +323,13 @@ if {!$unconnected} {
 # SLVT share
 # ------------------------------------------------------------------------------
 
-# Standard cells only, by the flavor suffix of the master name
+# Standard cells without fill, by the flavor suffix of the master name
 if {[info exists slvt_share_max]} {
   set cells 0
   set slvt 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       incr slvt

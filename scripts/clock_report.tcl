@@ -7,11 +7,11 @@
 # SPEF is given. CLOCK_SDC names the level's constraints, and CLOCK_EDIT may
 # name a script that alters the timing first, to prove that a miss fails.
 #
-# At the slow corner each tree's mean must lie within CLOCK_TOLERANCE of
-# CLOCK_TARGET (ps). At the top, a partition's registers count at their clock
-# pin's arrival plus the insertion delay that its view gives for that pin, and
-# the mean of the top's own registers must lie within CLOCK_TOLERANCE of
-# theirs.
+# At each corner every tree's mean must lie within CLOCK_TOLERANCE of that
+# corner's target (CLOCK_TARGET_SLOW or CLOCK_TARGET_FAST, ps). At the top, a
+# partition's registers count at their clock pin's arrival plus the insertion
+# delay that its view of the same corner gives for that pin, and the mean of
+# the top's own registers must lie within CLOCK_TOLERANCE of theirs.
 set corner $::env(CLOCK_CORNER)
 define_corners $corner
 foreach library $::env([string toupper $corner]_LIB_FILES) {
@@ -108,7 +108,7 @@ foreach cell [get_cells -quiet -filter "ref_name == crosspoint" *] {
 # Report
 # ------------------------------------------------------------------------------
 
-set target    $::env(CLOCK_TARGET)
+set target    $::env(CLOCK_TARGET_[string toupper $corner])
 set tolerance $::env(CLOCK_TOLERANCE)
 set failures 0
 set report [open $::env(CLOCK_REPORT) w]
@@ -128,7 +128,7 @@ proc summary {times} {
 dict for {clock times} $arrivals {
   lassign [summary $times] count minimum mean maximum skew
   puts $report [format "%-10s %-8s %7d %9.1f %9.1f %9.1f %9.1f" $clock $corner $count $minimum $mean $maximum $skew]
-  if {$corner ne "slow" || $clock ni $::env(CLOCK_JUDGED)} continue
+  if {$clock ni $::env(CLOCK_JUDGED)} continue
   if {[dict exists $partition_arrivals $clock]} {
     lassign [summary [dict get $partition_arrivals $clock]] count minimum reference maximum skew
     puts $report [format "%-10s %-8s %7d %9.1f %9.1f %9.1f %9.1f  (partition registers)" \

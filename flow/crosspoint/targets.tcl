@@ -7,6 +7,7 @@ set utilization_tolerance 3.0
 set macro_master          fakeregfile_64x64
 set macro_orientations    {R0 MY}
 set macros_flush          1
+set macro_standoffs       {0 2.7}
 set scan_required         1
 set slvt_share_max        32.0
 set limits_file           signoff/crosspoint.limits.toml

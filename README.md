@@ -157,10 +157,17 @@ its inputs changes:
 | region | `region-synth`, `-floorplan`, `-place`, `-scan`, `-cts`, `-route`, `-final`, `-views` |
 
 The region reads the routed crosspoint's views once they exist, its tree
-views before that, and its placed abstract before either. `make handoff`
-gathers the GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in
-`build/handoff/`, and `make signoff` runs the whole sign-off of the
-crosspoint and then of the region.
+views before that, and its placed abstract before either.
+
+`make signoff` builds both levels to GDS, each in a make of its own, and
+runs the whole `signoff run` of the crosspoint and then of the region, into
+`build/signoff/crosspoint/` and `build/signoff/region/`. Every own check in
+the table below then runs, whatever failed before it, with a limit of two
+hours and its log in `build/signoff/own/`. The target ends with one line for
+each run and check, and fails when any of them fails. Because a run that
+ends in SIGNOFF OPEN exits without error, the last line also says whether
+the design is signed off, which needs SIGNOFF PASS at both levels and every
+own check passing.
 
 The project's own checks are listed below with their result on the routed
 databases of runs xp-16 and region-13. Each was seen to fail on the bad
@@ -168,10 +175,36 @@ input named in the table.
 
 | Target | What it checks | Result | Bad input that fails |
 |---|---|---|---|
-| `check-floorplan`, `check-final-floorplan` | utilization, macros, channels, pins, layers, scan, supplies, SLVT share, on the placed or the finished databases | placed crosspoint passes in CI (46.1%, SLVT 5.0%); on the finished databases the layer scan of the routed wires did not end within 15 minutes and was stopped | `tests/cases/floorplan_broken.tcl` |
+| `check-floorplan`, `check-final-floorplan` | utilization, macros, channels, pins, routing layers of signal and supply wires, scan, supplies, SLVT share, on the placed or the finished databases (fill cells left out) | placed crosspoint passes in CI (46.1%, SLVT 5.0%); finished xp-16 and region-13 pass against the targets to which they were built, in under 20 s each | `tests/cases/floorplan_broken.tcl` (placed), `route_layers_broken.tcl` (finished, a signal and a VDD wire on M7) |
 | `check-scan`, `check-region-scan` | a pattern shifted through every chain of one or both levels (Icarus) | both pass on the final netlists (38 chains through both levels) | `tests/cases/scan_broken.tcl`, `scan_broken_region.tcl` |
 | `check-clocks` | each tree's mean insertion against its target, top registers against partition registers | fails: crosspoint means 281 to 290 ps against 300 ps; the top's registers 8 to 21 ps after the partitions' | `tests/cases/clock_late.tcl` |
 | `flat-timing` | both levels flat with extracted parasitics, link stages, partition budgets in all four placements | fails at all three corners (`runs/flat_timing.rst`), hold down to -114.1 ps at the fast one: the top's registers are 67 ps later than the partitions' | `tests/cases/flat_timing_late_input.tcl` |
 | `four-state` | no control output unknown after reset (Icarus) | passes in CI | the bench's no-reset case |
 
 `make model` runs the Murphi models outside CI.
+
+## Hand-off views
+
+`make handoff` builds the views that chip integration receives from the
+final databases of both levels into `build/handoff/`, which is made afresh
+each time and never committed. It fails when a view is missing or empty, or
+when the region GDS does not hold four placements of a crosspoint cell with
+its own layout. The table lists each view with its source and use. Its Run
+column holds a placeholder until the final runs are made and named.
+
+| View | Files | Made from | Used for | Run |
+|---|---|---|---|---|
+| Region layout | `router_region.gds` | the region's final database streamed by the flow, with the routed crosspoint's GDS merged into its four partition cells | chip assembly, DRC and LVS | the final runs (names to be filled in) |
+| Partition abstract | `crosspoint.lef` | `write_abstract_lef` on the routed crosspoint, with obstructions clipped to the outline, as the region was routed against it | reading the region's layout and netlist at the partition boundary | the final runs (names to be filled in) |
+| Region abstract | `router_region.lef` | `write_abstract_lef` on the routed region | placing and routing the region at chip level | the final runs (names to be filled in) |
+| Timing models | `crosspoint_CORNER.lib`, `router_region_CORNER.lib` for slow, fast and typical | `write_timing_model` on each routed database with its extracted parasitics, one corner a session | timing the partition, or the region, as one cell | the final runs (names to be filled in) |
+| Netlists | `crosspoint.v`, `router_region.v` | the flow's final netlists, the region's with the four crosspoint instances | gate-level simulation, equivalence and LVS | the final runs (names to be filled in) |
+| Parasitics | `crosspoint_CORNER.spef`, `router_region_CORNER.spef` for slow, fast and typical | OpenRCX with the platform's extraction rules on each final database | flat timing of both levels, the crosspoint's file read once for each instance | the final runs (names to be filled in) |
+| Constraints | `crosspoint_MODE.sdc` for func, func_pair and shift, `router_region_MODE.sdc` for func and shift | the level's SDC read in each sign-off mode on its final database and written out by `write_sdc` | timing each level in each mode | the final runs (names to be filled in) |
+
+The platform has one set of extraction rules, so the three SPEF files of a
+level hold the same parasitics. Port delays that the SDC counts from the
+mean clock arrival refer to a register's clock pin (`-reference_pin`), and
+that register is chosen at the slow corner with the hand-off parasitics.
+The register file has a typical view only, so the slow and fast timing
+models of both levels are estimates.
