@@ -26,8 +26,10 @@ crosspoint      140.292 x 118.800    16,667          10 ``fakeregfile_64x64``
 region          310.608 x 282.420    87,722          4 ``crosspoint``
 ==============  ===================  ==============  ==========================
 
-The die and the core share one outline at both levels. Both outlines are
-whole numbers of placement sites (0.054 um) and rows (0.270 um).
+Both outlines are whole numbers of placement sites (0.054 um) and rows
+(0.270 um). The crosspoint's core stands two rows (0.54 um) inside its top and
+bottom edges, so that the rails along those edges reach the M5 straps clear
+of the M5 link pins (section 7). The region's die and core share one outline.
 
 2 Crosspoint Outline
 ====================
@@ -50,33 +52,35 @@ Core at 48%                                      16,681
 ===============================================  ===========
 
 The 8% allowance for repair and taps was measured on the flow's first
-placement. The core keeps the plan's ratio of 1.18 (width over height) and is
-rounded to 2,598 sites by 440 rows, which gives 140.292 x 118.800 um. The
-check of section 12 holds placed utilization to 48% within 3 points.
+placement. The outline keeps the plan's ratio of 1.18 (width over height) and
+is rounded to 2,598 sites by 440 rows, which gives 140.292 x 118.800 um. The
+core holds 436 of those rows, from 0.54 to 118.26 um. The check of section 12
+holds placed utilization to 48% within 3 points.
 
 3 Register Files
 ================
 
 Each input buffer holds its two register files at the edge of its input, flush
-with the core, in R0 or MY only. The files of a pair face their pin sides
+with the core, in R0 or MY only. The inner pair is the exception and stands
+on a routing strip of 2.7 um above the core's bottom edge. The files of a pair face their pin sides
 (every pin is on the 28 um left side, on M4) toward a pin channel that is
 kept free of cells, and the buffer's write and read registers gather at the
 channel's inner end. The placement script finds each file's buffer by
 tracing its ``wdata_in[0]`` back to the link port that feeds it, and the
 lower data half takes the left or lower position.
 
-The placements are listed below, in core coordinates of the lower left
+The placements are listed below, in die coordinates of the lower left
 corner.
 
 =========  ===========  ============  ====================  ===========
 Buffer     Edge         Orientation   Lower left (um)       Channel
 =========  ===========  ============  ====================  ===========
 outer      outer (top)  MY, R0        28.728 / 47.132,      vertical,
-                                      90.768                10.044 um
+                                      90.240                10.044 um
 device     outer (top)  MY, R0        84.834 / 103.238,     vertical,
-                                      90.768                10.044 um
-inner      inner        MY, R0        56.754 / 75.158, 0    vertical,
-           (bottom)                                         10.044 um
+                                      90.240                10.044 um
+inner      inner        MY, R0        56.754 / 75.158,      vertical,
+           (bottom)                   3.264                 10.044 um
 west       west         MY, MY        0, 23.280 / 67.488    horizontal,
                                                             16.208 um
 east       east         R0, R0        131.932, 23.280 /     horizontal,
@@ -95,9 +99,16 @@ between them runs toward the middle and takes the link pins. A strip of
 4.05 um in front of the pin sides is kept free as well.
 
 Register files sit on the 0.048 um grid of their M4 pins. No whole number of
-rows ends on that grid, so the top pairs stand 0.032 um below the core's top
+rows ends on that grid, so the top pairs stand 0.020 um below the core's top
 edge. The check counts a file within one M4 track (0.048 um) of its edge as
 flush.
+
+The inner link's pins span 39.5 um, wider than the inner pair, and most of
+them stand under a register file. With the pair on the core's edge, the nets
+at the pair's corners had only M6 left under the first supply strap, and
+detailed routing ended with five violations there, two of them M6 shorts
+(run xp-16). The strip below the pair is a placement blockage, so those nets
+can turn on M2 to M4 toward their pins.
 
 4 Keep-outs
 ===========
@@ -108,9 +119,10 @@ cell, tap or end cap is placed in it. The channels are listed below.
 ===========  ==============================  ===============================
 Buffer       Channel                         Box (um)
 ===========  ==============================  ===============================
-outer        between the pair                37.088, 90.768 to 47.132, 118.8
-device       between the pair                93.194, 90.768 to 103.238, 118.8
-inner        between the pair                65.114, 0 to 75.158, 28.0
+outer        between the pair                37.088, 90.240 to 47.132, 118.26
+device       between the pair                93.194, 90.240 to 103.238, 118.26
+inner        routing strip, between the      56.754, 0.54 to 83.518, 3.264;
+             pair                            65.114, 3.264 to 75.158, 31.264
 west         between the stack, pin strip    0, 51.280 to 8.36, 67.488;
                                              8.36, 23.280 to 12.41, 95.488
 east         between the stack, pin strip    131.932, 51.280 to 140.292,
@@ -225,35 +237,86 @@ both     M1, M2    0.018  0.54        rows        rails
 both     M5        0.12   5.4         vertical    core straps (partitions' phase at
                                                   the top)
 both     M6        0.288  5.4         horizontal  core straps, partition supply pins
-                                                  (crosspoint: offset 2.364 um)
+                                                  (crosspoint: 2.364 um from the die
+                                                  edge)
+xp       M5        0.408  over each   vertical    register file pair, at the file's
+                          file                    middle
 region   M7        0.544  10.8        vertical    over everything
 region   M8        1.6    25.0        horizontal  bump grid
 region   M9        1.6    25.0        vertical    bump grid, region supply pins
 =======  ========  =====  ==========  ==========  ==================================
 
-The register files' M4 supply bars are reached from the M5 straps. At the
-top, the vias between M6 and M7 and between M8 and M9 have their cuts spread
-to 0.078 and 0.114 um, because the stock via arrays break the deck's V6 and
-V8 spacing rules.
+At the top, the vias between M6 and M7 and between M8 and M9 have their cuts
+spread to 0.078 and 0.114 um, because the stock via arrays break the deck's
+V6 and V8 spacing rules.
 
-The grid generator places no via on the VSS rail that runs along the die's
-bottom edge, at either level, so that rail and the cells on it are cut off
-from the grid (runs xp-16 and region-13). The grid must be given a
-connection there, which is still open. The region's bumps are taken 50 um
-apart on each rail, on the M8 and M9 straps.
+7.1 Crosspoint Drop
+-------------------
+
+The crosspoint draws 93.3 mW at the workload (run xp-16 sign-off). Its ten
+register files take 67.4 mW of it, 6.74 mW each: the typical view's own
+5.5 mW and the specification's 1.2 mW. These figures rest on the register
+file's typical-only view and are estimates. The cells draw the other
+26 mW, which is 37 mA from 0.7 V, or 2.6 uA per um2 of core outside the
+files. The M6 straps are the partition's supply pins, so the 1.0% share
+(7.0 mV) is spent from M6 down to the cells and files. The sign-off
+resistances are 1.268, 0.832, 0.463 and 0.380 ohm per square on M1, M2, M5
+and M6, 17.2 ohm per cut on V1 to V3, and 11.8 ohm on V4 and V5.
+
+The path of a cell row is derived below at the average current density, each
+step carrying the current of the area that it feeds. A rail feeds a band of
+0.54 um (two half rows) over the 5.4 um between straps, and an M5 strap
+feeds ten rails between two M6 crossings.
+
+===================================  ============  ===========  ===========
+Step                                 Current (uA)  R (ohm)      Drop (mV)
+===================================  ============  ===========  ===========
+rail, M1 and M2 in parallel, 5.4 um  7.6           28 per um    0.14
+between straps, fed from both ends
+via stack M2 to M5, two cuts a       7.6           23           0.17
+level
+M5 strap, 5.4 um between M6          76            3.9 per um   0.20
+crossings, fed from both ends
+V5, two cuts at each M6 crossing     76            5.9          0.45
+Total                                                           1.0 (0.14%)
+===================================  ============  ===========  ===========
+
+Dense logic draws up to three times the average, which gives about 3 mV
+(0.43%). That is what the drop estimate at placement showed, at the output
+buffers beside the inner pair's routing strip (the workload's power of run
+xp-16 on the placed cells of run xp-17).
+
+A register file draws 9.6 mA through its eighteen M4 supply bars. With only
+the core grid, one 0.12 um M5 strap crossed each file, and its two-cut vias
+to the bars and to M6 gave about 1.1 ohm, so the files dropped 10.5 mV
+(1.51%, estimated at placement in run xp-17). Each file therefore gets its
+own pair of 0.408 um straps at its middle, which reaches every bar and every
+M6 strap with seven cuts (about 0.24 ohm, 2.3 mV or 0.33%).
+
+The rails along the core's top and bottom edges must reach the straps. With
+the core on the die's edge, the grid generator placed no via on those rails
+where the M5 link pins stand, so the bottom VSS rail was cut off (176 pins)
+and the top VDD rail was fed from 18 um away (3.31%, run xp-16). The core
+now stands 0.54 um inside both edges, and every rail has its vias.
 
 8 Clock Trees
 =============
 
 Inside a partition the trees of ``clk``, ``clk_outer``, ``clk_west`` and
-``clk_east`` are built to one insertion-delay target of 300 ps at the slow
-corner, counted as the mean clock arrival at the registers. The target is
-what the tree of ``clk`` needs for its 6,800 flops with BUFx12 buffers and
-clock wires estimated on M5. The write-clock trees, of 389 flops each, come
-out 90 to 120 ps shorter, so BUFx4 buffers are added at their roots, one at
-a time, until each mean is no more than 8 ps below the target. The
-partition's budgets count from these means, and the top delays its own
-registers to match them.
+``clk_east`` have one insertion-delay target, counted as the mean clock
+arrival at the registers after routing: 285 ps at the slow corner and 165 ps
+at the fast one, each within 10 ps. The target is what the tree of ``clk``
+needs for its 6,800 flops with BUFx12 buffers. The trees are built on
+placement parasitics with clock wires on M5, which read about 15 ps longer
+than the routed trees (300 ps built, 281 to 290 ps routed in run xp-16). The
+write-clock trees, of 389 flops each, come out 90 to 130 ps shorter than the
+tree of ``clk``, so BUFx4 buffers are added at their roots, one at a time,
+while the shortfall exceeds half of a buffer's step (about 23 ps). Their aim
+is 9 ps below the tree of ``clk``, because routing shortened them by about
+10 ps and the tree of ``clk`` by 19 ps (run xp-16). The partition's
+budgets count from these means, the top balances its own registers to the
+routed views, and the clock check of section 12 holds the routed trees to
+the target at both corners.
 
 The means and skews of the built trees (run xp-9, placement parasitics) are
 listed below. The skew of ``clk`` comes from its 40 clock gates, which the
@@ -441,3 +504,155 @@ routed netlist (``scripts/scan_shift.sh``, Icarus with the kit's cell
 models) and fails on any mismatch. It runs again with one flop left out of
 its chain (``tests/cases/scan_broken.tcl``), which must fail.
 
+14 Partition Budgets in the Four Placements
+===========================================
+
+Every port of the crosspoint has one budget, split between the partition
+and the top as derived in section 10, and the same budget serves all four
+placements. Each budget counts from the mean clock arrival at the
+partition's own registers of the port's clock, which the constraints of
+both levels take with ``at_mean_arrival``. That arrival is the partition's
+insertion delay after the clock pin, whose target is 285 ps at the slow
+corner and 165 ps at the fast one, within 10 ps (section 8). The routed
+trees of run xp-16 reach 280.8 ps (``clk``) and 289.8 to 290.0 ps (write
+clocks) at the slow corner, and 161.7 ps and 168.9 to 169.8 ps at the fast
+one, as its sign-off run measured them. The top must deliver each clock to
+the partition pins so that these registers are clocked together with the
+top's own registers of the same clock.
+
+14.1 Port groups
+----------------
+
+The port groups are listed below with their clocks in each placement and
+their split. Outside is the top's share and inside the partition's, in ps
+at 1.0 GHz. The top's share carries the 30 ps setup uncertainty. For hold,
+an input must arrive no earlier than 8 ps after the mean clock arrival, and
+the top must not need an output to hold past the mean clock arrival.
+
+===============  ======  =========  ==================================  ================  ==============================
+Ports            Pins    Direction  Clock                               Outside / inside  Top side
+===============  ======  =========  ==================================  ================  ==============================
+outer_rx         133     in         ``clk_outer``: ``clk_north`` in     450 / 550         inbound edge station
+                                    the north pair, ``clk_south`` in
+                                    the south pair
+outer_credit     2       out        as outer_rx                         750 / 250         inbound edge station
+west_rx          132,    in         ``clk_west``: ``clk_west`` in       450 / 550         inbound edge station, or the
+                 133                ``u_xp_nw`` and ``u_xp_sw``,                          partner's output register
+                                    ``clk`` in the east partitions                        across the channel
+west_credit      2       out        as west_rx                          750 / 250         as west_rx
+east_rx          132,    in         ``clk_east``: ``clk`` in the west   450 / 550         as west_rx
+                 133                partitions, ``clk_east`` in
+                                    ``u_xp_ne`` and ``u_xp_se``
+east_credit      2       out        as east_rx                          750 / 250         as west_rx
+inner_rx         133     in         ``clk``                             450 / 550         spine station
+inner_credit     2       out        ``clk``                             750 / 250         spine station
+device_rx        133     in         ``clk``                             450 / 550         device pin, 350 ps outside the
+                                                                                          region
+device_credit    2       out        ``clk``                             750 / 250         device pin
+tx               660     out        ``clk``                             750 / 250         outbound edge station, spine
+                                                                                          station, partner or device pin
+tx_credit        10      in         ``clk``                             450 / 550         as tx
+ctrl_in          20      in         ``clk``                             450 / 550         spine command register
+ctrl_out         3       out        ``clk``                             750 / 250         controller, AHB-Lite registers
+===============  ======  =========  ==================================  ================  ==============================
+
+Pins counts the pins that carry a signal, so the credit lines of VCs 2 and 3
+and the ``vc[1]`` bits that ``NUM_VCS`` = 2 holds low are left out. The tx
+group holds the flit outputs of all five ports and tx_credit the credit
+inputs of all five.
+
+14.2 Margins
+------------
+
+Flat timing measures each group against its budget in each placement, on
+the routed region of run region-13 with four copies of the routed crosspoint
+of run xp-16 and the sign-off parasitics of both levels (``make
+flat-timing``, ``scripts/flat_timing.tcl``). A margin is what the top leaves
+of its share. For an input it is the budget line (mean arrival plus 450 ps,
+less the uncertainty) less the latest arrival at the first cells inside, and
+for an output the top's required time at the driver less the mean arrival
+and 250 ps. A hold margin is measured against the rules of section 14.1. The
+tables in this section are generated from the flat timing reports by
+``scripts/budget_margins.tcl``.
+
+The mean clock arrival at each copy's registers, from which the margins
+count, is listed below for the slow corner, in ps.
+
+=========  =====  =========  =========  ========  ========
+Partition  clk    clk_north  clk_south  clk_west  clk_east
+=========  =====  =========  =========  ========  ========
+u_xp_nw    460.9  369.1      -          394.9     -
+u_xp_ne    462.5  372.2      -          -         387.5
+u_xp_sw    464.9  -          372.0      395.9     -
+u_xp_se    458.3  -          380.4      -         383.7
+=========  =====  =========  =========  ========  ========
+
+The same arrivals at the fast corner are listed below, in ps.
+
+=========  =====  =========  =========  ========  ========
+Partition  clk    clk_north  clk_south  clk_west  clk_east
+=========  =====  =========  =========  ========  ========
+u_xp_nw    274.1  221.1      -          239.5     -
+u_xp_ne    282.4  223.8      -          -         233.9
+u_xp_sw    277.0  -          223.3      240.5     -
+u_xp_se    278.2  -          230.4      -         232.4
+=========  =====  =========  =========  ========  ========
+
+The margins at the slow corner are listed below, setup and then hold, in ps.
+
+=============  =========  ================  ====================  ====================  ====================  ====================
+Ports          Direction  Outside / inside  u_xp_nw setup / hold  u_xp_ne setup / hold  u_xp_sw setup / hold  u_xp_se setup / hold
+=============  =========  ================  ====================  ====================  ====================  ====================
+outer_rx       in         450 / 550         211.2 / 87.4          218.3 / 77.6          197.2 / 83.7          240.0 / 70.8
+outer_credit   out        750 / 250         669.6 / -44.9         663.7 / -39.2         666.7 / -42.9         655.6 / -29.6
+west_rx        in         450 / 550         230.1 / 62.3          178.6 / 40.3          149.8 / 59.8          168.9 / 49.1
+west_credit    out        750 / 250         684.1 / -16.1         448.5 / 91.2          639.3 / -14.7         455.5 / 84.1
+east_rx        in         450 / 550         178.6 / 72.1          175.3 / 77.8          183.6 / 66.0          139.2 / 86.0
+east_credit    out        750 / 250         403.4 / 104.7         647.3 / -24.6         394.7 / 116.2         654.9 / -32.3
+inner_rx       in         450 / 550         156.7 / 78.9          135.1 / 80.6          144.8 / 65.9          -54.6 / 78.1
+inner_credit   out        750 / 250         673.9 / -46.6         719.9 / -68.0         673.5 / -45.3         705.6 / -68.7
+device_rx      in         450 / 550         -16.4 / -9.4          -15.0 / -12.3         -12.5 / -14.6         -19.1 / -8.0
+device_credit  out        750 / 250         370.6 / 52.5          368.6 / 53.6          366.4 / 55.9          372.3 / 50.0
+tx             out        750 / 250         232.2 / -151.2        223.6 / -122.6        223.2 / -138.4        230.3 / -103.2
+tx_credit      in         450 / 550         -24.6 / 8.1           -23.1 / 6.7           -21.2 / 4.7           -27.9 / 11.2
+ctrl_in        in         450 / 550         92.3 / 137.7          25.7 / 164.2          100.6 / 132.1         20.1 / 168.3
+ctrl_out       out        750 / 250         617.9 / -48.1         408.7 / 80.5          613.3 / -48.9         536.9 / 54.0
+=============  =========  ================  ====================  ====================  ====================  ====================
+
+The margins at the fast corner are listed below in the same form.
+
+=============  =========  ================  ====================  ====================  ====================  ====================
+Ports          Direction  Outside / inside  u_xp_nw setup / hold  u_xp_ne setup / hold  u_xp_sw setup / hold  u_xp_se setup / hold
+=============  =========  ================  ====================  ====================  ====================  ====================
+outer_rx       in         450 / 550         306.9 / 46.5          313.5 / 38.8          303.2 / 43.4          328.2 / 33.0
+outer_credit   out        750 / 250         698.3 / -39.3         716.1 / -34.7         696.7 / -38.2         709.7 / -27.2
+west_rx        in         450 / 550         328.5 / 25.7          297.3 / 6.4           293.0 / 25.5          289.3 / 13.9
+west_credit    out        750 / 250         702.3 / -17.6         579.6 / 48.7          676.9 / -17.6         586.0 / 42.2
+east_rx        in         450 / 550         284.4 / 42.1          303.0 / 36.8          289.9 / 35.3          279.1 / 40.3
+east_credit    out        750 / 250         565.6 / 39.6          704.5 / -23.0         557.9 / 49.1          685.9 / -28.1
+inner_rx       in         450 / 550         278.2 / 44.2          272.3 / 38.7          270.4 / 37.6          228.6 / 39.5
+inner_credit   out        750 / 250         704.8 / -45.2         721.7 / -47.3         704.2 / -44.0         718.8 / -49.3
+device_rx      in         450 / 550         17.8 / -5.3           25.9 / -13.9          20.7 / -8.4           21.7 / -9.6
+device_credit  out        750 / 250         376.6 / 20.2          368.1 / 28.3          373.5 / 22.8          372.0 / 24.4
+tx             out        750 / 250         377.4 / -163.4        354.5 / -132.2        374.1 / -154.0        360.6 / -101.3
+tx_credit      in         450 / 550         12.8 / 4.7            21.1 / -3.3           15.5 / 2.4            17.1 / 0.5
+ctrl_in        in         450 / 550         250.8 / 81.3          166.6 / 99.7          258.0 / 76.8          162.1 / 103.8
+ctrl_out       out        750 / 250         675.8 / -41.8         556.5 / 38.4          672.7 / -42.2         613.8 / 29.5
+=============  =========  ================  ====================  ====================  ====================  ====================
+
+Five groups hold their budgets in every placement at both corners: outer_rx,
+west_rx, east_rx, device_credit and ctrl_in. The inner_rx group holds as
+well apart from one pin of ``u_xp_se`` (``inner_rx_data[55]``, 54.6 ps at
+the slow corner). The margins of a group differ little between placements
+with the same clocks, so no miss comes from a placement as such. Most come
+from the balance between the levels. The top was built against the
+partition's early views, whose insertion delay is 319.6 ps, while the routed
+partition has 281 ps, so the top's own ``clk`` registers are clocked at
+527.4 ps and the partitions' at 458 to 465 ps. The partition outputs into
+top registers (tx, the outer and inner credits, the row credits on the
+region edge, and ctrl_out of the west pair) then miss hold by up to 163.4
+ps, and the inputs launched by top registers or counted from them
+(device_rx, tx_credit) miss setup by up to 27.9 ps. The region must be built
+again on the routed views, and the margins measured again. The device input
+is also the tightest share of section 10, 70 ps for the port buffer and the
+wire across the band.

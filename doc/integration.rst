@@ -21,9 +21,10 @@ Strap           Width  Value
 ``region_y``    2      the region's row in the grid, 0 at the north edge
 ==============  =====  =========================================================
 
-The straps must be static from power-up and must not change while
-``rst_n`` is released. The crosspoints' own position straps are tied inside
-the region.
+The straps must be tied, static from power-up, and must not change while
+``rst_n`` is released. Their pins stand at the east end of the spine, beside
+``clk`` and ``rst_n``. The crosspoints' own position and pair straps are tied
+inside the region.
 
 2 Links Between Regions
 =======================
@@ -49,20 +50,29 @@ Region port      Neighbor port
 
 The wires of a boundary link carry no logic between the two regions. Both
 regions' port budgets (450 ps in and out) assume this, and the link is timed
-on the sender's clock at both ends.
+on the sender's clock at both ends. The west and east links of abutting
+regions meet pin to pin. On the north and south edges a region's transmit
+pins stand 20.5 to 20.9 um along the edge from the receive pins of the
+neighbor that they drive, because the south pair mirrors the north pair, so
+the SoC must route each north and south link with a jog of about 21 um, the
+two directions crossing (Pin and Bus Plan, section 3.3). The stage from
+the pin to the inbound station keeps 267 to 307 ps of setup margin and the
+stage from the outbound station to the pin at least 181 ps, so that wire
+takes only a small part of them.
 
 An edge of the mesh has no neighbor. On such an edge ``clk_X`` is tied to
 ``clk``, so that the edge's synchronous resets take effect, ``X_rst_n`` is
 held asserted, and the edge's ``rx_valid`` and ``tx_credit`` inputs are tied
-low. The region then treats the missing neighbor as a receiver in reset. It sends nothing on that edge, counts its buffers as closed during a
-drain, and shows the edge's bit in LINK_RESET set. Dimension-order routing
-sends no flit with a destination inside the mesh off its edge.
+low. The region then treats the missing neighbor as a receiver in reset. It
+sends nothing on that edge, counts its buffers as closed during a drain, and
+shows the edge's bit in LINK_RESET set. Dimension-order routing sends no
+flit with a destination inside the mesh off its edge.
 
-3 Clocks and Resets
-===================
+3 Clocks
+========
 
-3.1 Clocks
-----------
+3.1 Clock sources
+-----------------
 
 The clock ports are wired as given below.
 
@@ -70,21 +80,68 @@ The clock ports are wired as given below.
 Port               Source
 =================  ===============================================================
 ``clk``            the region's own DVFS clock, switched between the four steps
-``clk_north``      the ``clk`` of region (x, y - 1), taken at that region's boundary
-``clk_south``      the ``clk`` of region (x, y + 1), taken at that region's boundary
-``clk_west``       the ``clk`` of region (x - 1, y), taken at that region's boundary
-``clk_east``       the ``clk`` of region (x + 1, y), taken at that region's boundary
+``clk_north``      the ``clk`` of region (x, y - 1)
+``clk_south``      the ``clk`` of region (x, y + 1)
+``clk_west``       the ``clk`` of region (x - 1, y)
+``clk_east``       the ``clk`` of region (x + 1, y)
 ``hclk``           the fabric clock, 500 MHz
 =================  ===============================================================
 
 A neighbor clock must be the same clock that launches the neighbor's tx
-flits, including its divided steps and its phase at the boundary, because
-the inbound stations capture the link on it. Each neighbor clock reaches only
-its own edge's inbound stations and buffer write sides. The region's tx side
-and the credits that it receives run on ``clk``.
+flits, because the inbound stations capture the link on it. It is taken
+after the neighbor's divider and switch, so that at every step each port
+gets the clock of its sender, or that clock's phase, at its boundary. The
+same holds for every other port on ``clk``. The devices' link logic and the
+power controller's handshake registers run on this region's ``clk`` after
+its switch, never on the clock's source. Each neighbor clock reaches only its
+own edge's inbound stations and buffer write sides. The region's tx side and
+the credits that it receives run on ``clk``.
 
-3.2 Resets
-----------
+3.2 Phase at the ports
+----------------------
+
+Every port is timed against the mean clock arrival at the region's own
+registers of its clock, and the far side of a port is taken to launch and
+capture at that same instant. The SoC's clock network must therefore
+deliver each clock so that the registers on both sides of a port see the
+same edge together, within the specification's uncertainty (30 ps for
+setup, 60 ps on ``hclk``, 8 ps for hold). The region's insertion delays, from
+each clock pin to the mean arrival at the top's own registers on that clock,
+are listed below in ps (sign-off of run region-13).
+
+==============  ======================================  ======  ========  ======
+Clock           Registers                               Slow    Typical   Fast
+==============  ======================================  ======  ========  ======
+``clk``         outbound and spine stations,            527.4   405.5     337.1
+                controller, command register
+``clk_north``   north inbound stations                  402.6   301.3     244.8
+``clk_south``   south inbound stations                  402.1   300.9     244.4
+``clk_east``    east inbound stations                   411.6   307.5     249.1
+``clk_west``    west inbound stations                   405.3   302.6     245.3
+``hclk``        AHB-Lite registers                      81.5    59.6      47.7
+==============  ======================================  ======  ========  ======
+
+For a boundary link, a region's ``clk`` must reach its outbound stations at
+the same time as the copy at the neighbor's ``clk_X`` reaches the neighbor's
+inbound stations. Between two regions built alike, the clock must therefore
+reach the neighbor's ``clk_X`` pin later than this region's ``clk`` pin by the
+difference of the two insertion delays. For region-13 that is 115.8 to
+125.3 ps at the slow corner, 98.0 to 104.6 ps at the typical and 88.0 to
+92.7 ps at the fast corner, depending on the edge. The difference changes by
+up to 32.5 ps over the corners, so it must be made of buffers that track the
+region's own trees and not of wire alone.
+The devices' link logic and the power controller's handshake registers must
+be clocked at the ``clk`` arrival of the table, and the fabric's AHB-Lite
+registers at the ``hclk`` arrival.
+
+The figures are those of region-13, whose top is balanced against the
+partition's early views. The region will be built again on the partition's
+routed views (Physical Design Plan, section 8), and the table changes with
+it. In region-13 the north and south stations are clocked up to 63 ps after
+the mean at the slow corner, which is still open.
+
+4 Resets
+========
 
 The reset ports are wired as given below.
 
@@ -104,11 +161,15 @@ The devices' link logic must reset with ``rst_n`` because the credits of a
 device link are held at both ends. A device that kept its credits through a
 region reset would hold twice its window after the release.
 
-The resets can be asserted in any order and at any time. Each must be held
-for at least four cycles of the slowest clock of the domains that it
-reaches, with those clocks running, so that the synchronizers between the
-two sides of a buffer are flushed while it lasts. Each domain's
-logic uses its own clock and reset as listed below.
+The resets can be asserted and released in any order and at any time. Each
+must be held for at least four cycles of the slowest clock of the domains
+that it reaches, with those clocks running, so that the synchronizers
+between the two sides of a buffer are flushed while it lasts. With ``clk`` at
+its 250 MHz step that is 16 ns. Each reset is released inside the region
+through a two-flop synchronizer in every domain that it reaches. How soon a
+port stops and starts again around a reset is given in the Interface,
+section 3.4. Each domain's logic uses its own clock and reset as listed
+below.
 
 ===================================  ==========================  ==================
 Logic                                Clock                       Reset
@@ -121,7 +182,7 @@ controller                           ``clk``                     ``rst_n``
 AHB-Lite registers                   ``hclk``                    ``hresetn``
 ===================================  ==========================  ==================
 
-4 Frequency Changes
+5 Frequency Changes
 ===================
 
 The SoC's power controller drives ``freq_req`` and ``freq_target`` on
@@ -161,47 +222,146 @@ Router Region Specification, section 6.3. Software can rewrite the window
 table for other operating points, and the new values take effect at the next
 change.
 
-5 AHB-Lite Attachment
-=====================
+6 AHB-Lite Attachment and Registers
+===================================
 
 The region is an AHB-Lite slave on the fabric bus, on ``hclk`` and
 ``hresetn``. The SoC's decoder selects it with ``hsel`` in a 4 KB window, and
 the region decodes ``haddr[11:2]``. ``hreadyout`` and ``hresp`` return to
 the bus's response multiplexer, and ``hready`` comes back from it. The slave
 answers with zero wait states and accepts word accesses only, so a master
-must not issue byte or halfword accesses to it. The registers are given in
-the Interface, section 5.
+must not issue byte or halfword accesses to it. The port's pins stand at the
+west end of the spine, with ``hclk`` and ``hresetn``.
 
-6 Scan
+The registers are listed below by offset in the region's window. Their
+fields and reset values are given in the Interface, section 5.2.
+
+=================  ==============  ======  =================================================
+Offset             Name            Access  Use
+=================  ==============  ======  =================================================
+0x000              ID              RO      identifies the region and its ``NUM_VCS``
+0x004              STEP            RO      step of the windows last loaded
+0x008              STATE           RO      controller state, for polling a change
+0x00C              LINK_RESET      RO      which neighbor, or the region, is in reset
+0x010              ERROR           W1C     sticky credit, closed-VC and window errors
+0x040 to 0x078     WINDOW          RW      window table, 4 steps by 3 classes
+=================  ==============  ======  =================================================
+
+7 Scan
 ======
 
-The region has 38 scan chains, each on one clock, as listed in the
-Interface, section 1.3. ``scan_in`` and ``scan_out`` connect to the SoC's
-scan controller. In test, ``scan_mode`` is held high, which also enables
-every clock gate, and ``scan_en`` selects shift. In shift every clock port,
-the neighbor clocks and ``hclk`` included, is driven at 100 MHz, and every
-reset is held released. Chain lengths are known only after scan insertion
-and are not yet available.
+The region has 38 scan chains, each on one clock, so no chain needs a
+lockup latch. Chains 0 to 31 run through the four crosspoints, eight each in
+the order ``u_xp_nw``, ``u_xp_ne``, ``u_xp_sw``, ``u_xp_se``, and chains 32
+to 37 hold the top's own flops. The chains of runs region-13 and xp-16 are
+listed below with their lengths, generated by ``scripts/bus_report.sh`` from
+those databases (Pin and Bus Plan, section 7).
 
-7 Hand-off Views
-================
+=============  ================================  ====================  ======
+Region chains  Flops                             Region clock          Length
+=============  ================================  ====================  ======
+0, 8, 16, 24   crosspoint chain 0, on clk        clk                   1357
+1, 9, 17, 25   crosspoint chain 1, on clk        clk                   1357
+2, 10, 18, 26  crosspoint chain 2, on clk        clk                   1357
+3, 11, 19, 27  crosspoint chain 3, on clk        clk                   1357
+4, 12, 20, 28  crosspoint chain 4, on clk        clk                   1356
+5, 13, 21, 29  crosspoint chain 5, on clk_outer  clk_north, clk_south  385
+6, 14, 22, 30  crosspoint chain 6, on clk_west   clk, clk_west         385
+7, 15, 23, 31  crosspoint chain 7, on clk_east   clk, clk_east         385
+32             the top's own                     clk                   1747
+33             the top's own                     clk_north             274
+34             the top's own                     clk_south             274
+35             the top's own                     clk_east              274
+36             the top's own                     clk_west              274
+37             the top's own                     hclk                  137
+=============  ================================  ====================  ======
 
-The hand-off views are built by the Makefile from the routed databases of
-both levels, and they are listed below. The pin and bus plan and the
-partition budgets are given in the Physical Design Plan. The Makefile target
-for the views is not in place yet, and no view has been built.
+The scan pins are listed by edge in the Pin and Bus Plan, section 3.1. In
+region-13 they all stand at the east end of the spine, on M4. In test, ``scan_mode`` is held high, which
+also enables every clock gate, and ``scan_en`` selects shift. In shift every
+clock port, the neighbor clocks and ``hclk`` included, is driven at 100 MHz,
+and every reset is held released. Each flop takes the previous flop's
+inverted output, so a chain of odd length returns its pattern inverted. The
+longest chain (32) takes 17.5 us to load at 100 MHz. ``make
+check-region-scan`` shifts a pattern through all 38 chains of the final
+netlists of both levels.
+
+8 Supply
+========
+
+The region's supply pins are its VDD and VSS straps on M9, 1.6 um wide at a
+pitch of 25 um, and M8 and M9 over the region carry only its grid
+(Physical Design Plan, section 7). The SoC must route no signal on M8 or M9
+over the region. The SoC package's bumps are taken 50 um apart on each rail,
+with the VSS bumps half a pitch from the VDD bumps in both directions, and
+each bump lands a pad of 16 um on the M9 straps of its rail beneath it. The
+specification gives neither the pitch nor the pad size, so both are
+assumptions of this design, which ``scripts/bump_sources.tcl`` turns into
+the sign-off feed points, and they must be confirmed against the package.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add. A partition may drop 1.0% (7 mV at 0.7 V) below its M6
+supply pins, and the top 2.0% (14 mV) from the bumps to the partition pins
+and its own cells. The SoC's package and bumps must hold the supply at the
+bumps. The sign-off runs measured 3.31% (23.2 mV) of VDD drop in the
+crosspoint (xp-16) and 5.16% (36.1 mV) at the top (region-13, fed at 42 VDD
+bumps). Both exceed their shares, and VSS was not judged, because the VSS
+rail along the bottom edge of both levels was cut off from the grid. Both
+figures rest on the register files' power and are estimates (section 9).
+
+9 Power
+=======
+
+The power of both levels at the sustained workload is listed below in mW.
+It was measured by the power check of the sign-off runs of xp-16 and
+region-13, on ``test=workload`` (2,780 ns with all twelve outputs busy at
+1.0 GHz and ``hclk`` at 500 MHz), at the typical corner in func mode. The
+activity comes from a simulation without cell delays, so glitch power is
+left out. The crosspoint's activity is that of one crosspoint in the region
+workload, and the top's check counts no power inside the partitions. The
+region's row adds four crosspoints to the top and assumes that they draw
+alike.
+
+=============================  =======  ===============  ===========  ======  =======
+Level                          Total    Register files   Other cells  Clock   Leakage
+=============================  =======  ===============  ===========  ======  =======
+crosspoint, one copy (xp-16)   93.3     67.2             26.2         7.2     1.35
+top's own cells (region-13)    16.3     none             16.3         4.9     0.02
+region, top and four copies    389.6    268.6            121.0        33.8    5.4
+=============================  =======  ===============  ===========  ======  =======
+
+Every figure that contains the register files is an estimate. The file has
+only a typical view, whose Liberty states about 5.5 mW per file at any
+activity (55.2 mW for the ten), and sign-off adds the specification's
+1.2 mW per file to that, which gives the 67.2 mW above. The specification's
+drop limit counts 1.2 mW per file, while these figures come to about 6.7 mW
+per file, so the drop budget of section 8 must be checked again once the
+file has a real view. The power was not measured at the slow or fast
+corner, nor at the lower steps.
+
+10 Hand-off Views
+=================
+
+``make handoff`` builds the views below from the final databases of both
+levels into ``build/handoff/``, and fails on a view that is missing or
+empty. The pin and bus plan is the Pin and Bus Plan, and the partition
+budgets are in the Physical Design Plan, section 14. No view has been built
+from the final runs yet.
 
 =============  ================================================================
 View           Contents
 =============  ================================================================
-GDS            the region layout, with the crosspoint partition as an abstract
-LEF            the region abstract with its pins on the four edges
-Liberty        the region's timing model in ``func`` mode
+GDS            the region layout, with the routed crosspoint in its four
+               partition cells
+LEF            the region abstract, and the crosspoint abstract as the region
+               was routed against it
+Liberty        timing models of both levels at the slow, fast and typical
+               corners
 netlist        Verilog of both levels after routing
-SPEF           extracted parasitics of both levels
-SDC            the region's constraints for ``func`` and ``shift``
+SPEF           extracted parasitics of both levels at each corner
+SDC            the constraints of each level in each of its modes
 =============  ================================================================
 
-The SRAM models of ``fakeregfile_64x64`` are abstract and typical only, so
-figures that depend on them (SRAM timing and the 1.2 mW per SRAM in the IR
-drop) are estimates.
+The register file's view is abstract and typical only, so figures that
+depend on it (its timing in the slow and fast models, and its power in the
+drop and power figures) are estimates.

@@ -179,3 +179,65 @@ stopped, and the final stage reads xp-16's route with its five violations.
 A smaller reroute (the violating nets alone, with the router's iterations
 limited to the tiles around them) or a pin plan that keeps the link nets
 away from the register file's corner is the next step.
+
+
+Supplies, routing strip, margins and tree balance (xp-17)
+---------------------------------------------------------
+
+Xp-16's sign-off left seven checks failing. Their causes were read from its
+reports, and every fix that a cause justified went into one run, xp-17, from
+synthesis on.
+
+The bottom VSS rail had no via to the grid, and the top VDD rail was fed only
+from 18 um away. Both rails lay on the die's edge, where the M5 link pins
+stand, and the grid generator placed no via stack where it would have met a
+pin. The drop map of xp-16 showed the top rail falling linearly from
+0.6984 V at x = 130.5 um to 0.6768 V at 112.3 um::
+
+    Worstcase IR drop: 2.32e-02 V
+    Percentage drop  : 3.31 %
+    [ERROR PSM-0069] Check connectivity failed on VSS.
+
+The core now stands 0.54 um inside the top and bottom edges, and every rail
+has its vias. With the edges mended, the drop estimate at placement (the
+workload's power of xp-16 on xp-17's placed cells, the sign-off solver's
+settings) was 1.51%, at a register file. A file draws 6.74 mW (9.6 mA) in
+that power run, and reached M6 through the core grid's single 0.12 um M5
+strap with two-cut vias, about 1.1 ohm. A strap pair of 0.408 um over the
+middle of each file gives every bar and every M6 crossing seven cuts, and
+the estimate fell to 0.43%, now at cells beside the inner pair's strip.
+
+The five routing violations of xp-16 lay at the corner of the inner pair,
+on the core's edge. The pair now stands on a routing strip of 2.7 um, which
+is a placement blockage, so that the inner link nets under the files can
+turn on M2 to M4.
+
+Setup missed by 3.9 ps (func) and 16.5 ps (func_pair) through the bypass VC
+decode, into slot registers whose clock arrives 42 to 55 ps before the mean
+that the input budget counts from. Sign-off's extraction read those paths
+worse than the flow's estimate at global route, so repair now keeps a setup
+margin of 20 ps. The func_pair hold misses lay on pointer synchronizers,
+which the flow's merged mode excepted as crossings, so repair never saw them
+as the same-clock paths that func_pair makes of them. The merged mode now
+times hold across every crossing. A 128-load decode net broke the fast
+library's slew limit after routing, so the merged mode limits nets to 32
+loads.
+
+The first tree of xp-17 padded the write-clock trees one buffer too far
+(324 ps against 309 ps for clk). The balance loop now stops within half a
+buffer's step of its aim, which lies 9 ps below the tree of clk, because
+routing shortened the write-clock trees by about 10 ps and the tree of clk
+by 19 ps in xp-16. That run was stopped at the start of detailed routing
+and the tree stage was run again.
+
+===========================  ==============  ==============
+Figure                       xp-16           xp-17
+===========================  ==============  ==============
+core (um)                    0 to 118.8      0.54 to 118.26
+VSS connected                no (176 pins)   yes
+drop estimate at placement   n/a             0.44%
+placed utilization           46.1%           46.6%
+setup at placement (ps)      -10.9           -8.2
+nets over 32 loads           1 (128)         0
+global route overflow        0               0
+===========================  ==============  ==============
