@@ -177,6 +177,26 @@ for {set chain 0} {$chain < 38} {incr chain} {
   set_output_delay {*}$chain_side  -min 0               [get_ports scan_out\[$chain\]]
 }
 
+# The chains move only while shifting, so their ports are not timed against
+# the 1 GHz clocks.
+switch $mode {
+  func {
+    # Held low by the tester outside shift
+    set_case_analysis 0 [get_ports scan_in*]
+    # The last flop of each chain reaches scan_out through scan_en low, and
+    # nothing samples the port outside shift. Setup is dropped, hold stays.
+    set_false_path -setup -to [get_ports scan_out*]
+  }
+  merged {
+    # The flow times the chains at the shift rate, ten 1 GHz periods, with
+    # hold on the launching edge.
+    set_multicycle_path 10 -setup -from [get_ports scan_in*]
+    set_multicycle_path 9  -hold  -from [get_ports scan_in*]
+    set_multicycle_path 10 -setup -to   [get_ports scan_out*]
+    set_multicycle_path 9  -hold  -to   [get_ports scan_out*]
+  }
+}
+
 # Scan enable and test mode change only while shifting at 100 MHz, so only
 # shift times them. In the flow they carry no delay, and their trees are
 # built for slew and fanout.

@@ -23,13 +23,14 @@ The outlines of both levels are given below.
 Level           Outline (um)         Core (um2)      Macros
 ==============  ===================  ==============  ==========================
 crosspoint      140.292 x 118.800    16,667          10 ``fakeregfile_64x64``
-region          310.608 x 282.420    87,722          4 ``crosspoint``
+region          310.608 x 282.420    87,387          4 ``crosspoint``
 ==============  ===================  ==============  ==========================
 
 Both outlines are whole numbers of placement sites (0.054 um) and rows
 (0.270 um). The crosspoint's core stands two rows (0.54 um) inside its top and
 bottom edges, so that the rails along those edges reach the M5 straps clear
-of the M5 link pins (section 7). The region's die and core share one outline.
+of the M5 link pins (section 7). The region's core stands 0.54 um inside
+its top and bottom edges for the same reason.
 
 2 Crosspoint Outline
 ====================
@@ -219,8 +220,38 @@ partitions straight across the north and south bands. The spine holds the
 spine stations, the controller with its command and status registers, the
 AHB-Lite registers and the clock root. The AHB-Lite pins, with ``hclk`` and
 ``hresetn``, lie on the west end of the spine, and ``clk``, ``rst_n``, the
-frequency handshake, the straps and the scan pins on its east end. Each
-neighbor clock and reset lies on its own edge.
+frequency handshake, the straps, ``scan_en`` and ``scan_mode`` on its east
+end. Each neighbor clock and reset lies on its own edge. The scan pins stand
+near the ends of their chains (section 13.1).
+
+6.1 Long Nets
+-------------
+
+The buses between the partitions and their stations are short: each link
+crosses a band, the spine or a row channel straight, in at most 25 um. The
+top's long nets are its control, status and test nets, which run along the
+spine and the bands. After placement, every net with one driver and one load
+whose path along the corridors (bands, spine and row channels) is longer
+than 70 um gets BUFx4_ASAP7_75t_R repeaters on that path, at most 35 um
+apart, so that it never crosses a partition, where only M7 is open and no
+repeater can stand. Nets with more loads stay in the spine and are buffered
+by the repair of placement. The repair after the tree keeps a fifth of the
+slew and capacitance limits free for the routed wires, and the repair after
+global routing holds the limits on the routed estimate. The planned
+repeaters of run region-16 are listed below.
+
+=====  =========  ========  =================================================
+Nets   Repeaters  Most on   Nets repeated
+                  one net
+=====  =========  ========  =================================================
+53     138        3         crosspoint scan pins, ``scan_en`` and
+                            ``scan_mode``, between port and port buffer
+20     48         4         top scan links between station groups and to
+                            their ``scan_out`` buffers
+73     172        7         region straps, controller commands and status,
+                            link valid outputs, ``freq_ack``, segments of the
+                            reset and scan enable trees
+=====  =========  ========  =================================================
 
 7 Power Grid
 ============
@@ -241,9 +272,9 @@ both     M6        0.288  5.4         horizontal  core straps, partition supply 
                                                   edge)
 xp       M5        0.408  over each   vertical    register file pair, at the file's
                           file                    middle
-region   M7        0.544  10.8        vertical    over everything
-region   M8        1.6    25.0        horizontal  bump grid
-region   M9        1.6    25.0        vertical    bump grid, region supply pins
+region   M7        0.544  5.4         vertical    over everything, partition supply
+region   M8        2.0    6.0         horizontal  bump grid
+region   M9        2.0    6.0         vertical    bump grid, region supply pins
 =======  ========  =====  ==========  ==========  ==================================
 
 At the top, the vias between M6 and M7 and between M8 and M9 have their cuts
@@ -297,7 +328,57 @@ The rails along the core's top and bottom edges must reach the straps. With
 the core on the die's edge, the grid generator placed no via on those rails
 where the M5 link pins stand, so the bottom VSS rail was cut off (176 pins)
 and the top VDD rail was fed from 18 um away (3.31%, run xp-16). The core
-now stands 0.54 um inside both edges, and every rail has its vias.
+now stands 0.54 um inside both edges, and every rail has its vias. The
+region's bottom VSS rail was cut off in the same way (377 pins, run
+region-13), and its core stands 0.54 um inside its top and bottom edges as
+well.
+
+7.2 Region Grid
+---------------
+
+The top's grid is sized for the current of the whole region, because the
+partitions draw theirs through the top's M7, M8 and M9. Each partition draws
+93.3 mW at the workload (run xp-16 sign-off, with the register files' own
+model), or about 50 mW counting 1.2 mW per register file, and the top's own
+cells about 16 mW (run region-13 sign-off). The region therefore draws up to
+390 mW, 557 mA from 0.7 V, or 4.4 W per mm2 of its outline. The top's share
+of the drop is 2.0%, 14 mV.
+
+The supply comes from the package's bumps, 50 um apart on each rail, with
+VDD and VSS offset by half a pitch in both directions, and each bump lands
+on a 16 um pad. The sign-off sources model a bump as its pad: points one
+strap width apart along every M9 strap of its rail that lies under the pad
+(``scripts/bump_sources.tcl``). With M9 straps 25 um apart, many pads cover
+no strap of their own rail at all. The M9 and M8 straps are therefore 2.0 um
+wide (the widest that M8 allows), with VDD and VSS straps 1.0 um apart, so
+each pad covers two or three straps of its rail wherever the package puts
+it. M7 carries the current down into each partition's M6 straps and is at
+most 0.544 um wide, so its strap pairs stand every 5.4 um, at the
+partition's M6 pitch.
+
+The drop of each grid was estimated on the region's floorplan with the
+solver of the flow (``analyze_power_grid``) and sign-off's resistances, with
+the partitions drawing 93.3 mW each at their supply pins and the top's 16 mW
+spread over its tap cells. The worst drop at the partitions' pins is listed
+below for each grid that was tried. These are estimates; sign-off's own drop
+check counts the top's cells alone.
+
+=========  ==================  ===================  =====================
+Grid       M7 pitch (um)       M8, M9 straps (um)   Worst drop at the
+                                                    partition pins
+=========  ==================  ===================  =====================
+first      10.8                1.6 wide, 25 apart   4.56%
+1          5.4                 1.6 wide, 25 apart   3.62%
+2          10.8                2.0 wide, 10 apart   2.62%
+3          5.4                 2.0 wide, 10 apart   2.02%
+chosen     5.4                 2.0 wide, 6 apart    1.37%
+=========  ==================  ===================  =====================
+
+The first four rows place each bump on a strap crossing of its rail. The
+chosen grid gives 1.28% that way and 1.37% with the bumps where the package
+puts them, the figure listed. M7's power straps take a third of its tracks,
+and the top's signals used 0.07% of what remains (run region-16 global
+route).
 
 8 Clock Trees
 =============
@@ -339,10 +420,123 @@ of their registers at the fast corner, which covers their 50 ps hold. The
 early clock costs no budget, because no file pin ends a port path, and the
 read side keeps its hold because the files' clock-to-output is 218 ps.
 
-At the top, the ``clk`` root sits at the center of the spine. Its trunk feeds
-the partitions' ``clk`` pins on their inner edges, the row clock pins of each
-pair, the spine, and the north and south stations over M7. The top's own
-registers are delayed to match the partitions' registers.
+8.1 Region Clock Trees
+----------------------
+
+Each of the top's five clocks is carried by a trunk of its own, built before
+the tree builder runs. A trunk is a run of BUFx12 buffers, at most 60 um
+apart, that stands only in the bands, the spine and the row channels, so no
+clock wire crosses a partition. From its port the trunk runs to a center,
+where it splits into a pin side and a register side. The pin side ends at
+the partitions' clock pins. The register side ends at taps, one for each
+group of registers, each at its group's centroid, and the tree builder
+builds only the leaves below each tap, from BUFx12 cells. Clock wires
+route on M4 to M7, and the balance estimates them on M5. Every stage is a
+cell that drives at most 60 um of wire, so the top's branches scale from the
+slow corner to the fast one as the partition's own trees do, and a balance
+made at the slow corner holds at the fast one.
+
+The trunk of ``clk`` is listed below by level, from the port to the leaves.
+
+================  =======  ===================================  ==================================
+Level             Cells    Sites                                Drives
+================  =======  ===================================  ==================================
+port              1        at the ``clk`` pin, east end of the  center run
+                           spine
+center run        3        spine, about 52 um apart             pin root, register root
+pin root          1        spine center                         four pin runs
+pin runs          7        spine (inner ``clk`` pins), row      two partition clock pins each
+                           channels (row clock pins)
+register root     1        spine center                         four branch roots
+branch roots      4        spine center                         north, south, west and east
+                                                                branches
+band runs         34       up the row channels or along the     one tap each
+                           spine to the band, then along the
+                           band
+taps              10       centroids: two groups in each band,  leaves of 136 to 379 registers
+                           one in each half of the spine
+leaves            2 deep   inside each group, by the tree       registers
+                           builder
+================  =======  ===================================  ==================================
+
+A neighbor clock's center lies in its own band, in front of its port. Its
+pin side runs along the band to the two partition pins of that edge
+(``clk_outer``, ``clk_west`` or ``clk_east``), and its register side to two
+taps, one for each station group of the band.
+
+The balance counts every arrival as the mean over a group at the slow
+corner, and works in three steps. The taps of one clock are padded at their
+inputs up to the latest tap. Leaves more than 10 ps ahead of the latest tenth
+of their clock are padded at their inputs, and so are the partition pins
+that are early, counted with each pin's own insertion delay. Last, the mean
+of the top's registers is brought to the partitions' registers, which are
+the pins' arrival plus the insertion delay of the routed views (285.2 ps
+slow and 174.0 ps fast on ``clk``, 302.6 and 179.8 ps on ``clk_outer``, 293.8
+and 171.0 ps on ``clk_west``, 294.1 and 171.2 ps on ``clk_east``). BUFx4
+buffers at the register root pad the registers, or at the pin root the pins.
+One buffer is added first to measure its step, then the gap is filled.
+
+The balance of run region-16 is listed below, in ps, with placement
+parasitics and clock wires estimated on M5. The partitions' registers are
+the mean of their clock pins' arrival plus each pin's insertion delay.
+
+===========  ===============  ===============  ===============  ===============
+Clock        Partition pins   Partitions'      Top registers    Difference
+             (slow / fast)    registers        (slow / fast)    (slow / fast)
+===========  ===============  ===============  ===============  ===============
+clk          286.6 / 173.7    576.2 / 346.2    580.2 / 353.5    +4.0 / +7.3
+clk_north    142.6 / 85.9     445.3 / 265.6    452.5 / 267.1    +7.2 / +1.4
+clk_south    142.6 / 85.9     445.3 / 265.6    452.6 / 267.1    +7.3 / +1.4
+clk_east     145.2 / 87.6     439.3 / 258.8    428.2 / 253.0    -11.1 / -5.8
+clk_west     144.5 / 87.2     438.2 / 258.2    431.1 / 256.3    -7.2 / -1.9
+===========  ===============  ===============  ===============  ===============
+
+Each band of ``clk`` stays within 15 ps of the partitions' registers at both
+corners, as listed below (run region-16, ps from the partitions' registers).
+
+=================  ==========  ==========
+Tap of ``clk``     Slow        Fast
+=================  ==========  ==========
+north band, west   +13.1       +14.1
+north band, east   +8.0        +10.4
+south band, west   +12.7       +13.8
+south band, east   +8.1        +10.5
+west band, north   -1.1        +6.6
+west band, south   -0.8        +7.0
+east band, north   -1.0        +6.6
+east band, south   -1.4        +6.4
+spine, west half   +6.4        +6.5
+spine, east half   -2.1        +0.0
+=================  ==========  ==========
+
+The balance on global-route parasitics and after detailed routing and
+extraction (OpenRCX) is listed below (run region-17, ps from the
+partitions' registers).
+
+===========  ===================  ===================
+Clock        Global route         Extracted
+             (slow / fast)        (slow / fast)
+===========  ===================  ===================
+clk          +13.0 / +12.7        -2.2 / -1.9
+clk_north    +15.1 / +5.3         +7.1 / +1.7
+clk_south    +15.4 / +5.7         +7.2 / +1.8
+clk_east     -3.1 / -1.5          -5.9 / -2.1
+clk_west     +3.6 / +4.7          +0.1 / +3.5
+===========  ===================  ===================
+
+Extracted, the registers of ``clk`` spread from -13.4 to +12.3 ps around
+their mean at the fast corner, and its taps from -12.4 to +8.7 ps around the
+partitions' registers (-20.9 to +16.3 ps at the slow corner). The M5
+estimate makes the long band runs slower than they route, so the band taps
+come out early against the spine taps, whose balance buffers carry no wire.
+
+.. figure:: images/region_clock_tree.png
+   :width: 100%
+
+   The trunk of ``clk`` (run region-16): port and center run black, pin
+   runs blue, band runs red, balance buffers orange, leaves green. Drawn
+   from the tree database by ``flow/region/clock_tree_dump.tcl`` and
+   ``flow/region/render_clock_tree.py``.
 
 Until the routed views exist the top is built against the partition's
 early views, written from its clock tree database with placement
@@ -350,14 +544,28 @@ parasitics, whose insertion delay is 319.6 ps at the slow corner and
 214.6 ps at the fast one (run xp-15). Before the tree exists it uses the
 placed abstract with an assumed insertion delay of 300 and 180 ps.
 
-The branches of the top's tree that reach the north and south stations run
+Before the band trunks, the branches to the north and south stations ran
 over a partition on M7, where no buffer can stand, about 125 um from their
-fourth-level driver in the spine. At the fast corner their wire delay does
-not shrink with the cells, so those stations are clocked up to 185 ps after
-the mean arrival, against 54 ps at the slow corner at which the tree is
-balanced (run region-11). Buffering the tree every 60 um did not reach
-them. Those stations need leaves driven from within their band, fed through
-the row channel, which is still open.
+driver in the spine. Their wire delay did not shrink with the cells, so
+those stations were clocked up to 185 ps after the mean arrival at the fast
+corner, against 54 ps at the slow corner at which the tree was balanced
+(run region-11).
+
+8.2 Hold Repair
+---------------
+
+Hold is repaired after the tree with a budget of 2,000 buffers, using the
+kit's HB4 hold cells. Every input port's first register misses hold by 20 to
+45 ps at the fast corner before repair, because the port's minimum delay
+counts from the mean clock arrival and the 5% derates act on the whole
+insertion delay of both the reference register and the capturing one, with
+no reconvergence credit. One HB4 covers such a miss, where three or four
+BUFx2 were needed. Run region-16 repaired 1,836 endpoints with 1,844
+buffers. The repair on global-route parasitics added 320 BUFx2 and ended
+at +1.5 ps (run region-17). On the tree of run region-15, BUFx2 repair
+stopped at its budget
+of 6,000 buffers with 8.0 ps still missing, and HB4 cells repaired the same
+database with 2,352.
 
 9 Timing Modes
 ==============
@@ -372,9 +580,10 @@ Level        Mode        Setting
 crosspoint   func        row write clocks are neighbor clocks, pair straps 0, scan off
 crosspoint   func_pair   ``clk_west`` and ``clk_east`` are ``clk``, pair straps 1, scan off
 crosspoint   shift       every clock at 100 MHz, ``scan_en`` and ``scan_mode`` 1
-region       func        scan off
+region       func        scan off, ``scan_in`` held at 0, no setup check to ``scan_out``
 region       shift       every clock at 100 MHz, ``scan_en`` and ``scan_mode`` 1
 both         merged      func clocks with straps and scan controls free, used by the flow
+                         (region scan pins timed over ten periods, as in shift)
 ===========  ==========  =================================================================
 
 The flow times the merged mode, so placement repairs both placements of a
@@ -382,6 +591,13 @@ row port at once. Scan enable and test mode carry no delay there, because
 they change only while shifting at 100 MHz, and their trees are built for
 slew and fanout. Derates of 5% early and late apply to cells and nets, and
 10% to the register file, which has only a typical view.
+
+The region's scan pins move only while shifting, so in func mode
+``scan_in`` is held at 0 by case analysis, and ``scan_out``, which then shows
+the last flop of its chain, has no setup check, since nothing samples it.
+Its hold check stays. Shift mode times both at 100 MHz, and the flow's merged
+mode times them over ten periods of the 1 GHz clocks, with hold on the
+launching edge.
 
 10 Partition Budgets
 =====================
@@ -503,6 +719,36 @@ scan twin, so they stay out of the chains.
 routed netlist (``scripts/scan_shift.sh``, Icarus with the kit's cell
 models) and fails on any mismatch. It runs again with one flop left out of
 its chain (``tests/cases/scan_broken.tcl``), which must fail.
+
+13.1 Region Chains
+------------------
+
+The top's own flops form six chains, one for each clock, stitched after
+placement. Each crosspoint chain has its region pins at the end of the spine
+nearest to its partition's scan pins, which stand on the inner edge 57 um
+from the west end or 208 um from it: chains 0 to 7 and 16 to 23 at the west
+end, 8 to 15 and 24 to 31 at the east end. The top's chains are listed below.
+
+=====  ==============  =====  ===========================  ===============================
+Chain  Clock           Flops  Pins                         Order
+=====  ==============  =====  ===========================  ===============================
+32     ``clk``         1,747  in at the spine's east end,  east band south, south band,
+                              out at its west end          west band, north band, east
+                                                           band north, spine east half,
+                                                           spine west half
+33     ``clk_north``   274    north edge, 88 and 240 um    north band west to east
+34     ``clk_south``   274    south edge, 88 and 240 um    south band west to east
+35     ``clk_east``    274    east edge, 80 and 202 um     east band south to north
+36     ``clk_west``    274    west edge, 80 and 202 um     west band south to north
+37     ``hclk``        137    west end of the spine        columns of 28 um
+=====  ==============  =====  ===========================  ===============================
+
+Within a band or a half of the spine the flops are walked in slices of
+2.16 um along the direction of travel, across and back in turn. Every link
+whose path along the corridors (bands, spine and row channels) is longer
+than 70 um gets BUFx4 repeaters on that path, at most 35 um apart, so that
+no scan net crosses a partition, where only M7 is open and no repeater can
+stand. Run region-16 placed 48 of them on the top's chains.
 
 14 Partition Budgets in the Four Placements
 ===========================================

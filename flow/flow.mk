@@ -28,8 +28,10 @@ REGION_SOURCES     ?= $(PROJECT_ROOT)/rtl/router_pkg.sv \
 CROSSPOINT_DIE_AREA  ?= 0 0 140.292 118.8
 CROSSPOINT_CORE_AREA ?= 0 0.54 140.292 118.26
 
+# The region's core stands two rows inside the bottom edge, so that the edge
+# rail reaches its straps clear of the M5 pins there.
 REGION_DIE_AREA  ?= 0 0 310.608 282.42
-REGION_CORE_AREA ?= 0 0 310.608 282.42
+REGION_CORE_AREA ?= 0 0.54 310.608 281.88
 
 # ------------------------------------------------------------------------------
 # Tool settings
@@ -295,6 +297,7 @@ region-floorplan: $(STAMPS)/region-floorplan.$(REGION_FLOORPLAN_HASH)
 region-place: $(STAMPS)/region-place.$(REGION_PLACE_HASH)
 
 $(STAMPS)/region-synth.$(REGION_SYNTH_HASH): $(REGION_PARTITION_STAMP)
+	mkdir -p $(STAMPS)
 	tclsh $(PROJECT_ROOT)/flow/region/partition_views.tcl $(REGION_PARTITION) \
 	  $(REGION_PARTITION_VIEWS) $(REGION_ASSUMED_INSERTION)
 	rm -f $(REGION_RESULTS)/clock_period.txt

@@ -54,6 +54,9 @@ xp-15      crosspoint    global rt.   +0.3        n/a        met         0      
 xp-15      crosspoint    detail rt.   n/a         n/a        n/a         0          n/a    n/a
 xp-16      crosspoint    detail rt.   n/a         n/a        n/a         0          5      6,066
 xp-16      crosspoint    sign-off     -16.5       n/a        -10.8       0          5      5,997
+xp-17      crosspoint    placement    -8.2        -0.128     -11.2       n/a        n/a    5,361
+xp-17      crosspoint    tree         +19.3       0.0        -0.3        n/a        n/a    n/a
+xp-17      crosspoint    global rt.   +20.3       0.0        +10.0       0          n/a    n/a
 region-9   region        global rt.   stopped     n/a        n/a         0          n/a    n/a
 region-10  region        tree         -218.2      -4.98      -92.3       n/a        n/a    2,426
 region-10  region        global rt.   stopped     n/a        -91.1       0          n/a    n/a
@@ -61,6 +64,13 @@ region-11  region        global rt.   -182.9      -36.1      +5.0        1,239  
 region-12  region        global rt.   -182.9      -36.1      +5.0        995        n/a    n/a
 region-13  region        tree         -227.9      -5.51      -112.3      n/a        n/a    2,474
 region-13  region        detail rt.   -141.6      -2.97      -80.0       0          0      n/a
+region-14  region        tree         n/a         n/a        stopped     n/a        n/a    n/a
+region-15  region        tree         n/a         n/a        -8.0        n/a        n/a    n/a
+region-16  region        tree         +1.2        0.0        +3.9        n/a        n/a    2,163
+region-16  region        global rt.   -17.2       -0.022     -3.4        0          n/a    n/a
+region-17  region        global rt.   -0.8        -0.001     +1.5        0          n/a    n/a
+region-16  region        detail rt.   n/a         n/a        n/a         0          0      n/a
+region-17  region        detail rt.   +37.2       0.0        +1.2        0          0      n/a
 =========  ============  ===========  ==========  =========  ==========  =========  =====  ===========
 
 From xp-15 on, the crosspoint's inner link pins stand every third track
@@ -74,7 +84,11 @@ parasitics). The region-10 tree row and the region-13 rows come from the
 separate report sessions (placement parasitics for the tree, extracted
 parasitics after routing), and the region-11 and region-12 rows from the
 repair's own last line. Their overflow is that of the route after the
-repair. Region-13 skips repair after global routing.
+repair. Region-13 skips repair after global routing. From region-14 on, the region
+reads the routed views of xp-16. The global-route rows of region-16 and
+region-17 are timed in a session of their own on global-route parasitics,
+after repair there for region-17, and region-17's detailed-route row on its
+OpenRCX extraction.
 
 The stub run placed a partition of the same ports and register files with
 placeholder logic, to bring the flow up before the RTL was complete. xp-1 and
@@ -98,6 +112,9 @@ The runs that decided something have a record of their own:
 - Crosspoint routing (xp-10 to xp-16) and region routing (region-8 to
   region-13): congestion, the pin plan at the inner edge, and the region's
   clock branches over the partitions.
+- Region clock trunks (region-14 to region-17): the stations' branches
+  through the row channels and bands, the balance against the routed
+  partition, the hold budget with HB4 cells, and the scan ports by mode.
 - Region timing (region-1 to region-3): report excerpts. In region-1
   ``scan_en`` fed 2,980 flops across the top and missed by 488 ps when timed
   at 1 GHz. It is timed only in shift mode now, at 100 MHz.

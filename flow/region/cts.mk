@@ -9,12 +9,39 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export CTS_BALANCE_BUFFER     = BUFx4_ASAP7_75t_L
 
-# Wires of the upper tree levels are buffered every 60 um. Unbuffered, a long
-# branch left a south station's registers 165 ps after the mean arrival at
-# the fast corner and 54 ps at the slow one, which the balance at the slow
-# corner cannot see, and hold repair ran out of buffers there (region-10).
-export CTS_BUF_DISTANCE       = 60
+# The clock trunks are built before the tree: BUFx12 every 60 um at most
+# from each port to its center, to the partitions' clock pins, and for clk up
+# each row channel or along the spine to ten taps in the bands and the spine
+# halves. The tree builder adds only the leaves below each tap, and the tree
+# of hclk. Branches across a partition, on M7 without a buffer, left the band
+# stations 185 ps late at the fast corner (region-13).
+export CTS_TRUNK_BUFFER       = BUFx12_ASAP7_75t_L
+export CTS_TRUNK_STEP         = 60
+export CTS_CLOCK_TAPS         = $(foreach group,north_west north_east south_west south_east west_north west_south \
+                                  east_north east_south spine_west spine_east,clk_tap_$(group)) \
+                                clk_north_tap_north_west clk_north_tap_north_east \
+                                clk_south_tap_south_west clk_south_tap_south_east \
+                                clk_east_tap_east_north clk_east_tap_east_south \
+                                clk_west_tap_west_north clk_west_tap_west_south hclk
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 60 \
+                                -buf_list $(CTS_BUF_LIST) -clk_nets {$(CTS_CLOCK_TAPS)}
 export HOLD_SLACK_MARGIN      = 5
+
+# Repair after the tree leaves a fifth of the slew and capacitance limits
+# free, for the routed wires' detours. Without it a spine station's output
+# reached 46.7 fF against 46.1 fF at sign-off (region-13).
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+
+# Hold repair has a budget of buffers, and uses the kit's hold delay cells,
+# which the platform's *xp* pattern bars everywhere else. Every input port's
+# first register misses hold by 20 to 45 ps at the fast corner, because its
+# minimum delay counts from the mean clock arrival and the 5% derates act on
+# the whole insertion delay without reconvergence credit. One HB4 covers
+# that where three or four BUFx2 were needed: region-16 repaired 1,836
+# endpoints with 1,844 cells, where BUFx2 ran out at 6,000 (region-15).
+export HOLD_BUFFER_BUDGET     = 2000
+export HOLD_DELAY_CELLS      ?= */HB*xp67_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
 # Partition timing

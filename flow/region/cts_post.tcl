@@ -11,15 +11,32 @@ set_propagated_clock [all_clocks]
 # Partition insertion delay
 # ------------------------------------------------------------------------------
 
-# The partition's registers sit one insertion delay behind its clock pins.
-# The view gives that delay as its clock tree path.
+# The partition's registers sit one insertion delay behind each clock pin.
+# The view gives that delay as the pin's clock tree path.
+global insertion
+set insertion {}
 foreach corner {slow fast} {
   set view [lsearch -inline [set ::env([string toupper $corner]_LIB_FILES)] *crosspoint_$corner.lib]
   set stream [open $view]
-  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} [read $stream] -> delay
+  set pin ""
+  set type ""
+  set table ""
+  foreach line [split [read $stream] \n] {
+    regexp {^\s*pin\("(\w+)"\)} $line -> pin
+    regexp {timing_type : (\w+);} $line -> type
+    regexp {^\s*(\w+)\(scalar\)} $line -> table
+    if {$type eq "max_clock_tree_path" && $table eq "cell_rise" && [regexp {values\("([-0-9.]+)"\)} $line -> delay]} {
+      dict set insertion $corner $pin $delay
+      set type ""
+    }
+  }
   close $stream
-  set insertion($corner) $delay
-  utl::info FLW 40 "partition insertion delay [format %.1f $delay] ps at $corner"
+  foreach pin {clk clk_outer clk_west clk_east} {
+    if {![dict exists $insertion $corner $pin]} {
+      utl::error FLW 48 "no clock tree path for $pin in $view"
+    }
+    utl::info FLW 40 "partition $pin insertion delay [format %.1f [dict get $insertion $corner $pin]] ps at $corner"
+  }
 }
 
 # Clock arrival at one pin, midway between early and late, in ps
@@ -51,6 +68,17 @@ proc partition_pins {clock} {
     }
   }
   return $found
+}
+
+# Mean arrival at the partitions' registers of one clock, each pin's arrival
+# plus its insertion delay
+proc partition_arrival {clock corner} {
+  global insertion
+  worst_slack -max
+  set times [lmap pin [partition_pins $clock] {
+    expr {[arrival $pin $clock $corner] + [dict get $insertion $corner [get_property $pin lib_pin_name]]}
+  }]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
 # Mean arrival at the partitions' pins of one clock
@@ -140,15 +168,100 @@ proc pad_groups {means target step cell prefix} {
 }
 
 # ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+# Tap of each register, found by walking up its tree to a tap net
+proc tap_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set level 0} {$level < 24 && $net ne "NULL"} {incr level} {
+    if {[$net getName] in $::env(CTS_CLOCK_TAPS)} {
+      return [$net getName]
+    }
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || [[$output getInst] findITerm A] eq "NULL"} {
+      return ""
+    }
+    set net [[[$output getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# Mean arrival of each tap's registers
+proc tap_means {taps clock corner} {
+  worst_slack -max
+  set times [dict create]
+  dict for {name tap} $taps {
+    if {![string match ${clock}_tap_* $tap]} continue
+    set time [arrival [get_pins $name] $clock $corner]
+    if {$time ne ""} {
+      dict lappend times $tap $time
+    }
+  }
+  return [dict map {tap values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+# Buffers at the input of a tap's driver, so that its whole group moves
+proc pad_tap {tap count cell prefix} {
+  set driver [[[[ord::get_db_block] findNet $tap] getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -load_pins [list [$driver getName]/A] -buffer_cell $cell \
+      -buffer_name ${prefix}_$index -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+}
+
+set taps [dict create]
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {[string match u_xp_* $name]} continue
+  set tap [tap_of $pin]
+  if {$tap ne ""} {
+    dict set taps $name $tap
+  }
+}
+
+# On clk the band branches are longer than the spine's, so each tap is
+# padded up to the latest one of its clock. The first round pads four fifths
+# of the gap at an assumed step, the second the rest at the measured step.
+set balance_buffer $::env(CTS_BALANCE_BUFFER)
+foreach clock {clk clk_north clk_south clk_east clk_west} {
+  set step 20.0
+  set added 0
+  foreach round {1 2} {
+    set before [tap_means $taps $clock slow]
+    if {![dict size $before]} {
+      utl::error FLW 54 "$clock has no registers below its taps"
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $before]]
+    set counts [dict create]
+    dict for {tap mean} $before {
+      set gap [expr {$latest - $mean}]
+      set count [expr {$round == 1 ? int(0.8 * $gap / $step) : int($gap / $step + 0.5)}]
+      if {$count > 0} {
+        pad_tap $tap $count $balance_buffer ${tap}_pad_$round
+        dict set counts $tap $count
+        incr added $count
+      }
+    }
+    estimate_parasitics -placement
+    if {$round == 1 && [dict size $counts]} {
+      set after [tap_means $taps $clock slow]
+      set steps [lmap {tap count} $counts {expr {([dict get $after $tap] - [dict get $before $tap]) / $count}}]
+      set step [expr {max(5.0, [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]])}]
+    }
+  }
+  utl::info FLW 52 "$clock taps: $added buffers"
+}
+
+# ------------------------------------------------------------------------------
 # Leaf skew
 # ------------------------------------------------------------------------------
 
-# The H-tree spans the spine, the bands and the row channels around the
-# partitions, and its far leaves come up to 130 ps late. Leaves more than
-# 10 ps ahead of the latest tenth are padded with buffers at their inputs,
-# and so are early partition pins. The first round measures what one buffer
-# adds, and the second corrects with that step.
-set balance_buffer $::env(CTS_BALANCE_BUFFER)
+# Leaves more than 10 ps ahead of the latest tenth of their clock are padded
+# with buffers at their inputs, and so are early partition pins, counted to
+# the partition's registers. The first round measures what one buffer adds,
+# and the second corrects with that step.
 foreach clock {clk clk_north clk_south clk_east clk_west} {
   set added 0
   set step 20.0
@@ -160,7 +273,9 @@ foreach clock {clk clk_north clk_south clk_east clk_west} {
     set before [group_means $registers]
     set padded [dict filter $before script {group mean} {expr {$mean < $target - 10.0}}]
     incr added [pad_groups $padded $target $step $balance_buffer ${clock}_leaf_$round]
-    set pins [group_means $partitions]
+    set pins [dict map {pin mean} [group_means $partitions] {
+      expr {$mean + [dict get $insertion slow [get_property [get_pins $pin] lib_pin_name]]}
+    }]
     set latest [tcl::mathfunc::max {*}[dict values $pins]]
     set early [dict filter $pins script {group mean} {expr {$mean < $latest - 10.0}}]
     incr added [pad_groups $early $latest $step $balance_buffer ${clock}_pin_$round]
@@ -191,40 +306,55 @@ foreach clock {clk clk_north clk_south clk_east clk_west} {
 # Balance
 # ------------------------------------------------------------------------------
 
-# The tree builder already delays the register tree by the view's insertion
-# delay, but against its own estimate. What remains is padded here below the
-# root of the register tree, or of the macro tree when the registers are late.
+# What remains between the top's registers and the partitions' registers is
+# padded at the root of the register side, or of the pin side when the
+# registers are late. These are the two roots at each trunk's center.
 foreach clock {clk clk_north clk_south clk_east clk_west} {
-  set register_root "NULL"
-  foreach inst [$block getInsts] {
-    if {[regexp "^clkbuf_regs_\\d+_$clock\$" [$inst getName]]} {
-      set register_root $inst
-    }
-  }
-  set macro_root [$block findInst clkbuf_0_$clock]
+  set register_root [$block findInst ${clock}_trunk_registers_root]
+  set macro_root    [$block findInst ${clock}_trunk_pins_root]
   if {$register_root eq "NULL" || $macro_root eq "NULL"} {
     utl::warn FLW 41 "$clock has no separate register and macro trees"
     continue
   }
+  # Only the early side is padded. The first round adds one buffer to
+  # measure what it adds, later rounds fill the gap at that step.
+  set late [expr {[mean_clock_arrival $clock slow] - [partition_arrival $clock slow]}]
+  set root [expr {$late < 0 ? $register_root : $macro_root}]
+  lassign [$root getLocation] x y
   set added 0
-  while {$added < 24} {
-    set pins [pin_arrival $clock slow]
-    set registers [mean_clock_arrival $clock slow]
-    set late [expr {$registers - $pins - $insertion(slow)}]
-    if {abs($late) <= 8.0} break
-    set root [expr {$late < 0 ? $register_root : $macro_root}]
-    lassign [$root getLocation] x y
-    insert_buffer -net [[[$root findITerm Y] getNet] getName] \
-      -buffer_cell $balance_buffer -buffer_name ${clock}_balance_$added \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    incr added
+  set step 15.0
+  foreach round {1 2 3 4} {
+    utl::info FLW 49 [format "%s round %d: registers %+.1f ps from the partitions' registers, step %.1f ps" \
+      $clock $round $late $step]
+    if {abs($late) <= $step / 2 || ($late < 0) != ($root eq $register_root)} break
+    set count [expr {$round == 1 ? 1 : int(abs($late) / $step + 0.5)}]
+    if {$count < 1} break
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -load_pins [list [$root getName]/A] -buffer_cell $balance_buffer \
+        -buffer_name ${clock}_balance_$added -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr added
+    }
     estimate_parasitics -placement
+    set before $late
+    set late [expr {[mean_clock_arrival $clock slow] - [partition_arrival $clock slow]}]
+    set step [expr {max(5.0, abs($late - $before) / $count)}]
   }
   foreach corner {slow fast} {
     set pins [pin_arrival $clock $corner]
     set registers [mean_clock_arrival $clock $corner]
-    utl::info FLW 42 [format "%s %s: partition pins %.1f ps, registers %.1f ps, target %.1f ps, %d balance buffers" \
-      $clock $corner $pins $registers [expr {$pins + $insertion($corner)}] $added]
+    set target [partition_arrival $clock $corner]
+    utl::info FLW 42 [format "%s %s: partition pins %.1f ps, registers %.1f ps, target %.1f ps, %+.1f ps, %d balance buffers" \
+      $clock $corner $pins $registers $target [expr {$registers - $target}] $added]
+  }
+}
+
+# Taps against the partitions' registers at both corners
+foreach clock {clk clk_north clk_south clk_east clk_west} {
+  foreach corner {slow fast} {
+    set target [partition_arrival $clock $corner]
+    dict for {tap mean} [tap_means $taps $clock $corner] {
+      utl::info FLW 47 [format "%-26s %s %6.1f ps, %+6.1f ps from the partitions' registers" $tap $corner $mean [expr {$mean - $target}]]
+    }
   }
 }
 
@@ -252,13 +382,20 @@ foreach inst [get_cells -filter "ref_name == crosspoint" u_xp_*] {
   }
 }
 estimate_parasitics -placement
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
-# Every input port's first register and every partition output's register
-# needs hold buffers, because the ports' minimum delay counts from the mean
-# clock arrival and the 5% derates act on 600 ps of insertion. The stock cap
-# of buffers (a fifth of the instances) is too low for that.
+# Hold repair gets a fixed budget of buffers. Input ports and partition
+# outputs miss by the 5% derates on the insertion delay beyond their common
+# trunk, so their first registers take one or two buffers each. A repair that
+# runs out of the budget points to the tree, not to the data paths.
 repair_design_helper
-repair_timing_helper -max_buffer_percent 60
+if {$::env(HOLD_DELAY_CELLS) ne ""} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
+set budget_percent [expr {100.0 * $::env(HOLD_BUFFER_BUDGET) / [llength [$block getInsts]]}]
+if {[catch {repair_timing_helper -max_buffer_percent $budget_percent} message]} {
+  utl::warn FLW 53 "hold repair stopped at its budget of $::env(HOLD_BUFFER_BUDGET) buffers: $message"
+}
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

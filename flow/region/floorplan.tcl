@@ -130,11 +130,39 @@ foreach bterm [$block getBTerms] {
     lappend bus_pins [$bterm getName]
   }
 }
-place_row [concat hclk hresetn [lsort -dictionary $bus_pins]] west [expr {$spine_bottom + 2.0}] 0.096
+set west_end [place_row [concat hclk hresetn [lsort -dictionary $bus_pins]] west [expr {$spine_bottom + 2.0}] 0.096]
 
 set control_pins {clk rst_n freq_req freq_target[0] freq_target[1] freq_ack
                   region_x[0] region_x[1] region_y[0] region_y[1] scan_en scan_mode}
-for {set chain 0} {$chain < 38} {incr chain} {
-  lappend control_pins scan_in\[$chain\] scan_out\[$chain\]
+set east_end [place_row $control_pins east [expr {$spine_bottom + 2.0}] 0.096]
+
+# Scan pins stand near the ends of their chains. The west crosspoints' chains
+# (0 to 7, 16 to 23) have their pins at the west end of the spine and the
+# east ones' at the east end. The clk chain enters at the east end, tours
+# the bands and leaves at the west end, beside the hclk chain. Each band
+# chain enters and leaves through its own edge, beside its two station
+# groups, in gaps of the link pins.
+set west_scan {}
+set east_scan {}
+for {set chain 0} {$chain < 32} {incr chain} {
+  if {($chain / 8) % 2 == 0} {
+    lappend west_scan scan_in\[$chain\] scan_out\[$chain\]
+  } else {
+    lappend east_scan scan_in\[$chain\] scan_out\[$chain\]
+  }
 }
-place_row $control_pins east [expr {$spine_bottom + 2.0}] 0.096
+lappend east_scan {scan_in[32]}
+lappend west_scan {scan_out[32]} {scan_in[37]} {scan_out[37]}
+place_row $west_scan west [expr {$west_end + 0.5}] 0.096
+place_row $east_scan east [expr {$east_end + 0.5}] 0.096
+
+set band_gap_low  88.0
+set band_gap_high [expr {$die_width - 70.0}]
+place_row {scan_in[33]} north $band_gap_low  0.096
+place_row {scan_out[33]} north $band_gap_high 0.096
+place_row {scan_in[34]} south $band_gap_low  0.096
+place_row {scan_out[34]} south $band_gap_high 0.096
+place_row {scan_in[35]} east 80.0 0.096
+place_row {scan_out[35]} east [expr {$die_height - 80.0}] 0.096
+place_row {scan_in[36]} west 80.0 0.096
+place_row {scan_out[36]} west [expr {$die_height - 80.0}] 0.096

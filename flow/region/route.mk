@@ -8,8 +8,10 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-# Timing is repaired after the tree only. After global routing, hold repair
-# needed 5,905 more buffers, which raised the wire length from 162 to 415 mm
-# and left 995 gcells over capacity (region-12). The stock incremental
-# reroute after that repair ran for over 30 minutes (region-9).
-export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, capacitance and timing are repaired again on global-route
+# parasitics, and the changed nets rerouted. Before the band trunks, hold
+# repair there needed 5,905 more buffers, which raised the wire length from
+# 162 to 415 mm and left 995 gcells over capacity (region-12). With them, the
+# global route missed hold by 3.4 ps and setup by 17.2 ps on a handful of
+# paths, and 18 pins of long spine nets broke the slew limit (region-16).
+export SKIP_INCREMENTAL_REPAIR = 0

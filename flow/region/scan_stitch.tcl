@@ -6,6 +6,10 @@ read_db $::env(RESULTS_DIR)/3_5_place_dp.odb
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+global block south_top north_bottom north_top south_bottom west_left west_right east_left east_right
+global channel_x spine_y west_x east_x south_y north_y core_left core_right core_bottom core_top
+global repeater_master repeater_step repeater_count
+
 # ------------------------------------------------------------------------------
 # Flops by clock
 # ------------------------------------------------------------------------------
@@ -138,12 +142,198 @@ proc domain_order {points} {
   return $order
 }
 
+# ------------------------------------------------------------------------------
+# Bands and corridors
+# ------------------------------------------------------------------------------
+
+proc box_microns {box} {
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+}
+
+lassign [box_microns [$block getCoreArea]] core_left core_bottom core_right core_top
+lassign [box_microns [[$block findInst u_xp_sw] getBBox]] west_left south_bottom west_right south_top
+lassign [box_microns [[$block findInst u_xp_ne] getBBox]] east_left north_bottom east_right north_top
+set spine_y   [expr {($south_top + $north_bottom) / 2}]
+set channel_x [expr {($west_right + $east_left) / 2}]
+set north_y   [expr {($north_top + $core_top) / 2}]
+set south_y   [expr {($core_bottom + $south_bottom) / 2}]
+set west_x    [expr {($core_left + $west_left) / 2}]
+set east_x    [expr {($east_right + $core_right) / 2}]
+
+# The band, spine half or channel that holds a point
+proc area_of {x y} {
+  global south_top north_bottom north_top south_bottom west_left west_right east_left east_right channel_x spine_y
+  if {$y >= $north_top} {
+    return [expr {$x < $channel_x ? "north_west" : "north_east"}]
+  } elseif {$y <= $south_bottom} {
+    return [expr {$x < $channel_x ? "south_west" : "south_east"}]
+  } elseif {$x <= $west_left} {
+    return [expr {$y < $spine_y ? "west_south" : "west_north"}]
+  } elseif {$x >= $east_right} {
+    return [expr {$y < $spine_y ? "east_south" : "east_north"}]
+  } elseif {$y > $south_top && $y < $north_bottom} {
+    return [expr {$x < $channel_x ? "spine_west" : "spine_east"}]
+  }
+  return [expr {$y < $spine_y ? "channel_south" : "channel_north"}]
+}
+
+# The corridors are the bands, the spine and the row channels. Their center
+# lines meet at nine junctions, and each area lies on one stretch between two.
+proc junction {column row} {
+  global west_x channel_x east_x south_y spine_y north_y
+  return [list [lindex [list $west_x $channel_x $east_x] $column] [lindex [list $south_y $spine_y $north_y] $row]]
+}
+
+proc stretch_of {area} {
+  switch $area {
+    north_west    { return {{0 2} {1 2}} }
+    north_east    { return {{1 2} {2 2}} }
+    south_west    { return {{0 0} {1 0}} }
+    south_east    { return {{1 0} {2 0}} }
+    west_south    { return {{0 0} {0 1}} }
+    west_north    { return {{0 1} {0 2}} }
+    east_south    { return {{2 0} {2 1}} }
+    east_north    { return {{2 1} {2 2}} }
+    spine_west    { return {{0 1} {1 1}} }
+    spine_east    { return {{1 1} {2 1}} }
+    channel_south { return {{1 0} {1 1}} }
+    channel_north { return {{1 1} {1 2}} }
+  }
+}
+
+# A point moved onto the center line of its stretch
+proc on_line {x y stretch} {
+  lassign [junction {*}[lindex $stretch 0]] x0 y0
+  lassign [junction {*}[lindex $stretch 1]] x1 y1
+  if {$y0 == $y1} {
+    return [list $x $y0]
+  }
+  return [list $x0 $y]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Shortest way from a to b along the corridors, as a list of points
+proc corridor_path {a b} {
+  set stretch_a [stretch_of [area_of {*}$a]]
+  set stretch_b [stretch_of [area_of {*}$b]]
+  set start [on_line {*}$a $stretch_a]
+  set end   [on_line {*}$b $stretch_b]
+  if {$stretch_a eq $stretch_b} {
+    return [list $a $start $end $b]
+  }
+
+  # Dijkstra over the nine junctions, entered from either end of a's stretch
+  set cost [dict create]
+  set previous [dict create]
+  foreach node $stretch_a {
+    dict set cost $node [distance $start [junction {*}$node]]
+    dict set previous $node start
+  }
+  set done {}
+  while {1} {
+    set best ""
+    dict for {node value} $cost {
+      if {$node in $done} continue
+      if {$best eq "" || $value < [dict get $cost $best]} {
+        set best $node
+      }
+    }
+    if {$best eq ""} break
+    lappend done $best
+    lassign $best column row
+    foreach {dc dr} {1 0 -1 0 0 1 0 -1} {
+      set next [list [expr {$column + $dc}] [expr {$row + $dr}]]
+      if {[lindex $next 0] < 0 || [lindex $next 0] > 2 || [lindex $next 1] < 0 || [lindex $next 1] > 2} continue
+      set value [expr {[dict get $cost $best] + [distance [junction {*}$best] [junction {*}$next]]}]
+      if {![dict exists $cost $next] || $value < [dict get $cost $next]} {
+        dict set cost $next $value
+        dict set previous $next $best
+      }
+    }
+  }
+  set last ""
+  foreach node $stretch_b {
+    set value [expr {[dict get $cost $node] + [distance [junction {*}$node] $end]}]
+    if {$last eq "" || $value < $best_value} {
+      set last $node
+      set best_value $value
+    }
+  }
+  set nodes {}
+  for {set node $last} {$node ne "start"} {set node [dict get $previous $node]} {
+    set nodes [linsert $nodes 0 [junction {*}$node]]
+  }
+  return [list $a $start {*}$nodes $end $b]
+}
+
+# ------------------------------------------------------------------------------
+# Chains
+# ------------------------------------------------------------------------------
+
+# Within a band or spine half, flops are walked in slices of 2.16 um along
+# the direction of travel, each slice across and back alternately.
+proc area_order {points axis direction} {
+  set slice [ord::microns_to_dbu 2.16]
+  set keyed {}
+  foreach point $points {
+    lassign $point x y inst
+    set along  [expr {$axis eq "x" ? $x : $y}]
+    set across [expr {$axis eq "x" ? $y : $x}]
+    set along [expr {$direction * $along}]
+    set index [expr {int(floor(double($along) / $slice))}]
+    lappend keyed [list $index [expr {$index % 2 ? -$across : $across}] $inst]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap entry $keyed {lindex $entry 2}]
+}
+
+# Flops of one clock by area
+proc by_area {points} {
+  set areas [dict create]
+  foreach point $points {
+    lassign $point x y
+    dict lappend areas [area_of [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] $point
+  }
+  return $areas
+}
+
+# The clk chain enters at the east end of the spine, tours the bands and
+# leaves at the west end, so that no link crosses a partition. Each band
+# chain runs from its scan_in pin to its scan_out pin.
+set tours {
+  clk       {east_south y -1  south_east x -1  south_west x -1  west_south y 1  west_north y 1
+             north_west x 1   north_east x 1   east_north y -1  spine_east x -1  spine_west x -1}
+  clk_north {north_west x 1  north_east x 1}
+  clk_south {south_west x 1  south_east x 1}
+  clk_east  {east_south y 1  east_north y 1}
+  clk_west  {west_south y 1  west_north y 1}
+}
+
 set chains [dict create]
 foreach clock $chain_clocks chain {32 33 34 35 36 37} {
   if {![dict exists $flops $clock]} {
     utl::error FLW 33 "no scan flops on $clock"
   }
-  dict set chains $chain [domain_order [dict get $flops $clock]]
+  if {![dict exists $tours $clock]} {
+    dict set chains $chain [domain_order [dict get $flops $clock]]
+    continue
+  }
+  set areas [by_area [dict get $flops $clock]]
+  set order {}
+  foreach {area axis direction} [dict get $tours $clock] {
+    if {[dict exists $areas $area]} {
+      lappend order {*}[area_order [dict get $areas $area] $axis $direction]
+      dict unset areas $area
+    }
+  }
+  if {[dict size $areas]} {
+    utl::error FLW 36 "$clock has scan flops outside its tour: [dict keys $areas]"
+  }
+  dict set chains $chain $order
 }
 
 # A chain must not end on a synchronizer's first stage, whose output would
@@ -243,6 +433,124 @@ dict for {chain order} $chains {
 close $chain_file
 
 # ------------------------------------------------------------------------------
+# Repeaters
+# ------------------------------------------------------------------------------
+
+# A long link gets repeaters along its corridor path, so that it never
+# crosses a partition, where M7 alone is open and no buffer can stand.
+# Unrepeated scan links over the partitions reached 893 ps of slew
+# (region-13). The same holds for every other net with one driver and one
+# load, such as the region straps and the crosspoints' scan ports. Nets with
+# more loads stay in the spine and are left to repair_design.
+set repeater_master [$db findMaster BUFx4_ASAP7_75t_R]
+set repeater_step   35.0
+
+# Center of a pin. A partition pin is moved half a micron out of the
+# partition, onto the corridor in front of it.
+proc pin_point {pin} {
+  lassign [box_microns [$pin getBBox]] x1 y1 x2 y2
+  set x [expr {($x1 + $x2) / 2}]
+  set y [expr {($y1 + $y2) / 2}]
+  if {[string match *dbITerm* $pin] && [[[$pin getInst] getMaster] isBlock]} {
+    lassign [box_microns [[$pin getInst] getBBox]] left bottom right top
+    set gaps [list [expr {$x - $left}] [expr {$right - $x}] [expr {$y - $bottom}] [expr {$top - $y}]]
+    switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+      0 { set x [expr {$left - 0.5}] }
+      1 { set x [expr {$right + 0.5}] }
+      2 { set y [expr {$bottom - 0.5}] }
+      3 { set y [expr {$top + 0.5}] }
+    }
+  }
+  return [list $x $y]
+}
+
+# Points every step or less along a path, its end excluded
+proc along {path step} {
+  set length 0.0
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    set length [expr {$length + [distance $a $b]}]
+  }
+  set count [expr {int(ceil($length / $step))}]
+  if {$count < 2} {
+    return {}
+  }
+  set spacing [expr {$length / $count}]
+  set points {}
+  set walked 0.0
+  set next $spacing
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    set span [distance $a $b]
+    while {$span > 0 && $next <= $walked + $span + 1e-6 && [llength $points] < $count - 1} {
+      set fraction [expr {($next - $walked) / $span}]
+      lappend points [list [expr {[lindex $a 0] + ([lindex $b 0] - [lindex $a 0]) * $fraction}] \
+                           [expr {[lindex $a 1] + ([lindex $b 1] - [lindex $a 1]) * $fraction}]]
+      set next [expr {$next + $spacing}]
+    }
+    set walked [expr {$walked + $span}]
+  }
+  return $points
+}
+
+# Moves one load of a net behind a run of repeaters
+proc repeat {net driver load prefix} {
+  global block repeater_master repeater_step repeater_count core_left core_right core_bottom core_top
+  set points [along [corridor_path [pin_point $driver] [pin_point $load]] $repeater_step]
+  if {![llength $points]} {
+    return 0
+  }
+  $load disconnect
+  set input $net
+  foreach point $points {
+    set repeater [odb::dbInst_create $block $repeater_master ${prefix}_$repeater_count]
+    lassign $point x y
+    set x [expr {min(max($x, $core_left), $core_right - 1.0)}]
+    set y [expr {min(max($y, $core_bottom), $core_top - 0.3)}]
+    $repeater setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $input
+    set input [odb::dbNet_create $block ${prefix}_net_$repeater_count]
+    [$repeater findITerm Y] connect $input
+    incr repeater_count
+  }
+  $load connect $input
+  return [llength $points]
+}
+
+set repeater_count 0
+set repeated [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set drivers [lsearch -all -inline -regexp [lmap iterm [$net getITerms] {
+    list $iterm [$iterm getIoType]}] {OUTPUT$}]
+  set loads [lsearch -all -inline -regexp [lmap iterm [$net getITerms] {
+    list $iterm [$iterm getIoType]}] {INPUT$}]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend drivers [list $bterm INPUT]
+    } else {
+      lappend loads [list $bterm OUTPUT]
+    }
+  }
+  if {[llength $drivers] != 1} continue
+  set driver [lindex $drivers 0 0]
+  if {[string match *dbITerm* $driver] && [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+
+  # Scan links split off their serial input from a functional net, other
+  # nets are repeated when they have a single load.
+  foreach entry $loads {
+    set load [lindex $entry 0]
+    set serial [expr {[string match *dbITerm* $load] && ([[$load getMTerm] getName] eq "SI" ||
+                      [string match scan_out_buffer_* [[$load getInst] getName]])}]
+    if {!$serial && [llength $loads] != 1} continue
+    set kind [expr {$serial ? "scan_repeater" : "bus_repeater"}]
+    dict incr repeated $kind [repeat $net $driver $load $kind]
+  }
+}
+dict for {kind count} $repeated {
+  utl::info FLW 37 "$count ${kind}s"
+}
+
+# ------------------------------------------------------------------------------
 # Legalize and save
 # ------------------------------------------------------------------------------
 
@@ -250,5 +558,6 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement
+global_connect
 
 write_db $::env(RESULTS_DIR)/3_place.odb

@@ -29,5 +29,14 @@ set pin_edges {
   clk_west     left
   west_rst_n   left
   h*           left
+  {scan_*\[33\]}     top
+  {scan_*\[34\]}     bottom
+  {scan_*\[35\]}     right
+  {scan_*\[36\]}     left
+  {scan_*\[37\]}     left
+  {scan_out\[32\]}   left
+  {scan_*\[[0-7]\]}  left
+  {scan_*\[1[6-9]\]} left
+  {scan_*\[2[0-3]\]} left
   *            right
 }
