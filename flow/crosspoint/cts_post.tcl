@@ -51,8 +51,9 @@ dict for {key insts} $taps {
 # One insertion delay
 # ------------------------------------------------------------------------------
 
-# The four trees are padded at their roots to the latest mean arrival at the
-# registers, so that a pair's row clock pins see the same latency as clk.
+# The three write-clock trees are padded at their roots toward the mean
+# arrival at the registers of clk, so that a pair's row clock pins see the
+# same routed latency as clk.
 source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
@@ -66,6 +67,10 @@ foreach clock $clocks {
   utl::info FLW 33 "$clock mean insertion before balance [format %.1f $mean($clock)] ps"
 }
 
+# The write-clock trees lost about 10 ps from placement estimate to routing,
+# and the tree of clk 19 ps (run xp-16), so they are padded 9 ps short of it.
+set target [expr {$target - 9.0}]
+
 foreach clock $clocks {
   set port [$block findBTerm $clock]
   set pin_x [[$port getBBox] xMin]
@@ -73,13 +78,18 @@ foreach clock $clocks {
   set core [$block getCoreArea]
   set x [ord::dbu_to_microns [expr {min(max($pin_x, [$core xMin] + 1000), [$core xMax] - 1000)}]]
   set y [ord::dbu_to_microns [expr {min(max($pin_y, [$core yMin] + 1000), [$core yMax] - 1000)}]]
+  # A buffer is added only while the shortfall exceeds half of the last
+  # buffer's delay, so that the tree ends nearer the target than one step.
   set added 0
-  while {$target - $mean($clock) > 8.0 && $added < 24} {
+  set step 0.0
+  while {$target - $mean($clock) > max(8.0, $step / 2) && $added < 24} {
     insert_buffer -net [[$port getNet] getName] -buffer_cell $balance_buffer \
       -location [list $x $y] -buffer_name ${clock}_balance_$added
     incr added
     estimate_parasitics -placement
+    set before $mean($clock)
     set mean($clock) [mean_clock_arrival $clock slow]
+    set step [expr {$mean($clock) - $before}]
   }
   utl::info FLW 34 "$clock mean insertion [format %.1f $mean($clock)] ps after $added balance buffers"
 }
