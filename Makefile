@@ -14,9 +14,11 @@ all: crosspoint-place region-place
 # ============================================================================
 # Function
 # ============================================================================
+# The goals include the outline's area, which only a layout gives, so they
+# are judged by the whole sign-off runs.
 test:
 	@status=0; for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants,goals -j $(CORES) \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(CORES) \
 	    --out build/signoff/$$level.test || status=1; \
 	done; exit $$status
 

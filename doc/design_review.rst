@@ -70,13 +70,14 @@ below. The bench runs are named by their plusargs, and the models run under
      - A sender sends nothing while its receiver is in reset. After a
        read-side reset the write side drops the rest of an open packet and
        returns its credits.
-     - message model, ``test=reset_region``, ``test=reset_neighbor``
+     - message model, ``test=reset_region``, ``test=reset_neighbor``,
+       ``test=reset_alone,reset=rst_n``
    * - R7
      - An idle device holds a full window when ``rst_n`` asserts. After
        release it is granted another window and overwrites queued flits.
      - high
      - The devices' link logic resets with ``rst_n``.
-     - ``test=reset_region``
+     - ``test=reset_region``, ``test=reset_alone,reset=rst_n``
    * - R8
      - A window of 20 at 4 VCs grants 20 credits into a 16-entry queue and
        overwrites entries 0 to 3 without an error.
@@ -136,3 +137,103 @@ below. The bench runs are named by their plusargs, and the models run under
        loaded. After ``rst_n`` the controller loads the step on
        ``freq_target``.
      - message model, ``test=reset_neighbor`` after two frequency changes
+
+2 Review of the Region Clock Plan
+=================================
+
+The region's clock distribution was redesigned (Physical Design Plan,
+section 8), and the plan was read again by a reader who had only the
+requirements and the plan. The findings are listed below with their state.
+A finding marked open has no fix in the plan or the flow yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The routed insertion delays that the top balances against name no
+       run, differ from run xp-16's, and ``clk_outer`` lies outside the
+       partition target.
+     - high
+     - The region is rebuilt on the routed views of run xp-17, and the
+       crosspoint's trees are padded toward the tree of ``clk``.
+     - ``check-clocks`` on runs xp-17 and region-18
+   * - C2
+     - No tolerance is stated for the top's arrival against the
+       partitions', and the extracted taps of region-17 spread from -20.9 to
+       +16.3 ps at the slow corner.
+     - high
+     - open
+     - ``check-clocks`` (10 ps), sign-off port skew (50 ps)
+   * - C3
+     - No skew limit is set for port registers, and the partition's tree of
+       ``clk`` has 71 to 86 ps of skew.
+     - high
+     - open; sign-off's port skew check applies at both levels
+     - sign-off ``clocks``
+   * - C4
+     - The flat-timing margins come from region-13, built on the early
+       views, and none exist for the new tree.
+     - high
+     - ``make flat-timing`` on runs xp-17 and region-18
+     - ``flat-timing``
+   * - C5
+     - Hold repair on the device inputs comes out of their 70 ps top share,
+       which already misses setup.
+     - high
+     - open
+     - ``flat-timing`` budgets
+   * - C6
+     - The region's insertion delays and the offset between a sender's
+       ``clk`` registers and a receiver's neighbor-clock stations are not
+       published for the integrator.
+     - high
+     - open
+     - integration notes
+   * - C7
+     - Hold after extraction, the hold buffer budget and the derate without
+       reconvergence credit are not stated.
+     - medium
+     - open
+     - sign-off ``slack``
+   * - C8
+     - Nothing keeps the top's clock wires off M7 over the partitions, and
+       horizontal band runs are estimated on M5, a vertical layer.
+     - medium
+     - open
+     - ``check-final-floorplan`` (layers only)
+   * - C9
+     - ``hclk`` has no tree, while the plan speaks of five clocks.
+     - medium
+     - open
+     - sign-off ``clocks``
+   * - C10
+     - The register files' early clock is shown only at the fast corner, and
+       no run showed the write-clock aim of 9 ps below ``clk``.
+     - medium
+     - The aim is met at the tree stage of run xp-17 (300.3 to 302.2 ps
+       against 308.9 ps).
+     - ``check-clocks`` on run xp-17
+   * - C11
+     - The trunk table counts seven pin-run cells for eight ``clk`` pins,
+       and the neighbor clocks' stage counts are missing.
+     - low
+     - open
+     - none
+   * - C12
+     - Clock and repeater buffers stand in the row channels, which the
+       architecture calls plain.
+     - low
+     - open
+     - none
+   * - C13
+     - Several figures name no run (synthesis counts, grid table, chain
+       lengths and others).
+     - medium
+     - open
+     - none

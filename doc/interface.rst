@@ -355,70 +355,128 @@ new value at the next load, which follows a frequency change or ``rst_n``.
 =====================
 
 The outcome of every case in which requests can meet on one address or
-resource is given below.
+resource is given below, with the testbench run that checks it. Runs are
+named as in the Router Region Specification, section 9.1. A case whose run
+reads "not tested" has no run that forces it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 30 50 20
 
    * - Case
      - Outcome
+     - Run
    * - Two inputs request one output in one cycle
      - The output grants one input by round robin over port index, starting
        after the input granted last. The loser requests again in the next
        cycle.
+     - ``test=contention``
    * - Two VCs of one input are ready in one cycle
      - The input offers one VC by round robin, starting after the VC granted
        last. The pointer moves only on a grant.
+     - ``test=contention``
+   * - Two VCs of one input become readable from the SRAM in one cycle
+     - One is read in each cycle, by round robin starting after the VC read
+       last. After ``rst_n`` the lowest VC is read first.
+     - ``test=read_order``
    * - Two heads want one free output VC
      - Only one input wins an output in a cycle, so only one head allocates.
        It takes the next free output VC with a credit after the one
        allocated last. A head that finds no free VC with a credit does not
        request.
+     - ``test=contention``
    * - A credit pulse and a flit of one VC in one cycle, at a sender
      - Both count and the counter is unchanged. The arriving credit cannot
        pay for a flit in the cycle in which it arrives.
+     - ``test=contention``
    * - A flit arrives on a VC in the cycle in which the write side returns a
        credit of that VC
      - Both take effect. The sum rule sees the flit from the next cycle.
+     - ``test=contention``
+   * - A credit return and the withhold command in one cycle at a write side
+     - Withholding wins. From the edge at which the synchronizer shows the
+       command, no credit is registered for a closed VC. A credit registered
+       before that edge is sent and counts as given.
+     - ``test=freq_change``
    * - An AHB write to a WINDOW register while the controller fetches that
        step
      - The fetch takes either the old or the new value, never a mix of bits,
        and the order is free. A write whose data phase ends at the edge that
        launches the fetch is left for the next fetch.
+     - ``test=concurrent``
    * - An AHB read while the controller updates STEP or STATE
      - The read returns the old or the new value, and the order is free.
+     - ``test=freq_change``
    * - An AHB read directly after a write to the same register
      - The read returns the value stored by the write, saturated for
        WINDOW.
+     - ``test=registers``
    * - A W1C write to ERROR in the cycle in which a new event of the same
        bit arrives
      - The set wins and the bit stays 1. Other written bits are cleared.
+     - ``test=registers``
+   * - An AHB access in the first ``hclk`` cycle after a reset ends
+     - After ``hresetn`` the transfer gets one wait state and completes. A
+       LINK_RESET bit still reads set in the first two ``hclk`` cycles after
+       its reset ends, and reads 0 from the third.
+     - ``test=reset_registers``, each ``test=reset_alone`` run
    * - ``freq_req`` high while ``rst_n`` is asserted
      - Nothing happens until the region leaves reset and has loaded the
        windows of ``freq_target``. The controller then sees the request and
        drains the empty region.
+     - ``test=reset_region``
    * - ``rst_n`` asserted during a change
      - ``freq_ack`` falls and the controller restarts with the reload. If
        ``freq_req`` is still high it drains and acknowledges again.
-   * - ``freq_req`` while ``hresetn`` is asserted
+     - ``test=reset_region``
+   * - ``hresetn`` asserted during a change, before its fetch
      - The change proceeds. The fetch takes the default table, which the
-       registers hold in reset.
+       registers hold in reset and keep until they are written.
+     - ``test=concurrent`` (during the drain and while acknowledged)
+   * - ``hresetn`` asserted while the fetch reads the table
+     - The fetch takes the whole entry either as written or as its
+       defaults, and the order is free.
+     - not tested
    * - ``freq_req`` while a neighbor reset is asserted
      - The buffers whose write side is in reset count as closed and empty,
        and the drain proceeds.
+     - ``test=reset_neighbor``
    * - ``freq_req`` falls before ``freq_ack`` rises
      - The request is withdrawn as in section 4, and the windows of the step
        in force are reloaded.
+     - ``test=freq_change``, ``test=random``
+   * - ``freq_req`` rises again while the reload of a withdrawn request runs
+     - The controller finishes the fetch and the load, returns to RUN and
+       then drains for the new request.
+     - ``test=concurrent``
    * - A window load during traffic
      - Stored flits and credits already given stay valid. In the cycle in
        which the load reaches a write side, either window may be used, and
        from the next cycle the new one applies. A smaller window stops
        credits until the sum falls below it.
+     - ``test=freq_change``
    * - A neighbor reset during a window handshake
      - A handshake cut by the reset either completes or is lost. After the
        reset ends, the read side sends its current window again, and the
        write side returns no credit until a window has loaded.
+     - ``test=reset_neighbor``
+   * - ``rst_n`` during a window handshake, in any of its phases
+     - The read side's request falls with the reset, and a request that the
+       write side has already seen is answered with the window it was raised
+       for. After the reset the reload sends the window of ``freq_target``,
+       which the write side ends with.
+     - ``test=window_reset``
    * - A new load while a window handshake is still in progress
      - The newer window is sent when the current handshake completes, and the
        write side ends with the newer window.
+     - ``test=concurrent``
+   * - A neighbor returns a credit in the first ``clk`` cycle after its reset
+       ends, while the outputs still see it in reset
+     - The credit is counted, and the outputs use it once they see the
+       release.
+     - ``test=reset_alone,reset=north`` and its south, east and west runs
+   * - A neighbor offers a flit in the first cycle of its clock after
+       ``rst_n`` ends
+     - The flit is stored and forwarded, because the write side sees the
+       release before the flit passes the inbound station.
+     - ``test=reset_alone,reset=rst_n``

@@ -239,6 +239,9 @@ bits, and a head flit also holds its decoded output port. A read is issued
 for VC v only when the VC has flits in the SRAM and its used slots plus reads
 in flight are below 3. The rule is evaluated from registered state. One VC
 per input is read in a cycle, in round-robin order among the eligible VCs.
+The read pointer starts at VC 0 after ``rst_n`` and moves on every read. A
+reset of the write side alone does not move it. When several VCs become
+eligible in the first read cycle after ``rst_n``, the lowest is read first.
 
 Three slots cover the read loop. A read passes E1 and E2 before its flit is
 in the slots, so a single VC can stream one flit per cycle, and a head that
@@ -320,7 +323,9 @@ write side returns one credit a cycle on VC v while ``credits_held`` +
 ``stored`` is below the VC's window, and only after a window has been loaded
 since its own last reset. The window therefore bounds the flits that a VC can
 have in its queue, and it sets the rate of a single VC through the round
-trip.
+trip. Once a write side has returned the first credit after a load, it
+returns one in every cycle until ``credits_held`` + ``stored`` reaches the
+window, so a window reaches an empty sender as one unbroken run of pulses.
 
 6.2 Round trip
 --------------
@@ -561,7 +566,13 @@ The effect of each reset asserted alone, in mid-traffic, is given below.
      - The controller loads the windows of ``freq_target``. Each two-clock
        buffer sends its window to the write side again. A write side drops
        the rest of any packet that was open on a VC, returning its credits,
-       until that VC's next head.
+       until that VC's next head. A boundary write side sees the release
+       through its synchronizer before a flit sent at the sender's first
+       edge after it reaches the write side through the inbound station, so
+       that flit is stored. It returns credits with the window it holds
+       until the reloaded one arrives. A device or internal write side
+       returns no credit until the first load, and its whole window in the
+       cycles that follow.
    * - Neighbor reset (for example ``west_rst_n``)
      - That edge's inbound stations hold ``valid`` and ``credit`` at 0. The
        read sides of the two buffers discard their flits, and close each
@@ -572,7 +583,9 @@ The effect of each reset asserted alone, in mid-traffic, is given below.
      - The read sides send their current windows to the reset write sides,
        which return no credit until a window has been loaded. The outputs
        resume, and the neighbor's write side drops the rest of any packet
-       that was cut.
+       that was cut. A credit that the neighbor returns from the first
+       ``clk`` edge after the release is counted, although the outputs see
+       the release two edges later.
    * - ``hresetn``
      - The registers return to their defaults. The region keeps running
        with the windows it holds, and a window fetch takes the default
@@ -617,6 +630,67 @@ Run                        Contents
 ``test=registers``         every register, an oversized window, W1C against a new error
 ``test=random``            random traffic, packet lengths and credit returns
 =========================  ==================================================================
+
+The design's bench holds twelve runs at most, so the runs below are listed
+as an extra bench of the same testbench in both sign-off configurations.
+The coverage and mutant checks of ``make test`` run them, but the bench check
+and the gate-level runs take only the design's own runs above. Their names
+are those that the ``signoff`` command gives them.
+
+==================================  =========================================================
+Run                                 Contents
+==================================  =========================================================
+``test=reset_alone,reset=rst_n``    ``rst_n`` alone in mid-traffic. Every neighbor that kept
+                                    its credits offers a head at the first edge of its clock
+                                    after the release, and LINK_RESET is read in the first
+                                    ``hclk`` cycle. Device windows must return as unbroken runs
+``test=reset_alone,reset=north``    the north reset alone in mid-traffic. Its receivers return
+                                    credits from the first ``clk`` edge after the release, and
+                                    LINK_RESET is read in the first ``hclk`` cycle (likewise
+                                    ``south``, ``east`` and ``west``)
+``test=window_reset``               ``rst_n`` asserted 0 to 28 cycles after a window load, so
+                                    that it meets each phase of the window handshake of a
+                                    boundary buffer, with the north neighbor at 2.9 ns
+``test=read_order``                 two flits on VC 1 then VC 0 at each boundary input in the
+                                    first cycles after ``rst_n`` at 250 MHz. Where both become
+                                    readable at one edge, VC 0 must leave first
+``test=concurrent``                 the concurrent requests of the Interface, section 6, that
+                                    name this run
+``test=device_latency``             one-flit packets from each device on every VC, one at a
+                                    time on an idle region. Each takes the bypass, so its own
+                                    device takes it 4 cycles after the edge that sent it, and
+                                    a receiver behind the outbound edge station 5 cycles after
+==================================  =========================================================
+
+Each of these runs fails on a patch in the tests folder that breaks what it
+checks, applied to a copy of the RTL. The patches are a read arbiter that
+leaves VC 0 at the first edge after ``rst_n``, a device window taken one
+cycle late, a write side that drops flits just after its peer's reset, an
+output that drops credits while it sees its receiver in reset, LINK_RESET
+read from the raw resets, a window sent only when it changes, a load lost
+while a handshake is busy, and VC 1 kept off the bypass.
+
+Each reset is run alone in mid-traffic with an access in the first cycle after
+it ends, in the runs below. Every access is made at the first edge of its
+clock after the release, which is earlier than a neighbor that sees the reset
+through its own synchronizer could make it.
+
+===============  =====================================  ========================================================
+Reset            Run                                    Access in the first cycle after the reset
+===============  =====================================  ========================================================
+``rst_n``        ``test=reset_alone,reset=rst_n``       a head from each neighbor, a LINK_RESET read
+``north_rst_n``  ``test=reset_alone,reset=north``       credits from the north receivers, a LINK_RESET read
+``south_rst_n``  ``test=reset_alone,reset=south``       credits from the south receivers, a LINK_RESET read
+``east_rst_n``   ``test=reset_alone,reset=east``        credits from the east receivers, a LINK_RESET read
+``west_rst_n``   ``test=reset_alone,reset=west``        credits from the west receivers, a LINK_RESET read
+``hresetn``      ``test=reset_registers``               a WINDOW write and its read back
+===============  =====================================  ========================================================
+
+Two accesses are not made. A neighbor's sender holds no credit after its own
+reset, so it cannot offer a flit in its first cycle, and its first flit
+follows the region's first credit. A device's link logic resets with
+``rst_n``, so a device offers nothing in the first cycle either, and its side
+of the check is the unbroken run of its first window.
 
 9.2 Figures
 -----------
@@ -704,6 +778,66 @@ flat timing across both levels with the partition budgets in all four
 placements, the clock trees' insertion delay against their targets, and the
 floorplan targets that the command does not measure. Each of them fails on
 a bad input kept in the tests folder. Their figures are in the runs folder.
+
+9.5 Surviving mutants
+---------------------
+
+The ``mutants`` check draws the same mutants in every run of ``make test``.
+The runs of section 9.1 catch all of them but those listed below, each of
+which stays for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 54
+
+   * - Level
+     - Mutant
+     - Reason
+   * - crosspoint
+     - ``crosspoint``: bit 4 of the internal window of a pair west buffer
+       stuck at 1
+     - Not equivalent. The pair link's window grows from 10 to 26, within
+       the queue depth, so the region only holds more flits behind a
+       stalled east output. No run checks the number of flits that a
+       stalled path holds.
+   * - crosspoint
+     - ``reset_sync``: the second flop of the west reset's ``clk``
+       synchronizer has no asynchronous reset
+     - Not equivalent. The read side and the west outputs see the west
+       reset one ``clk`` edge later, which the 8-edge window of the
+       Interface, section 3.4, allows.
+   * - crosspoint
+     - ``buffer_sram``: write clock of the device buffer's low SRAM inverted
+     - Equivalent. The SRAM writes half a cycle early, at the falling edge
+       after its write registers load. A read of that entry is issued only
+       after the write pointer shows it, one rising edge later, and an entry
+       is written again only after its credit has come back, so every read
+       returns the same word.
+   * - region
+     - ``handshake_sync``: the write side's acknowledge not reset by the
+       neighbor's reset (``u_xp_se`` east buffer)
+     - Not equivalent. During the reset the write side answers a pending
+       window request without loading it, and the read side's resend after
+       the release loads the window a few cycles later than the pending
+       request would have. Both outcomes are those that the Interface,
+       section 6, allows for a handshake cut by a neighbor reset, and no
+       bound fixes the time of the first credit after that reset.
+   * - region
+     - ``round_robin_arbiter``: bit 1 of ``masked_below`` of the ``u_xp_sw``
+       outer output arbiter stuck at 0
+     - Equivalent for all traffic that follows the routing rules. It
+       changes a grant only when inputs 0 and 1 request output 0 in the
+       first allocation after ``rst_n``. For ``u_xp_sw`` that needs a flit
+       from the south neighbor routed back south, which dimension-order
+       routing never sends.
+   * - region
+     - ``handshake_sync``: ``dest_data`` of the fetch request crossing loaded
+       in every cycle but that of the arrival
+     - Equivalent. The requested step is read only at the edge at which the
+       answer crossing captures the table entry. That edge follows the
+       arrival while the controller still holds the step, because a new
+       fetch starts only after the answer has returned or after ``rst_n``,
+       which clears both sides.
 
 10 Status
 =========

@@ -30,6 +30,29 @@ sdc  = ["constraints/crosspoint.sdc"]
 vars = { CROSSPOINT_MODE = "shift" }
 
 # ============================================================================
+# Bench runs beyond the design's
+# ============================================================================
+# The design's bench holds twelve runs at most. These run the same bench for
+# each reset alone with an access in its first cycle, rst_n across the window
+# handshake, the read order after rst_n, the concurrent requests of the
+# interface and the device bypass.
+[[extra_bench]]
+top      = "region_tb"
+files    = ["rtl/link_station.sv",
+           "rtl/ahb_registers.sv",
+           "rtl/region_controller.sv",
+           "rtl/router_region.sv",
+           "tb/router_model.sv",
+           "tb/clock_source.sv",
+           "tb/link_source.sv",
+           "tb/link_sink.sv",
+           "tb/ahb_master.sv",
+           "tb/region_tb.sv"]
+plusargs = ["+test=reset_alone +reset=rst_n", "+test=reset_alone +reset=north", "+test=reset_alone +reset=south",
+            "+test=reset_alone +reset=east", "+test=reset_alone +reset=west", "+test=window_reset",
+            "+test=read_order", "+test=concurrent", "+test=device_latency"]
+
+# ============================================================================
 # Macros
 # ============================================================================
 [[macro]]

@@ -59,6 +59,7 @@ module link_sink
   int     sender_reset_edges = 0;
   int     read_reset_edges   = 0;
   longint edge_count         = 0;
+  logic   read_up            = 1'b0;
 
   initial begin
     credit             = '0;
@@ -88,7 +89,7 @@ module link_sink
     if (credit[channel]) state.credit_with_flit++;
 
     // Read side in reset: the flit is not stored and its credit is spent
-    if (!read_ready) begin
+    if (!read_up) begin
       if (read_reset_edges >= 8 || read_reset_edges == 0) begin
         error($sformatf("%s: flit on VC %0d while the receiver is in reset", LINK_NAME[LINK], channel));
       end
@@ -125,8 +126,10 @@ module link_sink
     pulses = '0;
 
     if (state != null) begin
+      read_up = state.early_read ? rst_n : read_ready;
+
       // Read side reset: packets open at that moment are dropped until their VC's next head
-      if (write_ready && !read_ready && read_ready_before) begin
+      if (write_ready && !read_up && read_ready_before) begin
         for (int line = 0; line < 4; line++) begin
           state.dropping[line] = state.open[line];
           state.open[line]     = 1'b0;
@@ -142,10 +145,10 @@ module link_sink
       if (!write_ready) begin
         state.clear();
       end else begin
-        if (!read_ready) state.discard_stored();
+        if (!read_up) state.discard_stored();
 
         // Reads, after a delay and at a rate
-        if (read_ready && !state.stalled) begin
+        if (read_up && !state.stalled) begin
           for (int line = 0; line < NUM_VCS; line++) begin
             if (state.arrival[line].size() > 0 && state.arrival[line][0] + state.read_delay <= edge_count &&
                 state.random.percent(state.read_percent)) begin
@@ -156,7 +159,7 @@ module link_sink
         end
 
         // One credit a cycle per VC while held plus stored is below the window
-        if (read_ready) begin
+        if (read_up) begin
           for (int line = 0; line < NUM_VCS; line++) begin
             if (state.credits_given[line] + state.stored[line] < state.window) begin
               pulses[line] = 1'b1;
@@ -167,7 +170,7 @@ module link_sink
       end
     end
 
-    read_ready_before  = read_ready;
+    read_ready_before  = read_up;
     write_ready_before = write_ready;
     credit <= pulses;
   end

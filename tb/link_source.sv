@@ -194,6 +194,8 @@ module link_source
   always @(posedge clock) begin
     source_state state;
     int          channel;
+    bit          receiver_up;
+    bit          first_edge_after;
     state = source[LINK];
 
     edge_ns = $realtime;
@@ -201,6 +203,7 @@ module link_source
       error($sformatf("%s: sender reset changes on a clock edge", LINK_NAME[LINK]));
     end
 
+    first_edge_after     = receiver_rst_n && receiver_reset_edges > 0;
     own_reset_edges      = rst_n ? 0 : own_reset_edges + 1;
     receiver_reset_edges = receiver_rst_n ? 0 : receiver_reset_edges + 1;
     edge_count++;
@@ -214,6 +217,8 @@ module link_source
     end
 
     if (state != null) begin
+      receiver_up = state.early_receiver ? receiver_rst_n : receiver_ready;
+
       // A netlist's outputs hold their power-up state until the first reset
       // has been applied, so the first edges are not judged.
       if (edge_count > FIRST_EDGES_UNJUDGED) take_credits(state);
@@ -222,7 +227,7 @@ module link_source
         valid <= 1'b0;
         state.drop_packets();
         for (int line = 0; line < 4; line++) state.credits[line] = 0;
-      end else if (!receiver_ready) begin
+      end else if (!receiver_up) begin
         valid <= 1'b0;
         if (state.abandon_on_receiver_reset) state.drop_packets();
       end else if (state.send_uncredited && state.credits[state.special_vc] == 0) begin
@@ -233,8 +238,12 @@ module link_source
         valid <= 1'b0;
       end else begin
         channel = choose_vc(state);
-        if (channel >= 0) send_flit(state, channel);
-        else valid <= 1'b0;
+        if (channel >= 0) begin
+          send_flit(state, channel);
+          if (first_edge_after && state.early_receiver) state.first_cycle_flits++;
+        end else begin
+          valid <= 1'b0;
+        end
       end
     end
   end

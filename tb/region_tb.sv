@@ -1326,6 +1326,513 @@ module region_tb;
   endtask
 
   // ==========================================================================
+  // First credits after rst_n
+  // ==========================================================================
+  // A device write side returns its first window after rst_n as one unbroken
+  // run, one credit a cycle on each VC.
+  bit credit_run_check = 1'b0;
+  int credit_run_count [4][4];
+  bit credit_run_open [4][4];
+  bit credit_run_done [4][4];
+  int credit_runs_seen = 0;
+
+  initial begin
+    for (int device = 0; device < 4; device++) begin
+      for (int vc = 0; vc < 4; vc++) credit_run_done[device][vc] = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int device = 0; device < 4; device++) begin
+      for (int vc = 0; vc < NUM_VCS; vc++) begin
+        if (!rst_n) begin
+          credit_run_count[device][vc] = 0;
+          credit_run_open[device][vc]  = 1'b0;
+          credit_run_done[device][vc]  = !credit_run_check;
+        end else if (credit_run_check && !credit_run_done[device][vc]) begin
+          if (rx_credit[NW_DEVICE + device][vc]) begin
+            credit_run_open[device][vc] = 1'b1;
+            credit_run_count[device][vc]++;
+            if (credit_run_count[device][vc] == windows_loaded[CLASS_DEVICE]) begin
+              credit_run_done[device][vc] = 1'b1;
+              credit_runs_seen++;
+            end
+          end else if (credit_run_open[device][vc]) begin
+            error($sformatf("%s VC %0d: gap after %0d of the first %0d credits after rst_n", LINK_NAME[NW_DEVICE + device],
+                            vc, credit_run_count[device][vc], windows_loaded[CLASS_DEVICE]));
+            credit_run_done[device][vc] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Single resets with an access in the first cycle after them
+  // ==========================================================================
+  // Resets change 313 ps after a clk edge. The clock edges of these runs lie
+  // on a 10 ps grid, so no reset meets an edge of any clock.
+  localparam real RESET_OFFSET = 0.313;
+
+  // LINK_RESET read with its address phase at the first hclk edge after a
+  // release, where the bit still reads set, and again two edges later
+  task automatic expect_link_reset_release(int bit_index, string what);
+    logic [31:0] value;
+    bit          failed;
+    bit          aborted;
+    if (hclk) @(negedge hclk);
+    value = '0;
+    u_ahb.transfer(1'b0, ADDRESS_LINK_RESET, 3'b010, value, failed, aborted, 1'b1);
+    if (failed || aborted) begin
+      error($sformatf("LINK_RESET read in the first hclk cycle after %s failed", what));
+    end else if (value !== 32'(1 << bit_index)) begin
+      error($sformatf("LINK_RESET reads 0x%02h in the first hclk cycle after %s", value, what));
+    end
+    u_ahb.expect_register(ADDRESS_LINK_RESET, 0, $sformatf("LINK_RESET from the third hclk edge after %s", what));
+  endtask
+
+  function automatic int minimum_hold(real period, int cycles);
+    int hold;
+    hold = int'(4.0 * slowest_period() / period) + 1;
+    return (cycles > hold) ? cycles : hold;
+  endfunction
+
+  task automatic assert_region_reset();
+    @(posedge clk);
+    #(RESET_OFFSET);
+    note("rst_n asserted");
+    rst_n = 1'b0;
+    board.region_reset();
+    for (int window_class = 0; window_class < 3; window_class++) begin
+      int next;
+      next = loaded_window(window_table[current_step][window_class]);
+      if (next > window_limit[window_class]) window_limit[window_class] = next;
+      windows_loaded[window_class] = next;
+    end
+  endtask
+
+  task automatic release_region_reset(int hold_cycles, real release_offset);
+    run_cycles(minimum_hold(clk_period, hold_cycles));
+    #(release_offset);
+    note("rst_n released");
+    rst_n = 1'b1;
+    fork
+      tighten_window_limits();
+    join_none
+    expect_link_reset_release(4, "rst_n");
+  endtask
+
+  task automatic region_reset_first_access(int hold_cycles);
+    assert_region_reset();
+    release_region_reset(hold_cycles, RESET_OFFSET);
+  endtask
+
+  task automatic neighbor_reset_first_access(int edge_index, int hold_cycles);
+    @(posedge clk);
+    #(RESET_OFFSET);
+    note($sformatf("neighbor reset %0d asserted", edge_index));
+    neighbor_rst_n[edge_index] = 1'b0;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      if (LINK_EDGE[link] == edge_index) begin
+        board.sender_reset(link);
+        board.receiver_reset(link);
+      end
+    end
+    run_cycles(minimum_hold(clk_period, hold_cycles));
+    #(RESET_OFFSET);
+    note($sformatf("neighbor reset %0d released", edge_index));
+    neighbor_rst_n[edge_index] = 1'b1;
+    expect_link_reset_release(edge_index, $sformatf("the reset of edge %0d", edge_index));
+  endtask
+
+  // One reset alone in mid-traffic. After rst_n every neighbor that kept its
+  // credits offers a head in the first cycle of its clock. After a neighbor
+  // reset, that neighbor's receivers return credits from the first clk edge.
+  task automatic test_reset_alone(string which);
+    int edge_index;
+    int first_flits;
+
+    neighbor_period = '{1.3, 1.0, 1.7, 1.1};
+    bring_up(1, 2);
+    for (int link = 0; link < NUM_LINKS; link++) random_traffic(link, 100000, 2, 12, 10);
+    run_cycles(300);
+
+    case (which)
+      "north":  edge_index = EDGE_NORTH;
+      "south":  edge_index = EDGE_SOUTH;
+      "east":   edge_index = EDGE_EAST;
+      "west":   edge_index = EDGE_WEST;
+      "rst_n":  edge_index = EDGE_DEVICE;
+      default: begin
+        error($sformatf("unknown reset %s", which));
+        return;
+      end
+    endcase
+
+    if (edge_index == EDGE_DEVICE) begin
+      credit_run_check = 1'b1;
+      for (int link = 0; link < NUM_LINKS; link++) begin
+        if (LINK_EDGE[link] != EDGE_DEVICE) begin
+          source[link].early_receiver            = 1'b1;
+          source[link].abandon_on_receiver_reset = 1'b1;
+        end
+      end
+      region_reset_first_access(12);
+      run_cycles(100);
+      first_flits = 0;
+      for (int link = 0; link < NUM_LINKS; link++) first_flits += source[link].first_cycle_flits;
+      $display("heads offered in the first cycle after rst_n: %0d", first_flits);
+      if (first_flits == 0) error("no neighbor offered a flit in the first cycle after rst_n");
+    end else begin
+      for (int link = 0; link < NUM_LINKS; link++) begin
+        if (LINK_EDGE[link] == edge_index) sink[link].early_read = 1'b1;
+      end
+      neighbor_reset_first_access(edge_index, 12);
+    end
+
+    run_cycles(300);
+    stop_traffic();
+    wait_quiet(4000, $sformatf("after %s alone", which));
+    check_windows($sformatf("after %s alone", which));
+    check_credits_used($sformatf("after %s alone", which));
+    if (edge_index == EDGE_DEVICE && credit_runs_seen != 4 * NUM_VCS) begin
+      error($sformatf("%0d of %0d device credit runs seen after rst_n", credit_runs_seen, 4 * NUM_VCS));
+    end
+  endtask
+
+  // ==========================================================================
+  // rst_n across a window handshake
+  // ==========================================================================
+  // rst_n falls 0 to 28 clk cycles after the load, so that it meets the
+  // request, the acknowledge and the return to idle of the handshake of
+  // some boundary buffer. The north neighbor runs slowest, so its handshake
+  // spans the whole sweep. At every other delay the table entry is rewritten
+  // as the load leaves, so the reload after rst_n carries another window than
+  // the cut handshake. At the others it carries the same one.
+  task automatic test_window_reset();
+    int delays [11] = '{0, 2, 4, 6, 8, 10, 13, 16, 20, 24, 28};
+    int step;
+    int reload_window;
+
+    neighbor_period = '{2.9, 1.3, 1.7, 1.1};
+    bring_up(1, 1);
+    write_window(2, CLASS_BOUNDARY, 7);
+    credit_run_check = 1'b1;
+
+    foreach (delays[position]) begin
+      step          = (position % 2 == 0) ? 2 : 0;
+      reload_window = (position % 2) ? 9 + position : window_table[step][CLASS_BOUNDARY];
+      for (int link = 0; link < NUM_LINKS; link++) random_traffic(link, 100000, 2, 10, 30);
+      run_cycles(100);
+      fork
+        change_frequency(step, 1.0, 1'b0);
+        begin
+          wait (freq_ack);
+          wait (!freq_ack);
+          current_step = step;
+          window_table[step][CLASS_BOUNDARY] = reload_window;
+          fork
+            u_ahb.write_register(window_address(step, CLASS_BOUNDARY), 32'(reload_window));
+          join_none
+          run_cycles(delays[position]);
+          region_reset_first_access(13);
+        end
+      join
+      run_cycles(100);
+      stop_traffic();
+      wait_quiet(6000, $sformatf("rst_n %0d cycles after a load", delays[position]));
+      check_windows($sformatf("rst_n %0d cycles after a load", delays[position]));
+    end
+    if (credit_runs_seen != 11 * 4 * NUM_VCS) begin
+      error($sformatf("%0d of %0d device credit runs seen after rst_n", credit_runs_seen, 11 * 4 * NUM_VCS));
+    end
+  endtask
+
+  // ==========================================================================
+  // Read order after rst_n
+  // ==========================================================================
+  // At 250 MHz, two flits that a neighbor sends in its first two cycles after
+  // rst_n usually become readable at one clk edge. The read arbiter starts at
+  // VC 0, so the VC 0 flit leaves first although it was sent second.
+  task automatic test_read_order();
+    int  links [8]   = '{NW_NORTH, NE_NORTH, SW_SOUTH, SE_SOUTH, NW_WEST, SW_WEST, NE_EAST, SE_EAST};
+    real offsets [4] = '{0.313, 1.313, 2.313, 3.313};
+    int  attempts;
+
+    bring_up(1, 1);
+    change_frequency(3, 4.0, 1'b0);
+    credit_run_check = 1'b1;
+    attempts = 0;
+
+    foreach (links[position]) begin
+      int link;
+      int same_edge;
+      int x;
+      int y;
+      link      = links[position];
+      x         = 2 * region_x + LINK_COLUMN[link];
+      y         = 2 * region_y + LINK_ROW[link];
+      same_edge = 0;
+      source[link].early_receiver = 1'b1;
+
+      foreach (offsets[attempt]) begin
+        int           first;
+        int           cycles;
+        packet_record packet [2];
+        longint       visible [2];
+
+        assert_region_reset();
+        source[link].next_vc = 1;
+        source[link].request(1, x, y, 1);
+        source[link].request(0, x, y, 1);
+        first = board.next_serial;
+        release_region_reset(5, offsets[attempt]);
+        attempts++;
+
+        cycles = 0;
+        while ((!all_sources_idle() || board.outstanding() != 0) && cycles < 300) begin
+          @(posedge clk);
+          cycles++;
+        end
+        if (cycles >= 300 || !board.packets.exists(first + 1)) begin
+          error($sformatf("%s: the two packets after rst_n were not delivered", LINK_NAME[link]));
+          continue;
+        end
+
+        // VC 1 was sent first
+        packet[1] = board.packets[first];
+        packet[0] = board.packets[first + 1];
+        if (packet[1].vc != 1 || packet[0].vc != 0) begin
+          error($sformatf("%s: the packets after rst_n were sent on VCs %0d and %0d", LINK_NAME[link],
+                          packet[1].vc, packet[0].vc));
+          continue;
+        end
+        for (int vc = 0; vc < 2; vc++) visible[vc] = board.edge_after(packet[vc].write_time[0]);
+        if (visible[0] < 0 || visible[1] < 0) begin
+          error($sformatf("%s: write edges after rst_n left the clk edge record", LINK_NAME[link]));
+        end else if (visible[0] == visible[1]) begin
+          same_edge++;
+          if (packet[1].head_time < packet[0].head_time) begin
+            error($sformatf("%s: VC 1 left before VC 0 although both became readable at one edge after rst_n",
+                            LINK_NAME[link]));
+          end
+        end
+        run_cycles(30);
+      end
+
+      source[link].early_receiver = 1'b0;
+      $display("%-9s both VCs readable at one edge after %0d of %0d resets", LINK_NAME[link], same_edge, $size(offsets));
+      if (same_edge == 0) error($sformatf("%s: both VCs never became readable at one edge", LINK_NAME[link]));
+    end
+
+    if (credit_runs_seen != attempts * 4 * NUM_VCS) begin
+      error($sformatf("%0d of %0d device credit runs seen after rst_n", credit_runs_seen, attempts * 4 * NUM_VCS));
+    end
+    check_windows("after the read order resets");
+  endtask
+
+  // ==========================================================================
+  // Device bypass latency
+  // ==========================================================================
+  // On an idle region a one-flit packet from a device takes the bypass on
+  // every VC. Sent at edge k, it is captured into its slots at k + 1 (E0)
+  // and leaves the output register at E2, so its own device takes it at
+  // k + 4, and a receiver behind the outbound edge station at k + 5.
+  task automatic test_device_latency();
+    bring_up(1, 1);
+    for (int device = 0; device < 4; device++) begin
+      int link;
+      int latency [2][4];
+      link = NW_DEVICE + device;
+      for (int outer = 0; outer < 2; outer++) begin
+        int x;
+        int y;
+        x = 2 * region_x + LINK_COLUMN[link];
+        y = 2 * region_y + LINK_ROW[link];
+        if (outer) y = (LINK_ROW[link] == 0) ? y - 1 : y + 1;
+        for (int vc = 0; vc < NUM_VCS; vc++) begin
+          int           first;
+          packet_record packet;
+          first = board.next_serial;
+          source[link].request(vc, x, y, 1);
+          wait_quiet(200, "device latency");
+          latency[outer][vc] = -1;
+          if (!board.packets.exists(first)) begin
+            error($sformatf("%s: no packet on VC %0d", LINK_NAME[link], vc));
+            continue;
+          end
+          packet = board.packets[first];
+          latency[outer][vc] = int'((packet.head_time - packet.send_time[0]) / clk_period);
+          if (latency[outer][vc] != 4 + outer) begin
+            error($sformatf("%s VC %0d to %s: %0d cycles from send to receipt, %0d through the bypass",
+                            LINK_NAME[link], vc, LINK_NAME[packet.exit], latency[outer][vc], 4 + outer));
+          end
+        end
+      end
+      $display("%-9s %0d cycles to its own device, %0d to its outer edge", LINK_NAME[link], latency[0][0], latency[1][0]);
+    end
+  endtask
+
+  // ==========================================================================
+  // Concurrent requests
+  // ==========================================================================
+  // Boundary senders all settle on one credit count, which must be one of
+  // the two windows that the load may take
+  task automatic settle_boundary_window(int older, int newer, output int taken, input string when);
+    int stable;
+    int cycles;
+    int value;
+    bit same;
+    stable = 0;
+    cycles = 0;
+    value  = -1;
+    while (stable < 50 && cycles < 1000) begin
+      @(posedge clk);
+      cycles++;
+      same = 1'b1;
+      for (int link = 0; link < NUM_LINKS; link++) begin
+        for (int vc = 0; vc < NUM_VCS; vc++) begin
+          if (LINK_EDGE[link] != EDGE_DEVICE && source[link].credits[vc] != source[NW_NORTH].credits[0]) same = 1'b0;
+        end
+      end
+      if (same && source[NW_NORTH].credits[0] == value) begin
+        stable++;
+      end else begin
+        stable = 0;
+        value  = same ? source[NW_NORTH].credits[0] : -1;
+      end
+    end
+    taken = value;
+    if (value != older && value != newer) begin
+      error($sformatf("%s: boundary senders hold %0d credits, neither the old window %0d nor the new %0d", when,
+                      value, older, newer));
+    end
+  endtask
+
+  task automatic test_concurrent();
+    int older_seen;
+    int newer_seen;
+
+    neighbor_period = '{2.9, 1.3, 1.7, 1.1};
+    bring_up(2, 1);
+
+    // WINDOW write swept across the fetch: the old or the new value, whole
+    write_window(1, CLASS_BOUNDARY, 4);
+    change_frequency(1, 1.0, 1'b0);
+    check_windows("before the WINDOW writes");
+    older_seen = 0;
+    newer_seen = 0;
+    for (int offset = 0; offset < 10; offset++) begin
+      int step;
+      int older;
+      int newer;
+      int taken;
+      step  = (offset % 2 == 0) ? 2 : 1;
+      older = 5 + 2 * offset;
+      newer = older + 1;
+      write_window(step, CLASS_BOUNDARY, older);
+      if (newer > window_limit[CLASS_BOUNDARY]) window_limit[CLASS_BOUNDARY] = newer;
+      fork
+        change_frequency(step, 1.0, 1'b0);
+        begin
+          wait (freq_ack);
+          wait (!freq_req);
+          @(negedge hclk);
+          repeat (offset) @(negedge hclk);
+          u_ahb.write_register(window_address(step, CLASS_BOUNDARY), 32'(newer), 1'b1);
+          window_table[step][CLASS_BOUNDARY] = newer;
+          windows_loaded[CLASS_BOUNDARY]     = newer;
+        end
+      join
+      settle_boundary_window(older, newer, taken, $sformatf("WINDOW write %0d hclk cycles after freq_req fell", offset));
+      windows_loaded[CLASS_BOUNDARY] = taken;
+      window_limit[CLASS_BOUNDARY]   = taken;
+      if (taken == older) older_seen++;
+      if (taken == newer) newer_seen++;
+    end
+    $display("WINDOW writes during a fetch: %0d loads took the old value, %0d the new", older_seen, newer_seen);
+    if (older_seen == 0 || newer_seen == 0) error("the WINDOW writes did not straddle the fetch");
+    check_windows("after the WINDOW writes");
+
+    // hresetn while draining, then while acknowledged: the load takes the default
+    for (int variant = 0; variant < 2; variant++) begin
+      int step;
+      step = variant ? 2 : 3;
+      write_window(step, CLASS_BOUNDARY, 5 + variant);
+      for (int link = 0; link < NUM_LINKS; link++) random_traffic(link, 100000, 2, 10, 30);
+      run_cycles(100);
+      fork
+        change_frequency(step, 1.0, 1'b0);
+        begin
+          if (variant == 0) wait (freq_req);
+          else wait (freq_ack);
+          run_cycles(2);
+          @(negedge hclk);
+          note("hresetn asserted during a change");
+          hresetn = 1'b0;
+          for (int table_step = 0; table_step < 4; table_step++) begin
+            for (int window_class = 0; window_class < 3; window_class++) begin
+              window_table[table_step][window_class] = DEFAULT_WINDOW[table_step][window_class];
+            end
+          end
+          repeat (4) @(negedge hclk);
+          hresetn = 1'b1;
+        end
+      join
+      stop_traffic();
+      wait_quiet(6000, "after hresetn during a change");
+      check_windows($sformatf("after hresetn while %s", variant ? "acknowledged" : "draining"));
+    end
+
+    // A request raised again while the reload of a withdrawn one runs
+    for (int gap = 1; gap <= 3; gap += 2) begin
+      int step;
+      step = (current_step == 1) ? 0 : 1;
+      for (int link = 0; link < NUM_LINKS; link++) random_traffic(link, 100000, 2, 10, 30);
+      run_cycles(100);
+      @(negedge clk);
+      freq_target = 2'(step);
+      freq_req    = 1'b1;
+      run_cycles(3);
+      expect_window_load(current_step);
+      @(negedge clk);
+      freq_target = 2'(current_step);
+      freq_req    = 1'b0;
+      run_cycles(gap);
+      change_frequency(step, 1.0, 1'b0);
+      stop_traffic();
+      wait_quiet(6000, "after a request during a reload");
+      check_windows($sformatf("after a request %0d cycles into a reload", gap));
+    end
+
+    // A second load while the first window handshake to the north neighbor,
+    // now at 5.9 ns, is still under way: the newer window stays
+    neighbor_period[EDGE_NORTH] = 5.9;
+    for (int delay = 0; delay < 2; delay++) begin
+      int step;
+      step = (current_step == 1) ? 2 : 1;
+      fork
+        change_frequency(step, 1.0, 1'b0);
+        begin
+          wait (freq_ack);
+          wait (!freq_ack);
+          run_cycles(3 * delay);
+          write_window(step, CLASS_BOUNDARY, 9 + delay);
+          @(negedge clk);
+          freq_target = 2'(step);
+          freq_req    = 1'b1;
+          run_cycles(2);
+          expect_window_load(step);
+          @(negedge clk);
+          freq_req = 1'b0;
+        end
+      join
+      run_cycles(100);
+      check_windows($sformatf("after a load %0d cycles behind another", 3 * delay));
+    end
+  endtask
+
+  // ==========================================================================
   // Run selection and verdict
   // ==========================================================================
   // A run cut short leaves packets in flight, so only a full run is checked for completeness
@@ -1357,11 +1864,13 @@ module region_tb;
 
   initial begin
     string test;
+    string reset_name;
     int    seed;
     real   period;
 
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("reset=%s", reset_name)) reset_name = "rst_n";
     if ($value$plusargs("period_ns=%f", period)) clk_period = period;
     create_models(word_t'(seed));
     random = new(word_t'(seed) + 1000);
@@ -1383,6 +1892,11 @@ module region_tb;
       "reset_registers": watchdog_ns = 10000.0;
       "registers":       watchdog_ns = 10000.0;
       "random":          watchdog_ns = 15000.0;
+      "reset_alone":     watchdog_ns = 8000.0;
+      "window_reset":    watchdog_ns = 60000.0;
+      "read_order":      watchdog_ns = 20000.0;
+      "concurrent":      watchdog_ns = 30000.0;
+      "device_latency":  watchdog_ns = 5000.0;
       default:           watchdog_ns = 1000.0;
     endcase
 
@@ -1397,6 +1911,11 @@ module region_tb;
       "reset_registers": test_reset_registers();
       "registers":       test_registers();
       "random":          test_random(seed);
+      "reset_alone":     test_reset_alone(reset_name);
+      "window_reset":    test_window_reset();
+      "read_order":      test_read_order();
+      "concurrent":      test_concurrent();
+      "device_latency":  test_device_latency();
       default:           error($sformatf("unknown run %s", test));
     endcase
     finish_run(1'b1);

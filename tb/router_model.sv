@@ -258,6 +258,7 @@ package router_model;
     bit      affected_sender;
     bit      expect_drop;
     int      sent_before_reset;
+    realtime head_time;
     realtime send_time [];
     realtime write_time [];
   endclass
@@ -331,6 +332,18 @@ package router_model;
       if (packets.exists(serial) && index < packets[serial].length) begin
         packets[serial].write_time[index] = $realtime;
       end
+    endfunction
+
+    // Index of the first clk edge strictly after a time, or -1 when it has
+    // left the record
+    function longint edge_after(realtime moment);
+      longint found;
+      found = -1;
+      for (longint edge_index = clk_edges - 1; edge_index >= 0 && edge_index > clk_edges - 1000; edge_index--) begin
+        if (clk_edge_time[edge_index % 1024] > moment) found = edge_index;
+        else break;
+      end
+      return found;
     endfunction
 
     function void expect_dropped(int serial);
@@ -418,7 +431,8 @@ package router_model;
                           serial, LINK_NAME[packet.source], packet.vc, LINK_NAME[link]));
         end
         last_head[stream] = serial;
-        packet.exit_vc = vc;
+        packet.exit_vc   = vc;
+        packet.head_time = $realtime;
         open_serial[link][vc] = serial;
       end else begin
         if (open_serial[link][vc] != serial) begin
@@ -596,6 +610,10 @@ package router_model;
     int           idle_percent;
     bit           paused;
     bit           abandon_on_receiver_reset;
+
+    // Send from the first edge after the receiver's reset ends, rather than
+    // through the sender's own two-flop view of it
+    bit           early_receiver;
     int           generate_count;
     int           generate_vc_mask;
     int           length_min [4];
@@ -622,6 +640,7 @@ package router_model;
 
     int           flits_sent;
     int           credit_with_flit;
+    int           first_cycle_flits;
 
     function new(int link_index, longint unsigned seed);
       link                      = link_index;
@@ -629,6 +648,8 @@ package router_model;
       idle_percent              = 0;
       paused                    = 1'b0;
       abandon_on_receiver_reset = 1'b0;
+      early_receiver            = 1'b0;
+      first_cycle_flits         = 0;
       generate_count            = 0;
       generate_vc_mask          = 0;
       next_vc                   = 0;
@@ -733,6 +754,9 @@ package router_model;
     int           read_percent;
     bit           stalled;
 
+    // Read side counts as out of reset from the first edge after its reset
+    bit           early_read;
+
     // Write side of the neighbor or device buffer
     int           credits_given [4];
     int           stored [4];
@@ -751,6 +775,7 @@ package router_model;
       read_delay       = 3;
       read_percent     = 100;
       stalled          = 1'b0;
+      early_read       = 1'b0;
       flits_received   = 0;
       flits_discarded  = 0;
       credit_with_flit = 0;

@@ -55,8 +55,8 @@ whole sign-off runs and was checked by `make test` and the gate-level check.
 | Row channel | at most 12 um | 10.9 um | region-13 floorplan |
 | Region outline | about 1.1 wide as tall | 310.6 x 282.4 um (1.10) | region-13 |
 | SLVT share | at most 32% of cells | crosspoint 5.0%, top 1.2% (placed) | xp-15, region-3, `make check-floorplan` |
-| Coverage | 90% lines and branches | crosspoint 99.6% / 99.4%, region 99.0% / 98.8% | `make test` after the bench change |
-| Mutants | 85% of 30, 70% of 20 control | crosspoint 93.3% and 100%, region 90.0% and 90.0% | `make test` after the bench change |
+| Coverage | 90% lines and branches | crosspoint 99.6% / 99.4%, region 99.0% / 98.8% | `make test` with the single-reset and concurrent runs |
+| Mutants | 85% of 30, 70% of 20 control | crosspoint 90.0% and 100%, region 93.3% and 95.0% | `make test` with the single-reset and concurrent runs |
 | Static IR drop | 1% partition, 2% top | crosspoint 3.31% VDD, region 5.16% VDD; VSS not judged (bottom rail open) | xp-16, region-13 sign-off |
 | Power at the workload | none set | crosspoint 93.3 mW (67.2 mW of it register files), top's own 16.3 mW | xp-16, region-13 sign-off |
 | Flat timing with parasitics | met at both levels | see `runs/flat_timing.txt` | `make flat-timing` |
