@@ -59,7 +59,8 @@ proc centroid {members} {
 # Buffers
 # ------------------------------------------------------------------------------
 
-# One trunk buffer at x y, fed from a net, driving a new net of its own
+# One trunk buffer at x y, fed from a net, driving a new net of its own. The
+# net takes a suffix, since a net and a cell of one name break the netlist.
 proc trunk_buffer {name x y input} {
   global block trunk_master
   set inst [odb::dbInst_create $block $trunk_master $name]
@@ -68,7 +69,7 @@ proc trunk_buffer {name x y input} {
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
