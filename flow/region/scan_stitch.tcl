@@ -513,6 +513,13 @@ proc repeat {net driver load prefix} {
     incr repeater_count
   }
   $load connect $input
+
+  # The netlist names an output port's net after the port, so the port's
+  # name moves to the repeated net, or the two nets would join in a loop.
+  if {[string match *dbBTerm* $load] && [$net getName] eq [$load getName]} {
+    $net rename [$load getName]_source
+    $input rename [$load getName]
+  }
   return [llength $points]
 }
 
