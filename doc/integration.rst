@@ -107,38 +107,40 @@ deliver each clock so that the registers on both sides of a port see the
 same edge together, within the specification's uncertainty (30 ps for
 setup, 60 ps on ``hclk``, 8 ps for hold). The region's insertion delays, from
 each clock pin to the mean arrival at the top's own registers on that clock,
-are listed below in ps (sign-off of run region-13).
+are listed below in ps (``make check-clocks`` on run region-18, with the
+flow's extracted parasitics).
 
-==============  ======================================  ======  ========  ======
-Clock           Registers                               Slow    Typical   Fast
-==============  ======================================  ======  ========  ======
-``clk``         outbound and spine stations,            527.4   405.5     337.1
+==============  ======================================  ======  ======
+Clock           Registers                               Slow    Fast
+==============  ======================================  ======  ======
+``clk``         outbound and spine stations,            569.7   348.9
                 controller, command register
-``clk_north``   north inbound stations                  402.6   301.3     244.8
-``clk_south``   south inbound stations                  402.1   300.9     244.4
-``clk_east``    east inbound stations                   411.6   307.5     249.1
-``clk_west``    west inbound stations                   405.3   302.6     245.3
-``hclk``        AHB-Lite registers                      81.5    59.6      47.7
-==============  ======================================  ======  ========  ======
+``clk_north``   north inbound stations                  422.7   250.3
+``clk_south``   south inbound stations                  421.8   249.5
+``clk_east``    east inbound stations                   427.2   252.7
+``clk_west``    west inbound stations                   424.5   252.9
+``hclk``        AHB-Lite registers                      81.4    47.4
+==============  ======================================  ======  ======
 
 For a boundary link, a region's ``clk`` must reach its outbound stations at
 the same time as the copy at the neighbor's ``clk_X`` reaches the neighbor's
 inbound stations. Between two regions built alike, the clock must therefore
 reach the neighbor's ``clk_X`` pin later than this region's ``clk`` pin by the
-difference of the two insertion delays. For region-13 that is 115.8 to
-125.3 ps at the slow corner, 98.0 to 104.6 ps at the typical and 88.0 to
-92.7 ps at the fast corner, depending on the edge. The difference changes by
-up to 32.5 ps over the corners, so it must be made of buffers that track the
-region's own trees and not of wire alone.
+difference of the two insertion delays. For region-18 that is 142.5 to
+147.9 ps at the slow corner and 96.0 to 99.4 ps at the fast corner,
+depending on the edge. The difference changes by about 48 ps over the
+corners, so it must be made of buffers that track the region's own trees
+and not of wire alone.
+
 The devices' link logic and the power controller's handshake registers must
 be clocked at the ``clk`` arrival of the table, and the fabric's AHB-Lite
 registers at the ``hclk`` arrival.
 
-The figures are those of region-13, whose top is balanced against the
-partition's early views. The region will be built again on the partition's
-routed views (Physical Design Plan, section 8), and the table changes with
-it. In region-13 the north and south stations are clocked up to 63 ps after
-the mean at the slow corner, which is still open.
+Region-18 is balanced against the partition's routed views of run xp-17.
+Its inbound stations are clocked 16 to 18 ps before the partitions'
+registers of the same clock at the slow corner, and ``clk`` 11 ps after them
+at the fast corner, which the project's clock check holds to 10 ps and
+still fails.
 
 4 Resets
 ========

@@ -241,3 +241,13 @@ setup at placement (ps)      -10.9           -8.2
 nets over 32 loads           1 (128)         0
 global route overflow        0               0
 ===========================  ==============  ==============
+
+Detailed routing reached zero violations at its 18th iteration (xp-17)::
+
+    iteration   0      1     2     3   4  5  6..12  13  14..16  17
+    violations  16555  2760  2128  63  8  8  2      9   2       0
+
+The router ran 74 minutes on 8 threads, part of it beside a second router
+left over from the stopped first tree and two region routes, so its time is
+no guide. No violation was left at the inner pair's corners, and the
+reroute stage was not needed.
