@@ -57,6 +57,8 @@ xp-16      crosspoint    sign-off     -16.5       n/a        -10.8       0      
 xp-17      crosspoint    placement    -8.2        -0.128     -11.2       n/a        n/a    5,361
 xp-17      crosspoint    tree         +19.3       0.0        -0.3        n/a        n/a    n/a
 xp-17      crosspoint    global rt.   +20.3       0.0        +10.0       0          n/a    n/a
+xp-17      crosspoint    detail rt.   n/a         n/a        n/a         0          0      n/a
+xp-17      crosspoint    sign-off     +4.3        0.0        +3.0        0          0      5,944
 region-9   region        global rt.   stopped     n/a        n/a         0          n/a    n/a
 region-10  region        tree         -218.2      -4.98      -92.3       n/a        n/a    2,426
 region-10  region        global rt.   stopped     n/a        -91.1       0          n/a    n/a
