@@ -161,7 +161,9 @@ A finding marked open has no fix in the plan or the flow yet.
        partition target.
      - high
      - The region is rebuilt on the routed views of run xp-17, and the
-       crosspoint's trees are padded toward the tree of ``clk``.
+       crosspoint's trees are padded toward the tree of ``clk``. The
+       crosspoint meets its target at both corners; the top's inbound
+       stations are still 16 to 18 ps early at the slow corner (open).
      - ``check-clocks`` on runs xp-17 and region-18
    * - C2
      - No tolerance is stated for the top's arrival against the
@@ -180,7 +182,8 @@ A finding marked open has no fix in the plan or the flow yet.
      - The flat-timing margins come from region-13, built on the early
        views, and none exist for the new tree.
      - high
-     - ``make flat-timing`` on runs xp-17 and region-18
+     - ``make flat-timing`` on runs xp-17 and region-18: every path meets
+       at the slow corner, hold misses by 20.8 ps at the fast one (open)
      - ``flat-timing``
    * - C5
      - Hold repair on the device inputs comes out of their 70 ps top share,

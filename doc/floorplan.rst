@@ -399,17 +399,18 @@ budgets count from these means, the top balances its own registers to the
 routed views, and the clock check of section 12 holds the routed trees to
 the target at both corners.
 
-The means and skews of the built trees (run xp-9, placement parasitics) are
-listed below. The skew of ``clk`` comes from its 40 clock gates, which the
-tree builder balances against the free branches only coarsely.
+The means and skews of the routed trees (run xp-17, ``make check-clocks``
+with the flow's extracted parasitics) are listed below. The skew of ``clk``
+comes from its 40 clock gates, which the tree builder balances against the
+free branches only coarsely.
 
 ===========  ===================  ===================  ==================
 Clock        Slow mean (ps)       Fast mean (ps)       Slow skew (ps)
 ===========  ===================  ===================  ==================
-clk          299.8                169.9                85.9
-clk_outer    300.9                174.6                33.9
-clk_west     297.3                172.0                10.3
-clk_east     300.3                173.8                6.0
+clk          287.7                165.5                71.9
+clk_outer    286.1                167.2                28.9
+clk_west     289.8                169.0                17.1
+clk_east     289.1                168.7                13.8
 ===========  ===================  ===================  ==================
 
 The register files' clock pins are taken off the net before the tree is

@@ -73,6 +73,7 @@ region-16  region        global rt.   -17.2       -0.022     -3.4        0      
 region-17  region        global rt.   -0.8        -0.001     +1.5        0          n/a    n/a
 region-16  region        detail rt.   n/a         n/a        n/a         0          0      n/a
 region-17  region        detail rt.   +37.2       0.0        +1.2        0          0      n/a
+region-18  region        sign-off     +66.9       0.0        +0.9        0          0      n/a
 =========  ============  ===========  ==========  =========  ==========  =========  =====  ===========
 
 From xp-15 on, the crosspoint's inner link pins stand every third track

@@ -18,16 +18,16 @@ crosspoint,wire_length_um,297938
 region,bench_column_latency_cycles,9
 region,bench_port_gbps,128
 region,bench_row_latency_cycles,8
-region,cell_area_um2,2280.46
-region,core_area_um2,87721.9
+region,cell_area_um2,2025.12
+region,core_area_um2,87386.5
 region,die_area_um2,87721.9
-region,excepted_endpoints,352
-region,exceptions,12
-region,hold_slack_ns,-0.099863
+region,excepted_endpoints,390
+region,exceptions,14
+region,hold_slack_ns,0.000882
 region,max_delays_ns,1
 region,period_ns,1
-region,power_mw,16.2596
-region,setup_slack_ns,-0.139018
+region,power_mw,386.488
+region,setup_slack_ns,0.066858
 region,synth_cells,7141
-region,timed_endpoints,20966
-region,wire_length_um,135760
+region,timed_endpoints,20890
+region,wire_length_um,107505

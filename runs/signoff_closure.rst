@@ -58,3 +58,67 @@ gate-level runs passing      20 of 22            22 of 22
 The mutant check passes at 90.0% with the extra bench runs, and at 83.3%
 with the design's own runs alone, which the release bar judges. Coverage is
 99.6% of lines and 99.4% of branches.
+
+Region
+------
+
+Region-18 was built on xp-17's routed views with the clock trunks in the
+bands and channels, hold repair with HB cells, the scan ports timed as they
+are used, planned repeaters and the denser top grid (records in
+``runs/region_clock_bands.rst``). Its first whole run stopped at the netlist
+reader::
+
+    ERROR: Cannot add cell `\clk_east_trunk_center_0' because a signal with the
+      same name was already created
+
+The trunk nets carried their buffers' names, and the repeater stage left
+an output port's old net with the port's name, which joined 17 nets into
+loops with fighting drivers. Both were fixed in the flow and the region was
+built again from the scan stage (commit ``cc167ff``). The second whole run
+was made at commit ``7dd69ad`` on nine cores, and took 44 minutes
+beside flat timing and CI. Its verdict line was::
+
+    SIGNOFF FAIL region (not signed off): 26 passed; failed: drc; open: ir, levels;
+      not applicable: frozen, antenna, rebuilt, faults, record
+
+Timing, clocks (port skew), slew and capacitance, structure, LVS, grid,
+routing, power and all 22 gate-level runs pass. The misses are listed below.
+
+::
+
+    fail drop/VDD: 2.6677 % (at most 2), 18.7 mV at hold5581 (72.387, 272.97)
+    fail drop/VSS: 2.0184 % (at most 2), 14.1 mV at u_edge_out_sw_west.flit_out_data[63]$_DFF_P_ (8.235, 69.66)
+    fail rule/M4.W.3: 359 of 'M4 vertical width may not be an even integer multiple
+      of its minimum width' at (164.68, 204.62) in router_region and 356 more;
+      stock blocks have none
+
+The M4 width markers lie in the spine and bands, where the top's clock
+trunks run with the tree's double-width rule; they were not analysed
+further in this run. The drop fell from 5.16% to 2.67% with the denser M7
+to M9 grid and the bumps modelled as pads on the straps.
+
+===========================  ==================  ==================
+Figure                       region-13           region-18
+===========================  ==================  ==================
+setup slack, func            -139 ps             +66.9 ps
+hold slack, FF               -99.9 ps            +0.9 ps
+port register skew           74.7 ps             16.1 ps
+slew pins over the limit     66                  0
+VSS in one piece             no (377 pins)       yes
+static drop VDD / VSS        5.16% / not judged  2.67% / 2.02%
+DRC markers judged           0                   359 (M4.W.3)
+gate-level runs passing      20 of 22            22 of 22
+===========================  ==================  ==================
+
+Flat timing
+-----------
+
+``make flat-timing`` ran on both whole runs' parasitics. At the slow corner
+every clock group and every stage of the latency paths meets setup and hold
+(worst setup +4.3 ps on ``clk``), so the row and column latencies of 8 and 9
+cycles hold at 1.0 GHz there. At the fast corner ``clk`` misses hold by
+20.8 ps on 257 endpoints, on the stages from a partition's outputs into the
+stations and the spine (-14.6 ps worst stage). The top's ``clk`` registers
+are 11 ps after the partitions' registers at that corner (``check-clocks``).
+Port budgets miss in some placements at every corner, the worst being the
+``tx`` hold split (65.7 ps) and the device input setup split (22.5 ps).

@@ -11,55 +11,50 @@ AHB-Lite registers on the fabric clock and the region controller, which
 drains the region for a frequency change and reloads the credit windows
 afterwards.
 
+![Routed region with its four partitions (run region-18)](doc/images/region_route.png)
+
 The design is built at two levels: the `crosspoint` partition (one netlist,
 placed four times, 10 SRAMs each) and the `router_region` top. It is **not
-signed off**. Both levels are routed and streamed to GDS at 1.0 GHz, and
-the whole `signoff run` has been made at both levels in every mode
-(crosspoint: func, func_pair, shift; region: func, shift). The crosspoint
-passes 20 checks and fails 7, the region passes 21 and fails 8. Every miss
-is listed with its figure in `signoff/pending` and summarised under
-"Open items" below.
-
-![Routed crosspoint (run xp-16)](doc/images/crosspoint_route.png)
-
-![Routed region with its four partitions (run region-13)](doc/images/region_route.png)
+signed off**. Both levels are routed and streamed to GDS at 1.0 GHz, and the
+whole `signoff run` was made on runs xp-17 and region-18. The crosspoint
+passes every check but its static drop (SIGNOFF OPEN, 27 checks pass). The region
+passes 26 checks and fails DRC (359 markers of one M4 width rule), with its static drop and its levels check open (SIGNOFF FAIL). Every miss is listed with its figure in `signoff/pending` and
+under "Open items" below.
 
 ## Targets and measured results
 
 The table gives each target of the specification against the figure
 measured, with the run that gave it. Sign-off figures are the worst over
 every mode and corner of the whole run, with extracted parasitics, 5%
-derates and the locked uncertainty. The region was built against the
-crosspoint's early views (tree database, placement parasitics) and signed
-off against its routed views. The runs were made from the RTL of commit
-`b01c27c` and the flow scripts of commit `c9f52ba`, with the final stages'
-drop setting of `40d4b0d`; the bench change of `0330531` came after the
-whole sign-off runs and was checked by `make test` and the gate-level check.
+derates and the locked uncertainty. The crosspoint's run was made at commit
+`f4c77bd` and the region's at commit `7dd69ad`, each on a clean copy of
+the repository; records are in `runs/signoff_closure.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Port throughput | 128 Gb/s per direction | 128 Gb/s on the lowest of 12 ports | `test=workload`, `make test` |
-| Row latency from E0 | at most 8 cycles | 8 | `test=row_latency`, `make test` |
-| Column latency from E0 | at most 9 cycles | 9 | `test=column_latency`, `make test` |
-| Crosspoint cells | about 23,000 (`NUM_VCS` 2 to 4) | 33,239 synthesised, 30,444 logic cells, at `NUM_VCS` = 2 | xp-16 sign-off |
-| Top's own cells | about 14,000 | 7,141 synthesised, 6,948 logic cells | region-13 sign-off |
-| Crosspoint setup, SS | WNS >= 0 | -3.9 ps func, -16.5 ps func_pair | xp-16 sign-off |
-| Crosspoint hold | >= 0 | +4.4 ps func (FF), -10.8 ps func_pair (FF) | xp-16 sign-off |
-| Region setup, SS | WNS >= 0 | -139.0 ps, on the scan ports in func mode | region-13 sign-off |
-| Region hold | >= 0 | -99.9 ps (FF), partition outputs into the north and south stations | region-13 sign-off |
-| Crosspoint clock insertion | one target for all four trees (300 ps SS) | 281 to 290 ps mean at SS, skew 71 ps | xp-16 sign-off |
-| Port register skew | 5% of the period or 30 ps | crosspoint 39.9 ps (passes), region 74.7 ps (fails) | xp-16, region-13 sign-off |
-| Detailed routing | no violation | crosspoint 5, region 0 | xp-16, region-13 |
-| DRC (flow deck) | no marker beyond a stock block's | 0 at both levels | xp-16, region-13 sign-off |
-| Partition utilization | 48% | 46.1% placed, 50.4% routed | xp-15 placement, xp-16 sign-off |
-| Row channel | at most 12 um | 10.9 um | region-13 floorplan |
-| Region outline | about 1.1 wide as tall | 310.6 x 282.4 um (1.10) | region-13 |
+| Port throughput | 128 Gb/s per direction | 128 Gb/s on the lowest of 12 ports | `test=workload`, xp-17 sign-off |
+| Row latency from E0 | at most 8 cycles | 8 | `test=row_latency`, xp-17 sign-off |
+| Column latency from E0 | at most 9 cycles | 9 | `test=column_latency`, xp-17 sign-off |
+| Crosspoint cells | about 23,000 (`NUM_VCS` 2 to 4) | 33,239 synthesised, 30,444 logic cells, at `NUM_VCS` = 2 | xp-17 sign-off |
+| Top's own cells | about 14,000 | 7,141 synthesised, 6,948 logic cells | region-18 sign-off |
+| Crosspoint setup and hold | >= 0 in every mode | setup +4.3 ps (SS), hold +3.0 ps (FF) | xp-17 sign-off |
+| Region setup and hold | >= 0 in every mode | setup +66.9 ps (SS), hold +0.9 ps (FF) | region-18 sign-off |
+| Crosspoint clock insertion | 285 ps slow, 165 ps fast, within 10 ps | 286.1 to 289.8 ps slow, 165.5 to 169.0 ps fast | xp-17, `make check-clocks` |
+| Port register skew | at most 50 ps | crosspoint 44.6 ps, region 16.1 ps | xp-17, region-18 sign-off |
+| Detailed routing | no violation | crosspoint 0 (18 iterations), region 0 | xp-17, region-18 |
+| LVS (traced metal) | no short or open | 0 at both levels | xp-17, region-18 sign-off |
+| DRC (flow deck) | no marker beyond a stock block's | crosspoint 0, region 359 markers of M4.W.3 (open) | xp-17, region-18 sign-off |
+| Slew and capacitance | Liberty's limits | no pin over at either level | xp-17, region-18 sign-off |
+| Static IR drop | 1% partition, 2% top | crosspoint 1.92% VDD, 1.55% VSS; region 2.67% VDD, 2.02% VSS (bumps 50 um apart per rail, as pads on the straps) | xp-17, region-18 sign-off |
+| Partition utilization | 48% | 46.6% placed, 50.6% routed | xp-17 |
+| Outline | frozen, within 1% | partition 16,666.7 um2, region 87,721.9 um2 | `goals`, xp-17, region-18 sign-off |
+| Row channel | at most 12 um | 10.9 um | region-18 floorplan |
 | SLVT share | at most 32% of cells | crosspoint 5.0%, top 1.2% (placed) | xp-15, region-3, `make check-floorplan` |
-| Coverage | 90% lines and branches | crosspoint 99.6% / 99.4%, region 99.0% / 98.8% | `make test` with the single-reset and concurrent runs |
-| Mutants | 85% of 30, 70% of 20 control | crosspoint 90.0% and 100%, region 93.3% and 95.0% | `make test` with the single-reset and concurrent runs |
-| Static IR drop | 1% partition, 2% top | crosspoint 3.31% VDD, region 5.16% VDD; VSS not judged (bottom rail open) | xp-16, region-13 sign-off |
-| Power at the workload | none set | crosspoint 93.3 mW (67.2 mW of it register files), top's own 16.3 mW | xp-16, region-13 sign-off |
-| Flat timing with parasitics | met at both levels | see `runs/flat_timing.txt` | `make flat-timing` |
+| Coverage | 90% lines and branches | crosspoint 99.6% / 99.4%, region 99.0% / 98.8% | xp-17, region-18 sign-off |
+| Mutants | 85% of 30, 70% of 20 control | crosspoint 90.0% and 100%, region 93.3% and 95.0% | xp-17, region-18 sign-off |
+| Gate-level simulation | every run on both netlists | crosspoint 22 of 22, region 22 of 22 | xp-17, region-18 sign-off |
+| Power at the workload | none set | crosspoint 93.0 mW, of it 67.1 mW register files (estimate, typical-only view); top's own 14.4 mW; whole region 386.5 mW with four crosspoints | xp-17, region-18 sign-off |
+| Flat timing with parasitics | met at both levels, budgets in all four placements | slow: every clock group and latency stage met (worst setup +4.3 ps); fast: `clk` hold -20.8 ps on 257 endpoints; port budgets miss in some placements at every corner | `make flat-timing` on xp-17 and region-18 |
 
 The crosspoint is 1.45 times its planned size although `NUM_VCS` is at its
 smallest accepted value. Its 7,939 flops are mostly flit storage: three
@@ -72,38 +67,46 @@ stages and no logic was added to reach a size.
 
 Each row of `signoff/pending` is one of these.
 
-- Gate-level simulation (both levels). The first runs failed within 7 ns on
-  outputs that still held their power-up state. The bench now leaves the
-  first four edges of each link and of a reset unjudged. Twenty of the 22
-  runs of each level then pass. `test=reset_neighbor` still fails at every
-  start at both levels: a credit reaches `nw_north` two edges into that
-  neighbor's reset, which the RTL run does not show. The cause has not been
-  found yet.
-- Clock balance between the levels. The top was balanced to the early
-  views' insertion delay (319.6 ps) and the routed crosspoint has 281 ps,
-  so flat timing puts the top's registers 67 ps after the partitions'. The
-  region must be built again on the routed views, which `make` does once
-  they exist.
-- Power grid (both levels). The bottom row's VSS rail has no via to the
-  grid, so VSS is not in one piece, and VDD drops 3.31% in the crosspoint
-  (1% allowed) and 5.16% at the top (2% allowed).
-- Crosspoint routing. Five violations, two of them M6 shorts that LVS
-  also reports, remain at the corner of the inner register file pair.
-- Crosspoint timing. Setup misses by 3.9 ps (func) and 16.5 ps (func_pair) in
-  the bypass VC decode, hold by 10.8 ps in func_pair into a Gray pointer's
-  synchroniser, and 39 pins of one 128-load net exceed the fast library's
-  320 ps slew.
-- Region clock tree. The branches to the north and south stations cross a
-  partition on M7 with no buffer, so those registers are late, more so at
-  the fast corner. Hold misses by up to 99.9 ps and port skew reaches
-  74.7 ps. Repairing hold after routing needed 5,905 buffers that did not
-  route (region-12).
-- Region scan ports. In func mode they are timed at 700 ps outside, which
-  the east-end scan pins cannot meet (-139.0 ps), and the stations' scan
-  inputs reach 893 ps of slew.
-- Levels. The region's `levels` check needs a passing crosspoint run.
-- The reroute stage for the crosspoint's last violations is not in the
-  flow's chain yet (`crosspoint-eco`, see `runs/crosspoint_route.rst`).
+- Crosspoint static drop, 1.92% on VDD and 1.55% on VSS against 1.0%
+  (xp-17). Rails that end at a keep-out (the row stacks' pin strips, the
+  pairs' edges) are fed from one side, because the nearest M5 strap stands
+  inside the keep-out, and hold buffers cluster on them. The grid needs a
+  strap pair at each keep-out edge, and the crosspoint's flow must then run
+  again from the floorplan. This was the first attempt at the drop; the
+  edge rails and the register files' straps of xp-17 took it from 3.31%.
+- Region static drop, 2.67% on VDD and 2.02% on VSS against 2.0%
+  (region-18), in the north band and at a west station. The denser top grid
+  and the bumps modelled as pads took it from 5.16%; this was the first
+  attempt on the new grid.
+- Region DRC: 359 markers of M4.W.3 (an M4 vertical width that is an even
+  multiple of the minimum), which stock blocks do not have, in the spine and
+  bands where the clock trunks run. Not analysed further yet.
+- Region levels: the crosspoint's own run is not a pass, because of its
+  drop.
+- `check-clocks` (region): the inbound stations are 16 to 18 ps before the
+  partitions' registers at the slow corner, and `clk` 11 ps after them at
+  the fast one, against 10 ps. The crosspoint passes at both corners.
+- `flat-timing`: at the fast corner `clk` misses hold by 20.8 ps on 257
+  endpoints, on the stages from the partitions into the stations and the
+  spine, and port budgets miss in some placements at every corner (worst:
+  `tx` hold 65.7 ps, device input setup 22.5 ps, `tx_credit` setup
+  44.7 ps). At the slow corner every path meets.
+- The release 1.0 from one `make signoff` on a clean checkout has not been
+  made, and the flow scripts have not yet been read against the style
+  rules, nor the scan stitch and shift bench shared between the levels.
+- The mutant check passes with the extra bench runs (crosspoint 90.0%), but
+  the design's own runs alone catch 83.3% of the crosspoint's mutants, and
+  only those count at a release. Survivors 8, 11 and 13 of the crosspoint
+  and 5, 7 and 90 of the region have written arguments in the
+  specification's test plan; region 5 has none yet.
+- Weaknesses found and not mended yet. `check-floorplan` on a placed
+  crosspoint after scan stitching fails on the scan port buffers, whose
+  supplies are joined only at the tree stage (CI runs it before stitching,
+  where it passes). The comment on the register files' straps in
+  `flow/crosspoint/pdn.tcl` gives a file's current as 1.7 mA, while the
+  sign-off power run gives 9.6 mA (the Physical Design Plan has the right
+  figure). The thirteen findings of the clock plan's review (design review,
+  section 2) are open where marked.
 
 ## RTL freeze
 
@@ -170,16 +173,16 @@ the design is signed off, which needs SIGNOFF PASS at both levels and every
 own check passing.
 
 The project's own checks are listed below with their result on the routed
-databases of runs xp-16 and region-13. Each was seen to fail on the bad
+databases of runs xp-17 and region-18. Each was seen to fail on the bad
 input named in the table.
 
 | Target | What it checks | Result | Bad input that fails |
 |---|---|---|---|
-| `check-floorplan`, `check-final-floorplan` | utilization, macros, channels, pins, routing layers of signal and supply wires, scan, supplies, SLVT share, on the placed or the finished databases (fill cells left out) | placed crosspoint passes in CI (46.1%, SLVT 5.0%); finished xp-16 and region-13 pass against the targets to which they were built, in under 20 s each | `tests/cases/floorplan_broken.tcl` (placed), `route_layers_broken.tcl` (finished, a signal and a VDD wire on M7) |
+| `check-floorplan`, `check-final-floorplan` | utilization, macros, channels, pins, routing layers of signal and supply wires, scan, supplies, SLVT share, on the placed or the finished databases (fill cells left out) | placed crosspoint passes in CI before scan stitching (46.6%, SLVT 5.0%); finished xp-17 and region-18 pass in under a minute | `tests/cases/floorplan_broken.tcl` (placed), `route_layers_broken.tcl` (finished, a signal and a VDD wire on M7) |
 | `check-scan`, `check-region-scan` | a pattern shifted through every chain of one or both levels (Icarus) | both pass on the final netlists (38 chains through both levels) | `tests/cases/scan_broken.tcl`, `scan_broken_region.tcl` |
-| `check-clocks` | each tree's mean insertion against its target, top registers against partition registers | fails: crosspoint means 281 to 290 ps against 300 ps; the top's registers 8 to 21 ps after the partitions' | `tests/cases/clock_late.tcl` |
-| `flat-timing` | both levels flat with extracted parasitics, link stages, partition budgets in all four placements | fails at all three corners (`runs/flat_timing.rst`), hold down to -114.1 ps at the fast one: the top's registers are 67 ps later than the partitions' | `tests/cases/flat_timing_late_input.tcl` |
-| `four-state` | no control output unknown after reset (Icarus) | passes in CI | the bench's no-reset case |
+| `check-clocks` | each tree's mean insertion against its target, top registers against partition registers, at both corners | fails: the crosspoint passes (286.1 to 289.8 ps slow, 165.5 to 169.0 ps fast); the region's inbound stations are 16 to 18 ps before the partitions' registers at the slow corner and `clk` 11 ps after them at the fast one, against 10 ps | `tests/cases/clock_late.tcl` |
+| `flat-timing` | both levels flat with extracted parasitics, link stages, partition budgets in all four placements | fails: at the slow corner every clock group and latency stage meets; at the fast one `clk` misses hold by 20.8 ps on 257 endpoints, and port budgets miss in some placements at every corner (`runs/signoff_closure.rst`) | `tests/cases/flat_timing_late_input.tcl` |
+| `four-state` | no control output unknown after reset (Icarus) | passes | the bench's no-reset case |
 
 `make model` runs the Murphi models outside CI.
 
@@ -190,17 +193,17 @@ final databases of both levels into `build/handoff/`, which is made afresh
 each time and never committed. It fails when a view is missing or empty, or
 when the region GDS does not hold four placements of a crosspoint cell with
 its own layout. The table lists each view with its source and use. Its Run
-column holds a placeholder until the final runs are made and named.
+column names the runs whose databases the views come from; `make handoff` was run on xp-16 and region-13 and not yet on xp-17 and region-18.
 
 | View | Files | Made from | Used for | Run |
 |---|---|---|---|---|
-| Region layout | `router_region.gds` | the region's final database streamed by the flow, with the routed crosspoint's GDS merged into its four partition cells | chip assembly, DRC and LVS | the final runs (names to be filled in) |
-| Partition abstract | `crosspoint.lef` | `write_abstract_lef` on the routed crosspoint, with obstructions clipped to the outline, as the region was routed against it | reading the region's layout and netlist at the partition boundary | the final runs (names to be filled in) |
-| Region abstract | `router_region.lef` | `write_abstract_lef` on the routed region | placing and routing the region at chip level | the final runs (names to be filled in) |
-| Timing models | `crosspoint_CORNER.lib`, `router_region_CORNER.lib` for slow, fast and typical | `write_timing_model` on each routed database with its extracted parasitics, one corner a session | timing the partition, or the region, as one cell | the final runs (names to be filled in) |
-| Netlists | `crosspoint.v`, `router_region.v` | the flow's final netlists, the region's with the four crosspoint instances | gate-level simulation, equivalence and LVS | the final runs (names to be filled in) |
-| Parasitics | `crosspoint_CORNER.spef`, `router_region_CORNER.spef` for slow, fast and typical | OpenRCX with the platform's extraction rules on each final database | flat timing of both levels, the crosspoint's file read once for each instance | the final runs (names to be filled in) |
-| Constraints | `crosspoint_MODE.sdc` for func, func_pair and shift, `router_region_MODE.sdc` for func and shift | the level's SDC read in each sign-off mode on its final database and written out by `write_sdc` | timing each level in each mode | the final runs (names to be filled in) |
+| Region layout | `router_region.gds` | the region's final database streamed by the flow, with the routed crosspoint's GDS merged into its four partition cells | chip assembly, DRC and LVS | xp-17, region-18 (not yet built from them) |
+| Partition abstract | `crosspoint.lef` | `write_abstract_lef` on the routed crosspoint, with obstructions clipped to the outline, as the region was routed against it | reading the region's layout and netlist at the partition boundary | xp-17, region-18 (not yet built from them) |
+| Region abstract | `router_region.lef` | `write_abstract_lef` on the routed region | placing and routing the region at chip level | xp-17, region-18 (not yet built from them) |
+| Timing models | `crosspoint_CORNER.lib`, `router_region_CORNER.lib` for slow, fast and typical | `write_timing_model` on each routed database with its extracted parasitics, one corner a session | timing the partition, or the region, as one cell | xp-17, region-18 (not yet built from them) |
+| Netlists | `crosspoint.v`, `router_region.v` | the flow's final netlists, the region's with the four crosspoint instances | gate-level simulation, equivalence and LVS | xp-17, region-18 (not yet built from them) |
+| Parasitics | `crosspoint_CORNER.spef`, `router_region_CORNER.spef` for slow, fast and typical | OpenRCX with the platform's extraction rules on each final database | flat timing of both levels, the crosspoint's file read once for each instance | xp-17, region-18 (not yet built from them) |
+| Constraints | `crosspoint_MODE.sdc` for func, func_pair and shift, `router_region_MODE.sdc` for func and shift | the level's SDC read in each sign-off mode on its final database and written out by `write_sdc` | timing each level in each mode | xp-17, region-18 (not yet built from them) |
 
 The platform has one set of extraction rules, so the three SPEF files of a
 level hold the same parasitics. Port delays that the SDC counts from the
