@@ -33,9 +33,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ------------------------------------------------------------------------------
 
 # Their supplies are eighteen M4 bars each. A wide M5 pair over the middle
-# of each file gives every bar a seven-cut via to the M6 straps. Through the
-# core grid's single 0.12 um strap, one two-cut via carried a file's 1.7 mA,
-# and the drop reached 1.5% (xp-17 placement).
+# of each file gives every bar and every M6 crossing a seven-cut via. With
+# only the core grid's 0.12 um strap and its two-cut vias, a file's 9.6 mA
+# dropped 1.5% (xp-17 placement).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -orient {R0 MY} -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid sram -layer M5 -width 0.408 -spacing 0.096 -pitch 8.0 -offset 3.724

@@ -103,10 +103,9 @@ Each row of `signoff/pending` is one of these.
   crosspoint after scan stitching fails on the scan port buffers, whose
   supplies are joined only at the tree stage (CI runs it before stitching,
   where it passes). The comment on the register files' straps in
-  `flow/crosspoint/pdn.tcl` gives a file's current as 1.7 mA, while the
-  sign-off power run gives 9.6 mA (the Physical Design Plan has the right
-  figure). The thirteen findings of the clock plan's review (design review,
-  section 2) are open where marked.
+  `flow/crosspoint/pdn.tcl` was corrected after run xp-17, so `make` builds
+  the crosspoint again from its floorplan. The thirteen findings of the
+  clock plan's review (design review, section 2) are open where marked.
 
 ## RTL freeze
 
