@@ -56,3 +56,27 @@ cause. The fast and typical corners gave, in ps::
 Hold at the fast corner is worst, as in the region's own sign-off run
 (-99.9 ps), since the late branches to the stations add more at that
 corner.
+
+
+Flat timing on xp-17 and region-18
+----------------------------------
+
+The top of region-18 is balanced against xp-17's routed views, and flat
+timing read both whole runs' sign-off parasitics. The worst slack of each
+clock group was, in ps::
+
+    corner    clk setup WNS   clk hold WNS   clk hold misses   other groups
+    slow             +4.3          +10.2                 0     met
+    typical        +127.2           -9.9                13     met
+    fast           +178.5          -20.8               257     met
+
+At the slow corner every path meets, and every stage of the row and column
+latency paths meets setup and hold, so the latencies of 8 and 9 cycles hold
+at 1.0 GHz there. At the fast corner the hold misses lie on the stages from
+a partition's outputs into the stations and the spine (-14.6 ps at the
+worst stage, E7-E8 of ``nw_west`` to ``ne_east``), where the top's ``clk``
+registers are 11 ps after the partitions' registers at that corner
+(``check-clocks``). Port budgets still miss in some placements at every
+corner, the worst being the ``tx`` hold split (65.7 ps), the
+``tx_credit`` setup split (44.7 ps) and the device input setup split
+(22.5 ps).

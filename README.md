@@ -54,7 +54,7 @@ the repository; records are in `runs/signoff_closure.rst`.
 | Mutants | 85% of 30, 70% of 20 control | crosspoint 90.0% and 100%, region 93.3% and 95.0% | xp-17, region-18 sign-off |
 | Gate-level simulation | every run on both netlists | crosspoint 22 of 22, region 22 of 22 | xp-17, region-18 sign-off |
 | Power at the workload | none set | crosspoint 93.0 mW, of it 67.1 mW register files (estimate, typical-only view); top's own 14.4 mW; whole region 386.5 mW with four crosspoints | xp-17, region-18 sign-off |
-| Flat timing with parasitics | met at both levels, budgets in all four placements | slow: every clock group and latency stage met (worst setup +4.3 ps); fast: `clk` hold -20.8 ps on 257 endpoints; port budgets miss in some placements at every corner | `make flat-timing` on xp-17 and region-18 |
+| Flat timing with parasitics | met at both levels, budgets in all four placements | slow: every clock group and latency stage met (worst setup +4.3 ps); typical: `clk` hold -9.9 ps on 13 endpoints; fast: `clk` hold -20.8 ps on 257 endpoints; port budgets miss in some placements at every corner | `make flat-timing` on xp-17 and region-18 |
 
 The crosspoint is 1.45 times its planned size although `NUM_VCS` is at its
 smallest accepted value. Its 7,939 flops are mostly flit storage: three
