@@ -11,15 +11,20 @@ AHB-Lite registers on the fabric clock and the region controller, which
 drains the region for a frequency change and reloads the credit windows
 afterwards.
 
-![Routed region with its four partitions (run region-18)](doc/images/region_route.png)
+<img src="doc/images/region_route.png" alt="Routed region with its four partitions (run region-18)" width="360">
 
 The design is built at two levels: the `crosspoint` partition (one netlist,
 placed four times, 10 SRAMs each) and the `router_region` top. It is **not
 signed off**. Both levels are routed and streamed to GDS at 1.0 GHz, and the
 whole `signoff run` was made on runs xp-17 and region-18. The crosspoint
-passes every check but its static drop (SIGNOFF OPEN, 27 checks pass). The region
-passes 26 checks and fails DRC (359 markers of one M4 width rule), with its static drop and its levels check open (SIGNOFF FAIL). Every miss is listed with its figure in `signoff/pending` and
-under "Open items" below.
+passes every check but its static drop (SIGNOFF OPEN, 27 checks pass). The
+region passes 26 checks and fails DRC (359 markers of one M4 width rule),
+with its static drop and its levels check open (SIGNOFF FAIL). Every miss
+is listed with its figure in `signoff/pending` and under "Open items"
+below.
+The routed crosspoint of run xp-17 is pictured in
+`doc/images/crosspoint_route.png`, and the region's clock tree in
+`doc/images/region_clock_tree.png`.
 
 ## Targets and measured results
 
