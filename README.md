@@ -150,10 +150,12 @@ The test command, which CI runs, is
 
     make test
 
-It runs `signoff run` with lock, design, bench, mutants and goals on both
-levels. `.ci/run` runs `make test`, the crosspoint flow through placement,
-`make early` (the sign-off command's early checks on the placed crosspoint
-and the synthesized top) and `make check-floorplan`.
+It runs `signoff run` with lock, design, bench, coverage and mutants on
+both levels. The goals, which include the outline's area, need a layout and
+are judged by the whole sign-off runs. `.ci/run` runs `make test`,
+`make four-state`, the crosspoint flow through placement, `make early` (the
+sign-off command's early checks on the placed crosspoint and the
+synthesized top) and `make check-floorplan`.
 
 The flow's stages are make targets, each redone only when the content of
 its inputs changes:
