@@ -99,7 +99,7 @@ CROSSPOINT_SYNTH_HASH := $(call content_hash, \
 CROSSPOINT_FLOORPLAN_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/crosspoint/floorplan.mk $(PROJECT_ROOT)/flow/crosspoint/pins.tcl \
   $(PROJECT_ROOT)/flow/crosspoint/macros.tcl $(PROJECT_ROOT)/flow/crosspoint/geometry.tcl \
-  $(PROJECT_ROOT)/flow/crosspoint/pdn.tcl, \
+  $(PROJECT_ROOT)/flow/crosspoint/pdn.tcl $(PROJECT_ROOT)/flow/crosspoint/pdn_vias.tcl, \
   $(CROSSPOINT_SYNTH_HASH) $(CROSSPOINT_DIE_AREA) $(CROSSPOINT_CORE_AREA))
 CROSSPOINT_PLACE_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/crosspoint/place.mk $(PROJECT_ROOT)/flow/report_timing.tcl \

@@ -7,6 +7,7 @@ export CORE_AREA            = $(CROSSPOINT_CORE_AREA)
 export FOOTPRINT_TCL        = $(PROJECT_ROOT)/flow/crosspoint/pins.tcl
 export MACRO_PLACEMENT_TCL  = $(PROJECT_ROOT)/flow/crosspoint/macros.tcl
 export PDN_TCL              = $(PROJECT_ROOT)/flow/crosspoint/pdn.tcl
+export POST_PDN_TCL         = $(PROJECT_ROOT)/flow/crosspoint/pdn_vias.tcl
 export MACRO_PLACE_HALO     = 1 1
 export MACRO_ROWS_HALO_X    = 0.5
 export MACRO_ROWS_HALO_Y    = 0.54

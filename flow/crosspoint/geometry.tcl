@@ -8,6 +8,7 @@ global core_width core_height site_width sram_width sram_height pair_channel
 global row_channel pin_strip pair_width outer_left device_left inner_left
 global row_stack row_bottom row_gap_bottom row_gap_top top_y keepouts
 global die_width die_height core_bottom core_top inner_y
+global strap_pitch strap_offset end_straps
 
 set block       [ord::get_db_block]
 set die         [$block getDieArea]
@@ -78,3 +79,94 @@ set keepouts [dict create \
                [list $sram_width $row_bottom [expr {$sram_width + $pin_strip}] [expr {$row_bottom + $row_stack}]]] \
   east   [list [list [expr {$core_width - $sram_width}] $row_gap_bottom $core_width $row_gap_top] \
                [list [expr {$core_width - $sram_width - $pin_strip}] $row_bottom [expr {$core_width - $sram_width}] [expr {$row_bottom + $row_stack}]]]]
+
+# ------------------------------------------------------------------------------
+# Supply straps at row ends
+# ------------------------------------------------------------------------------
+
+# The core grid's M5 pairs stand every 5.4 um: VSS centred 0.3 um from the
+# core's left edge, VDD 0.192 um to its right, each 0.12 um wide.
+set strap_pitch  5.4
+set strap_offset 0.3
+
+# Rows end at the pin strips and at the register files' row halo (0.5 um).
+# Where the next regular pair stands inside the keep-out, the rails beyond
+# the end are fed from one side only, over up to 4 um, and the register
+# files' clock taps and hold buffers sit at those ends: in xp-17 the drop
+# was 1.92% at the west pin strip and 1.55% beside the outer pair. Each end
+# whose nearest pair in the row is more than 1.35 um away (half the 2.7 um
+# half-span, so that an end is fed better than the middle of a span) gets a
+# pair of its own, 0.15 um into the row.
+set row_halo    0.5
+set strap_reach 1.35
+
+proc regular_strap {index} {
+  global strap_pitch strap_offset
+  return [expr {$strap_offset + $index * $strap_pitch}]
+}
+
+# Offset (VSS centre) of the pair that an end needs, or "" if a regular pair
+# is within reach. A left end has its row to the right.
+proc end_strap {x side} {
+  global strap_pitch strap_offset strap_reach
+  if {$side eq "left"} {
+    set index [expr {int(ceil(($x + 0.06 - $strap_offset) / $strap_pitch))}]
+    if {[regular_strap $index] + 0.192 - $x <= $strap_reach} {
+      return ""
+    }
+    return [expr {$x + 0.21}]
+  }
+  set index [expr {int(floor(($x - 0.252 - $strap_offset) / $strap_pitch))}]
+  if {$x - [regular_strap $index] <= $strap_reach} {
+    return ""
+  }
+  return [expr {$x - 0.402}]
+}
+
+# Row ends: the pin strips' inner edges, and each pair's halo, cut on sites
+set row_ends [list [list [expr {$sram_width + $pin_strip}] left] \
+                   [list [expr {$core_width - $sram_width - $pin_strip}] right]]
+foreach left [list $outer_left $device_left $inner_left] {
+  set right [expr {$left + $pair_width}]
+  lappend row_ends [list [expr {floor(($left - $row_halo) / $site_width) * $site_width}] right]
+  lappend row_ends [list [expr {ceil(($right + $row_halo) / $site_width) * $site_width}] left]
+}
+
+set end_straps {}
+foreach end $row_ends {
+  set offset [end_strap {*}$end]
+  if {$offset ne ""} {
+    lappend end_straps $offset
+  }
+}
+
+# Pairs of ends on either side of a gap between two pairs (the inner pair's
+# right end and the device pair's left) would stand 0.03 um apart: they are
+# spread to 0.15 um.
+set end_straps [lsort -real $end_straps]
+for {set i 1} {$i < [llength $end_straps]} {incr i} {
+  set low  [lindex $end_straps [expr {$i - 1}]]
+  set high [lindex $end_straps $i]
+  set gap  [expr {$high - $low - 0.312}]
+  if {$gap < 0.15} {
+    set shift [expr {(0.15 - $gap) / 2}]
+    lset end_straps [expr {$i - 1}] [expr {$low - $shift}]
+    lset end_straps $i [expr {$high + $shift}]
+  }
+}
+
+# True if an M5 pin at x would stand on a pair, regular or at an end, or
+# closer than 0.05 um to one.
+proc on_strap {x} {
+  global strap_pitch strap_offset end_straps
+  set phase [expr {fmod($x - $strap_offset, $strap_pitch)}]
+  if {$phase > -0.11 + $strap_pitch || ($phase > -0.11 && $phase < 0.30)} {
+    return 1
+  }
+  foreach offset $end_straps {
+    if {$x > $offset - 0.11 && $x < $offset + 0.30} {
+      return 1
+    }
+  }
+  return 0
+}

@@ -2,6 +2,8 @@
 # pdn.tcl  Crosspoint power grid, rails to M6
 # ==============================================================================
 
+source [file join [file dirname [info script]] geometry.tcl]
+
 # ------------------------------------------------------------------------------
 # Supply nets
 # ------------------------------------------------------------------------------
@@ -19,7 +21,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
+# One pair at each row end that the regular pitch leaves fed from one side
+# (geometry.tcl). Cut at the register files like the regular pairs.
+foreach offset $end_straps {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_width \
+    -offset $offset -number_of_straps 1
+}
 # The M6 pairs sit mid-period (2.364 um from each die edge), which leaves the
 # link pins on the outer and inner edges a band of 36 free M6 tracks to turn
 # sideways in. The offset counts from the core, which stands 0.54 um inside.

@@ -4,15 +4,12 @@
 
 source [file join [file dirname [info script]] geometry.tcl]
 
-global track_offset track_pitch strap_pitch strap_low strap_high
+global track_offset track_pitch
 set track_offset 0.012
 set track_pitch  0.048
 
-# The grid's M5 straps (VSS then VDD, every 5.4 um) cross the outer and inner
-# edges, so M5 pins skip the tracks that they cover.
-set strap_pitch 5.4
-set strap_low   0.19
-set strap_high  0.60
+# The grid's M5 straps cross the outer and inner edges, so M5 pins skip the
+# tracks that they cover (on_strap in geometry.tcl).
 
 # ------------------------------------------------------------------------------
 # Pin lists
@@ -54,11 +51,11 @@ proc bus_pins {name width} {
 # Places pins one after the other from start, every step um, on tracks of the
 # edge's layer: M5 on the outer and inner edges, M4 on the row edges.
 proc place_edge {pins edge start step} {
-  global die_width die_height track_offset track_pitch strap_pitch strap_low strap_high
+  global die_width die_height track_offset track_pitch
   set position [expr {$track_offset + ceil(($start - $track_offset) / $track_pitch) * $track_pitch}]
   foreach pin $pins {
     if {$edge in {top bottom}} {
-      while {fmod($position, $strap_pitch) > $strap_low && fmod($position, $strap_pitch) < $strap_high} {
+      while {[on_strap $position]} {
         set position [expr {$position + $track_pitch}]
       }
     }

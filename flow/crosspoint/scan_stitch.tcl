@@ -219,6 +219,9 @@ close $chain_file
 # Legalize and save
 # ------------------------------------------------------------------------------
 
+# The port buffers join the supplies here, so that the stitched database
+# passes check-floorplan's supply check.
+global_connect
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
