@@ -8,7 +8,7 @@ global core_width core_height site_width sram_width sram_height pair_channel
 global row_channel pin_strip pair_width outer_left device_left inner_left
 global row_stack row_bottom row_gap_bottom row_gap_top top_y keepouts
 global die_width die_height core_bottom core_top inner_y
-global strap_pitch strap_offset end_straps
+global strap_pitch strap_offset end_straps strap_reach row_halo
 
 set block       [ord::get_db_block]
 set die         [$block getDieArea]
