@@ -333,6 +333,28 @@ region's bottom VSS rail was cut off in the same way (377 pins, run
 region-13), and its core stands 0.54 um inside its top and bottom edges as
 well.
 
+Rows end at the pin strips and at the register files' row halo. Where the
+next regular pair stands inside the keep-out, the rails beyond the end are
+fed from one side over up to 4 um, and the register files' clock taps and
+hold buffers sit at those ends. Run xp-17 dropped 1.92% (VDD)
+at the west pin strip and 1.55% (VSS) beside the outer pair that way. Every
+row end whose nearest pair in its row is more than 1.35 um away (half of
+the 2.7 um half-span, so that an end is fed no worse than the middle of a
+span) therefore gets a pair of its own, 0.15 um into the row. There are
+seven such pairs, beside the two pin strips and the three pairs' halos, and
+the M5 pins on the outer and inner edges skip their tracks as they skip the
+regular pairs'. With them, the sign-off drop of xp-17's placement and power
+fell to 0.65% (VDD) and 0.52% (VSS), the worst now at the short halo rows
+inside the inner pair's channel.
+
+The register files' M4 supply bars are 0.096 um tall, and the grid
+generator gives the via arrays under their M5 pairs an M4 enclosure of the
+same height. The files have no metal in the GDS, so that enclosure stands
+alone as an M4 shape of four minimum widths, which the deck's M4.W.3 rule
+forbids (359 markers at the region in run region-18). After the grid is
+built the enclosure is trimmed to three widths (0.072 um), which keeps
+0.024 um of M4 around each cut.
+
 7.2 Region Grid
 ---------------
 

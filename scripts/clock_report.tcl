@@ -10,7 +10,8 @@
 # At each corner every tree's mean must lie within CLOCK_TOLERANCE of that
 # corner's target (CLOCK_TARGET_SLOW or CLOCK_TARGET_FAST, ps). At the top, a
 # partition's registers count at their clock pin's arrival plus the insertion
-# delay that its view of the same corner gives for that pin, and the mean of
+# delay that its view of the same corner gives for that pin (the mean register
+# arrival beside a routed view, else its latest register), and the mean of
 # the top's own registers must lie within CLOCK_TOLERANCE of theirs.
 set corner $::env(CLOCK_CORNER)
 define_corners $corner
@@ -52,6 +53,24 @@ if {[info exists ::env(CLOCK_PARTITION_LIB)] && $::env(CLOCK_PARTITION_LIB) ne "
   if {![dict size $partition_delay]} {
     puts "FAIL no clock tree path in $::env(CLOCK_PARTITION_LIB)"
     exit 1
+  }
+  # A routed view has the mean register arrival of each pin beside it, which
+  # replaces the latest register that the clock tree path gives.
+  set means [file rootname $::env(CLOCK_PARTITION_LIB)].insertion
+  if {[file exists $means]} {
+    set stream [open $means]
+    set read_pins 0
+    foreach line [split [read $stream] \n] {
+      if {[regexp {^(\w+) ([-0-9.]+) \d+$} $line -> pin value]} {
+        dict set partition_delay $pin $value
+        incr read_pins
+      } elseif {$line ne "" && ![string match #* $line]} {
+        puts "FAIL unread line in $means: $line"
+        exit 1
+      }
+    }
+    close $stream
+    puts "partition insertion: mean register arrivals of $read_pins clock pins from $means"
   }
 }
 

@@ -29,6 +29,31 @@ if {$::env(VIEW_SOURCE) eq "tree"} {
 }
 
 file mkdir $::env(VIEWS_DIR)
+
+# The view gives each clock pin's earliest and latest register (its clock
+# tree paths), not the mean, to which the top balances its own registers.
+# The mean is written beside the view: the arrival midway between early and
+# late at every register's clock pin, clock gates and register files left
+# out, as check-clocks counts it.
+set arrivals [dict create]
+foreach pin [all_registers -clock_pins] {
+  set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+  if {[string match ICG* $master] || [string match fakeregfile* $master]} continue
+  set vertex [lindex [$pin vertices] 0]
+  set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+  set late  [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$early eq "NULL" || $late eq "NULL"} continue
+  foreach clock [get_property $pin clocks] {
+    dict lappend arrivals [get_name $clock] [sta::time_sta_ui [expr {([$early arrival] + [$late arrival]) / 2}]]
+  }
+}
+set stream [open [file join $::env(VIEWS_DIR) crosspoint_$corner.insertion] w]
+puts $stream "# Mean clock arrival at the crosspoint's registers, ps, by clock pin ($corner corner)"
+dict for {clock times} $arrivals {
+  puts $stream [format "%s %.1f %d" $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
+}
+close $stream
+
 write_timing_model -library_name crosspoint_$corner [file join $::env(VIEWS_DIR) crosspoint_$corner.lib]
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers [file join $::env(VIEWS_DIR) crosspoint.lef]

@@ -40,7 +40,10 @@ export CAP_MARGIN             = 20
 # the whole insertion delay without reconvergence credit. One HB4 covers
 # that where three or four BUFx2 were needed: region-16 repaired 1,836
 # endpoints with 1,844 cells, where BUFx2 ran out at 6,000 (region-15).
-export HOLD_BUFFER_BUDGET     = 2000
+# The flow reads the fast view's output arcs 7% short, which adds the
+# partitions' outputs: on region-18's placement 2,615 endpoints missed, and
+# a budget of 2,000 stopped at -13.6 ps.
+export HOLD_BUFFER_BUDGET     = 3000
 export HOLD_DELAY_CELLS      ?= */HB*xp67_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------

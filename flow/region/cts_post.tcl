@@ -12,7 +12,8 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------------------
 
 # The partition's registers sit one insertion delay behind each clock pin.
-# The view gives that delay as the pin's clock tree path.
+# The view gives that delay as the pin's clock tree path, and a routed view
+# its mean beside it.
 global insertion
 set insertion {}
 foreach corner {slow fast} {
@@ -31,6 +32,21 @@ foreach corner {slow fast} {
     }
   }
   close $stream
+  # A routed view has the mean register arrival of each clock pin beside it.
+  # The view's clock tree path differs from that mean by up to 9.3 ps (xp-17:
+  # clk 173.9 ps against a mean of 165.5 ps at the fast corner), and the top
+  # was balanced that much off.
+  set means [file rootname $view].insertion
+  if {[file exists $means]} {
+    set stream [open $means]
+    foreach line [split [read $stream] \n] {
+      if {[regexp {^(\w+) ([-0-9.]+) \d+$} $line -> pin delay]} {
+        dict set insertion $corner $pin $delay
+      }
+    }
+    close $stream
+    utl::info FLW 39 "partition insertion at $corner: mean register arrivals from $means"
+  }
   foreach pin {clk clk_outer clk_west clk_east} {
     if {![dict exists $insertion $corner $pin]} {
       utl::error FLW 48 "no clock tree path for $pin in $view"
@@ -309,6 +325,42 @@ foreach clock {clk clk_north clk_south clk_east clk_west} {
 # What remains between the top's registers and the partitions' registers is
 # padded at the root of the register side, or of the pin side when the
 # registers are late. These are the two roots at each trunk's center.
+#
+# The top's register side has more wire than the partitions' trees, and wire
+# delay does not scale with the corner as cells do, so one balance cannot
+# null both corners: in region-18 the top's clk registers were 8 ps late at
+# the slow corner and 19 ps late at the fast one, against the partitions'
+# mean register arrival. The count of buffers is the one that leaves the
+# smaller of the two corners' worst errors.
+
+# Top's registers minus the partitions' registers, ps, at each corner
+proc register_errors {clock} {
+  return [lmap corner {slow fast} {
+    expr {[mean_clock_arrival $clock $corner] - [partition_arrival $clock $corner]}
+  }]
+}
+
+# Worst of the corners' errors after count buffers, each of which moves the
+# error by its step at that corner (sign +1 at the register root, -1 at the
+# pin root)
+proc worst_error {errors steps sign count} {
+  return [tcl::mathfunc::max {*}[lmap error $errors step $steps {
+    expr {abs($error + $sign * $count * $step)}
+  }]]
+}
+
+# Count of buffers, up to 40, that leaves the smallest worst error
+proc best_count {errors steps sign} {
+  set best 0
+  for {set count 1} {$count <= 40} {incr count} {
+    if {[worst_error $errors $steps $sign $count] < [worst_error $errors $steps $sign $best]} {
+      set best $count
+    }
+  }
+  return $best
+}
+
+set trim_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 foreach clock {clk clk_north clk_south clk_east clk_west} {
   set register_root [$block findInst ${clock}_trunk_registers_root]
   set macro_root    [$block findInst ${clock}_trunk_pins_root]
@@ -317,28 +369,53 @@ foreach clock {clk clk_north clk_south clk_east clk_west} {
     continue
   }
   # Only the early side is padded. The first round adds one buffer to
-  # measure what it adds, later rounds fill the gap at that step.
-  set late [expr {[mean_clock_arrival $clock slow] - [partition_arrival $clock slow]}]
-  set root [expr {$late < 0 ? $register_root : $macro_root}]
+  # measure what it adds at each corner, later rounds add the best count.
+  set errors [register_errors $clock]
+  set root [expr {[tcl::mathop::+ {*}$errors] < 0 ? $register_root : $macro_root}]
+  set sign [expr {$root eq $register_root ? 1 : -1}]
   lassign [$root getLocation] x y
   set added 0
-  set step 15.0
+  set steps {15.0 9.0}
   foreach round {1 2 3 4} {
-    utl::info FLW 49 [format "%s round %d: registers %+.1f ps from the partitions' registers, step %.1f ps" \
-      $clock $round $late $step]
-    if {abs($late) <= $step / 2 || ($late < 0) != ($root eq $register_root)} break
-    set count [expr {$round == 1 ? 1 : int(abs($late) / $step + 0.5)}]
-    if {$count < 1} break
+    set count [best_count $errors $steps $sign]
+    utl::info FLW 49 [format "%s round %d: registers %+.1f ps (slow) and %+.1f ps (fast) from the partitions' registers, steps %.1f and %.1f ps, %d buffers" \
+      $clock $round {*}$errors {*}$steps $count]
+    if {$count == 0} break
+    if {$round == 1} {
+      set count 1
+    }
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -load_pins [list [$root getName]/A] -buffer_cell $balance_buffer \
         -buffer_name ${clock}_balance_$added -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       incr added
     }
     estimate_parasitics -placement
-    set before $late
-    set late [expr {[mean_clock_arrival $clock slow] - [partition_arrival $clock slow]}]
-    set step [expr {max(5.0, abs($late - $before) / $count)}]
+    set before $errors
+    set errors [register_errors $clock]
+    set steps [lmap after $errors earlier $before {expr {max(2.0, abs($after - $earlier) / $count)}}]
   }
+
+  # A whole buffer moves the error by about 24 ps at the slow corner, so the
+  # last one is sized to whichever drive leaves the smallest worst error.
+  if {$added > 0} {
+    set driver [[[$root findITerm A] getNet] getFirstOutput]
+    set last [get_cells [[$driver getInst] getName]]
+    set best_master [get_property [get_lib_cells -of_objects $last] name]
+    set best_worst [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]
+    foreach master $trim_masters {
+      replace_cell $last $master
+      estimate_parasitics -placement
+      set worst [tcl::mathfunc::max {*}[lmap error [register_errors $clock] {expr {abs($error)}}]]
+      if {$worst < $best_worst} {
+        set best_master $master
+        set best_worst $worst
+      }
+    }
+    replace_cell $last $best_master
+    estimate_parasitics -placement
+    utl::info FLW 38 [format "%s: last balance buffer %s, worst error %.1f ps" $clock $best_master $best_worst]
+  }
+
   foreach corner {slow fast} {
     set pins [pin_arrival $clock $corner]
     set registers [mean_clock_arrival $clock $corner]

@@ -59,9 +59,44 @@ foreach {corner delay} [list slow $slow_delay fast $fast_delay] {
     }
   }
   set target [file join $target_dir crosspoint_$corner.lib]
+  set means [file join $source_dir crosspoint_$corner.insertion]
+  file delete -force [file join $target_dir crosspoint_$corner.insertion]
   if {$built} {
-    file copy -force [file join $source_dir crosspoint_$corner.lib] $target
-    puts "crosspoint_$corner.lib: insertion delay from the view"
+    # The flow's repair reads the fast view's output arcs 7% short, as a
+    # margin for hold on the partitions' outputs. Flat timing derates the
+    # partition's own cells and wires by 0.95 at the early edge, but OpenSTA
+    # applies no derate to a timing model's arcs, by cell or by instance:
+    # the region's run saw +6.5 ps on the worst such path where flat timing
+    # saw -14.6 ps (xp-17 and region-18, fast corner). Sign-off reads the
+    # views unchanged.
+    set early [expr {$corner eq "fast" ? 0.93 : 1.0}]
+    if {$early == 1.0} {
+      file copy -force [file join $source_dir crosspoint_$corner.lib] $target
+    } else {
+      set type ""
+      set table ""
+      set scaled 0
+      set scaled_lines {}
+      foreach line $lines {
+        regexp {timing_type : (\w+);} $line -> type
+        regexp {^\s*(\w+)\(.*\{\s*$} $line -> table
+        if {$type eq "rising_edge" && $table in {cell_rise cell_fall}
+            && [regexp {^(\s*values\(")([^"]+)("\).*)$} $line -> head numbers tail]} {
+          set values [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] * $early}]}]
+          set line "${head}[join $values ,]$tail"
+          incr scaled
+        }
+        lappend scaled_lines $line
+      }
+      set stream [open $target w]
+      puts -nonewline $stream [join $scaled_lines \n]
+      close $stream
+    }
+    puts "crosspoint_$corner.lib: insertion delay from the view, output arcs scaled by $early"
+    if {[file exists $means]} {
+      file copy -force $means [file join $target_dir crosspoint_$corner.insertion]
+      puts "crosspoint_$corner.insertion: mean register arrivals beside the view"
+    }
     continue
   }
 
