@@ -2,7 +2,6 @@
 # cts_post.tcl  Top registers balanced to partition registers, repair
 # ==============================================================================
 
-set block [ord::get_db_block]
 source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
@@ -12,30 +11,33 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------------------
 
 # The partition's registers sit one insertion delay behind each clock pin.
-# The view gives that delay as the pin's clock tree path, and a routed view
-# its mean beside it.
+# The view gives that delay as the pin's clock tree path.
 global insertion
 set insertion {}
 foreach corner {slow fast} {
   set view [lsearch -inline [set ::env([string toupper $corner]_LIB_FILES)] *crosspoint_$corner.lib]
+
+  # Clock tree path of each pin
   set stream [open $view]
-  set pin ""
-  set type ""
-  set table ""
+  set pin    ""
+  set type   ""
+  set table  ""
   foreach line [split [read $stream] \n] {
     regexp {^\s*pin\("(\w+)"\)} $line -> pin
     regexp {timing_type : (\w+);} $line -> type
     regexp {^\s*(\w+)\(scalar\)} $line -> table
-    if {$type eq "max_clock_tree_path" && $table eq "cell_rise" && [regexp {values\("([-0-9.]+)"\)} $line -> delay]} {
+    if {$type eq "max_clock_tree_path" && $table eq "cell_rise"
+        && [regexp {values\("([-0-9.]+)"\)} $line -> delay]} {
       dict set insertion $corner $pin $delay
       set type ""
     }
   }
   close $stream
-  # A routed view has the mean register arrival of each clock pin beside it.
-  # The view's clock tree path differs from that mean by up to 9.3 ps (xp-17:
-  # clk 173.9 ps against a mean of 165.5 ps at the fast corner), and the top
-  # was balanced that much off.
+
+  # A routed view has the mean register arrival of each clock pin beside it,
+  # and that mean replaces the clock tree path. The path differs from the
+  # mean by up to 9.3 ps (xp-17: clk 173.9 ps against a mean of 165.5 ps at
+  # the fast corner), and the top was balanced that much off.
   set means [file rootname $view].insertion
   if {[file exists $means]} {
     set stream [open $means]
@@ -47,6 +49,7 @@ foreach corner {slow fast} {
     close $stream
     utl::info FLW 39 "partition insertion at $corner: mean register arrivals from $means"
   }
+
   foreach pin {clk clk_outer clk_west clk_east} {
     if {![dict exists $insertion $corner $pin]} {
       utl::error FLW 48 "no clock tree path for $pin in $view"
@@ -55,9 +58,14 @@ foreach corner {slow fast} {
   }
 }
 
-# Clock arrival at one pin, midway between early and late, in ps
+# ------------------------------------------------------------------------------
+# Arrival queries
+# ------------------------------------------------------------------------------
+
+# Pin clock arrival, ps
+# The arrival is taken midway between early and late.
 proc arrival {pin clock corner} {
-  set times {}
+  set times  {}
   set vertex [lindex [$pin vertices] 0]
   foreach side {min max} {
     set paths [$vertex path_iterator rise $side]
@@ -75,7 +83,7 @@ proc arrival {pin clock corner} {
   return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
 }
 
-# Partition clock pins of one clock
+# Partition clock pins of a clock
 proc partition_pins {clock} {
   set found {}
   foreach pin [get_pins -quiet u_xp_*/clk*] {
@@ -86,108 +94,11 @@ proc partition_pins {clock} {
   return $found
 }
 
-# Mean arrival at the partitions' registers of one clock, each pin's arrival
-# plus its insertion delay
-proc partition_arrival {clock corner} {
-  global insertion
-  worst_slack -max
-  set times [lmap pin [partition_pins $clock] {
-    expr {[arrival $pin $clock $corner] + [dict get $insertion $corner [get_property $pin lib_pin_name]]}
-  }]
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-# Mean arrival at the partitions' pins of one clock
-proc pin_arrival {clock corner} {
-  worst_slack -max
-  set times [lmap pin [partition_pins $clock] {arrival $pin $clock $corner}]
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-# Whether a clock net feeds further buffers, apart from the tree builder's
-# dummy loads, whose outputs are left open
-proc drives_tree {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || ![string match {[BI][UN][FV]*} [[[$iterm getInst] getMaster] getName]]} continue
-    set output [[$iterm getInst] getFirstOutput]
-    if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Pins of each clock driver, as {driver {pin arrival ...}}, for the top's
-# registers and the partitions' clock pins apart
-proc leaf_groups {clock corner} {
-  worst_slack -max
-  set registers [dict create]
-  set inner [dict create]
-  foreach pin [all_registers -clock_pins] {
-    set name [get_full_name $pin]
-    if {[string match u_xp_* $name]} continue
-    set time [arrival $pin $clock $corner]
-    if {$time eq ""} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set output [$net getFirstOutput]
-    if {$output eq "NULL" || [[$output getInst] findITerm A] eq "NULL"} continue
-    set driver [[$output getInst] getName]
-    dict lappend registers $driver $name $time
-    if {![dict exists $inner $driver]} {
-      dict set inner $driver [drives_tree $net]
-    }
-  }
-
-  # A register on an inner node of the tree is padded at its own pin, so
-  # that the subtree beside it keeps its delay.
-  dict for {driver entries} $registers {
-    if {[dict get $inner $driver]} {
-      dict unset registers $driver
-      foreach {name time} $entries {
-        dict set registers $name [list $name $time]
-      }
-    }
-  }
-  set partitions [dict create]
-  foreach pin [partition_pins $clock] {
-    set name [get_full_name $pin]
-    dict set partitions $name [list $name [arrival $pin $clock $corner]]
-  }
-  return [list $registers $partitions]
-}
-
-# Mean arrival of each group
-proc group_means {groups} {
-  set means [dict create]
-  dict for {group entries} $groups {
-    set times [lmap {pin time} $entries {set time}]
-    dict set means $group [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
-  return $means
-}
-
-# Buffers in front of each group that is more than half a step early of the
-# target, as many as the step gives
-proc pad_groups {means target step cell prefix} {
-  set added 0
-  dict for {group mean} $means {
-    set count [expr {int(($target - $mean) / $step + 0.5)}]
-    set load [expr {[string match */* $group] ? $group : "$group/A"}]
-    set box [[sta::sta_to_db_pin [get_pins $load]] getBBox]
-    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-    for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -load_pins [list $load] -buffer_cell $cell -buffer_name ${prefix}_$added -location $location
-      incr added
-    }
-  }
-  return $added
-}
-
 # ------------------------------------------------------------------------------
 # Taps
 # ------------------------------------------------------------------------------
 
-# Tap of each register, found by walking up its tree to a tap net
+# Tap above a register
 proc tap_of {pin} {
   set net [[sta::sta_to_db_pin $pin] getNet]
   for {set level 0} {$level < 24 && $net ne "NULL"} {incr level} {
@@ -203,7 +114,7 @@ proc tap_of {pin} {
   return ""
 }
 
-# Mean arrival of each tap's registers
+# Mean register arrival per tap
 proc tap_means {taps clock corner} {
   worst_slack -max
   set times [dict create]
@@ -217,16 +128,18 @@ proc tap_means {taps clock corner} {
   return [dict map {tap values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
 }
 
-# Buffers at the input of a tap's driver, so that its whole group moves
+# Buffers at a tap driver's input
 proc pad_tap {tap count cell prefix} {
   set driver [[[[ord::get_db_block] findNet $tap] getFirstOutput] getInst]
   lassign [$driver getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -load_pins [list [$driver getName]/A] -buffer_cell $cell \
-      -buffer_name ${prefix}_$index -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      -buffer_name ${prefix}_$index -location $location
   }
 }
 
+# Register taps
 set taps [dict create]
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
@@ -239,10 +152,11 @@ foreach pin [all_registers -clock_pins] {
 
 # On clk the band branches are longer than the spine's, so each tap is
 # padded up to the latest one of its clock. The first round pads four fifths
-# of the gap at an assumed step, the second the rest at the measured step.
+# of the gap at an assumed step of 20 ps, the second the rest at the
+# measured step.
 set balance_buffer $::env(CTS_BALANCE_BUFFER)
 foreach clock {clk clk_north clk_south clk_east clk_west} {
-  set step 20.0
+  set step  20.0
   set added 0
   foreach round {1 2} {
     set before [tap_means $taps $clock slow]
@@ -253,7 +167,11 @@ foreach clock {clk clk_north clk_south clk_east clk_west} {
     set counts [dict create]
     dict for {tap mean} $before {
       set gap [expr {$latest - $mean}]
-      set count [expr {$round == 1 ? int(0.8 * $gap / $step) : int($gap / $step + 0.5)}]
+      if {$round == 1} {
+        set count [expr {int(0.8 * $gap / $step)}]
+      } else {
+        set count [expr {int($gap / $step + 0.5)}]
+      }
       if {$count > 0} {
         pad_tap $tap $count $balance_buffer ${tap}_pad_$round
         dict set counts $tap $count
@@ -261,10 +179,16 @@ foreach clock {clk clk_north clk_south clk_east clk_west} {
       }
     }
     estimate_parasitics -placement
+
+    # Measured step, median over the padded taps
     if {$round == 1 && [dict size $counts]} {
       set after [tap_means $taps $clock slow]
-      set steps [lmap {tap count} $counts {expr {([dict get $after $tap] - [dict get $before $tap]) / $count}}]
-      set step [expr {max(5.0, [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]])}]
+      set steps {}
+      dict for {tap count} $counts {
+        lappend steps [expr {([dict get $after $tap] - [dict get $before $tap]) / $count}]
+      }
+      set median [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+      set step   [expr {max(5.0, $median)}]
     }
   }
   utl::info FLW 52 "$clock taps: $added buffers"
@@ -274,28 +198,116 @@ foreach clock {clk clk_north clk_south clk_east clk_west} {
 # Leaf skew
 # ------------------------------------------------------------------------------
 
+# Whether a clock net feeds further buffers
+# The tree builder's dummy loads are buffers with open outputs, so they do
+# not count.
+proc drives_tree {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![string match {[BI][UN][FV]*} [[[$iterm getInst] getMaster] getName]]} continue
+    set output [[$iterm getInst] getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Leaf groups of a clock
+# Returns {driver {pin arrival ...}} for the top's registers and for the
+# partitions' clock pins apart. A register on an inner node of the tree is
+# padded at its own pin, so that the subtree beside it keeps its delay.
+proc leaf_groups {clock corner} {
+  worst_slack -max
+  set registers [dict create]
+  set inner     [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_xp_* $name]} continue
+    set time [arrival $pin $clock $corner]
+    if {$time eq ""} continue
+    set net    [[sta::sta_to_db_pin $pin] getNet]
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || [[$output getInst] findITerm A] eq "NULL"} continue
+    set driver [[$output getInst] getName]
+    dict lappend registers $driver $name $time
+    if {![dict exists $inner $driver]} {
+      dict set inner $driver [drives_tree $net]
+    }
+  }
+
+  dict for {driver entries} $registers {
+    if {[dict get $inner $driver]} {
+      dict unset registers $driver
+      foreach {name time} $entries {
+        dict set registers $name [list $name $time]
+      }
+    }
+  }
+
+  set partitions [dict create]
+  foreach pin [partition_pins $clock] {
+    set name [get_full_name $pin]
+    dict set partitions $name [list $name [arrival $pin $clock $corner]]
+  }
+  return [list $registers $partitions]
+}
+
+# Mean arrival per group
+proc group_means {groups} {
+  set means [dict create]
+  dict for {group entries} $groups {
+    set times [lmap {pin time} $entries {set time}]
+    dict set means $group [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
+}
+
+# Buffers in front of early groups
+# A group gets one buffer per step that it is early of the target, rounded.
+proc pad_groups {means target step cell prefix} {
+  set added 0
+  dict for {group mean} $means {
+    set count    [expr {int(($target - $mean) / $step + 0.5)}]
+    set load     [expr {[string match */* $group] ? $group : "$group/A"}]
+    set box      [[sta::sta_to_db_pin [get_pins $load]] getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -load_pins [list $load] -buffer_cell $cell -buffer_name ${prefix}_$added -location $location
+      incr added
+    }
+  }
+  return $added
+}
+
 # Leaves more than 10 ps ahead of the latest tenth of their clock are padded
 # with buffers at their inputs, and so are early partition pins, counted to
 # the partition's registers. The first round measures what one buffer adds,
 # and the second corrects with that step.
 foreach clock {clk clk_north clk_south clk_east clk_west} {
   set added 0
-  set step 20.0
+  set step  20.0
   lassign [leaf_groups $clock slow] registers partitions
   set ranked [lsort -real [dict values [group_means $registers]]]
   set target [lindex $ranked [expr {[llength $ranked] * 9 / 10}]]
   foreach round {1 2} {
+    # Early registers
     lassign [leaf_groups $clock slow] registers partitions
     set before [group_means $registers]
     set padded [dict filter $before script {group mean} {expr {$mean < $target - 10.0}}]
     incr added [pad_groups $padded $target $step $balance_buffer ${clock}_leaf_$round]
-    set pins [dict map {pin mean} [group_means $partitions] {
-      expr {$mean + [dict get $insertion slow [get_property [get_pins $pin] lib_pin_name]]}
-    }]
+
+    # Early partition pins
+    set pins [dict create]
+    dict for {pin mean} [group_means $partitions] {
+      set lib_pin [get_property [get_pins $pin] lib_pin_name]
+      dict set pins $pin [expr {$mean + [dict get $insertion slow $lib_pin]}]
+    }
     set latest [tcl::mathfunc::max {*}[dict values $pins]]
-    set early [dict filter $pins script {group mean} {expr {$mean < $latest - 10.0}}]
+    set early  [dict filter $pins script {group mean} {expr {$mean < $latest - 10.0}}]
     incr added [pad_groups $early $latest $step $balance_buffer ${clock}_pin_$round]
     estimate_parasitics -placement
+
+    # Measured step, median over the padded groups
     if {$round == 1 && [dict size $padded]} {
       lassign [leaf_groups $clock slow] registers partitions
       set after [group_means $registers]
@@ -307,7 +319,8 @@ foreach clock {clk clk_north clk_south clk_east clk_west} {
         }
       }
       if {[llength $steps]} {
-        set step [expr {max(5.0, [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]])}]
+        set median [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+        set step   [expr {max(5.0, $median)}]
       }
       utl::info FLW 45 "$clock: one [format %s $balance_buffer] adds [format %.1f $step] ps"
     }
@@ -328,28 +341,47 @@ foreach clock {clk clk_north clk_south clk_east clk_west} {
 #
 # The top's register side has more wire than the partitions' trees, and wire
 # delay does not scale with the corner as cells do, so one balance cannot
-# null both corners: in region-18 the top's clk registers were 8 ps late at
+# null both corners. In region-18 the top's clk registers were 8 ps late at
 # the slow corner and 19 ps late at the fast one, against the partitions'
 # mean register arrival. The count of buffers is the one that leaves the
 # smaller of the two corners' worst errors.
 
-# Top's registers minus the partitions' registers, ps, at each corner
+# Mean partition register arrival
+# Each pin's arrival plus its insertion delay
+proc partition_arrival {clock corner} {
+  global insertion
+  worst_slack -max
+  set times [lmap pin [partition_pins $clock] {
+    expr {[arrival $pin $clock $corner] + [dict get $insertion $corner [get_property $pin lib_pin_name]]}
+  }]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Mean partition pin arrival
+proc pin_arrival {clock corner} {
+  worst_slack -max
+  set times [lmap pin [partition_pins $clock] {arrival $pin $clock $corner}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Register error per corner, ps
+# The top's registers minus the partitions' registers
 proc register_errors {clock} {
   return [lmap corner {slow fast} {
     expr {[mean_clock_arrival $clock $corner] - [partition_arrival $clock $corner]}
   }]
 }
 
-# Worst of the corners' errors after count buffers, each of which moves the
-# error by its step at that corner (sign +1 at the register root, -1 at the
-# pin root)
+# Worst corner error after count buffers
+# Each buffer moves the error by its step at that corner, with sign +1 at
+# the register root and -1 at the pin root.
 proc worst_error {errors steps sign count} {
   return [tcl::mathfunc::max {*}[lmap error $errors step $steps {
     expr {abs($error + $sign * $count * $step)}
   }]]
 }
 
-# Count of buffers, up to 40, that leaves the smallest worst error
+# Best buffer count, up to 40
 proc best_count {errors steps sign} {
   set best 0
   for {set count 1} {$count <= 40} {incr count} {
@@ -360,7 +392,7 @@ proc best_count {errors steps sign} {
   return $best
 }
 
-set trim_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set block [ord::get_db_block]
 foreach clock {clk clk_north clk_south clk_east clk_west} {
   set register_root [$block findInst ${clock}_trunk_registers_root]
   set macro_root    [$block findInst ${clock}_trunk_pins_root]
@@ -368,12 +400,19 @@ foreach clock {clk clk_north clk_south clk_east clk_west} {
     utl::warn FLW 41 "$clock has no separate register and macro trees"
     continue
   }
+
   # Only the early side is padded. The first round adds one buffer to
   # measure what it adds at each corner, later rounds add the best count.
   set errors [register_errors $clock]
-  set root [expr {[tcl::mathop::+ {*}$errors] < 0 ? $register_root : $macro_root}]
-  set sign [expr {$root eq $register_root ? 1 : -1}]
+  if {[tcl::mathop::+ {*}$errors] < 0} {
+    set root $register_root
+    set sign 1
+  } else {
+    set root $macro_root
+    set sign -1
+  }
   lassign [$root getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   set added 0
   set steps {15.0 9.0}
   foreach round {1 2 3 4} {
@@ -386,29 +425,33 @@ foreach clock {clk clk_north clk_south clk_east clk_west} {
     }
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -load_pins [list [$root getName]/A] -buffer_cell $balance_buffer \
-        -buffer_name ${clock}_balance_$added -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        -buffer_name ${clock}_balance_$added -location $location
       incr added
     }
     estimate_parasitics -placement
     set before $errors
     set errors [register_errors $clock]
-    set steps [lmap after $errors earlier $before {expr {max(2.0, abs($after - $earlier) / $count)}}]
+    set steps  [lmap after $errors earlier $before {expr {max(2.0, abs($after - $earlier) / $count)}}]
   }
 
   # A whole buffer moves the error by about 24 ps at the slow corner, so the
   # last one is sized to whichever drive leaves the smallest worst error.
   if {$added > 0} {
-    set driver [[[$root findITerm A] getNet] getFirstOutput]
-    set last [get_cells [[$driver getInst] getName]]
+    set driver      [[[$root findITerm A] getNet] getFirstOutput]
+    set last        [get_cells [[$driver getInst] getName]]
     set best_master [get_property [get_lib_cells -of_objects $last] name]
-    set best_worst [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]
+    set best_worst  [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]
+    set trim_masters {
+      BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+      BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    }
     foreach master $trim_masters {
       replace_cell $last $master
       estimate_parasitics -placement
       set worst [tcl::mathfunc::max {*}[lmap error [register_errors $clock] {expr {abs($error)}}]]
       if {$worst < $best_worst} {
         set best_master $master
-        set best_worst $worst
+        set best_worst  $worst
       }
     }
     replace_cell $last $best_master
@@ -416,16 +459,17 @@ foreach clock {clk clk_north clk_south clk_east clk_west} {
     utl::info FLW 38 [format "%s: last balance buffer %s, worst error %.1f ps" $clock $best_master $best_worst]
   }
 
+  # Balance report
   foreach corner {slow fast} {
-    set pins [pin_arrival $clock $corner]
+    set pins      [pin_arrival $clock $corner]
     set registers [mean_clock_arrival $clock $corner]
-    set target [partition_arrival $clock $corner]
+    set target    [partition_arrival $clock $corner]
     utl::info FLW 42 [format "%s %s: partition pins %.1f ps, registers %.1f ps, target %.1f ps, %+.1f ps, %d balance buffers" \
       $clock $corner $pins $registers $target [expr {$registers - $target}] $added]
   }
 }
 
-# Taps against the partitions' registers at both corners
+# Taps against partition registers
 foreach clock {clk clk_north clk_south clk_east clk_west} {
   foreach corner {slow fast} {
     set target [partition_arrival $clock $corner]
@@ -449,13 +493,15 @@ read_sdc $::env(REGION_SDC)
 # checks for the pair placement, so they are disabled here on the edge ports,
 # or hold repair would pad 532 neighbor-clock bits against clk.
 foreach inst [get_cells -filter "ref_name == crosspoint" u_xp_*] {
+  set name [get_full_name $inst]
   foreach side {west east} {
-    set strap [[[sta::sta_to_db_pin [get_pins [get_full_name $inst]/strap_${side}_pair]] getNet] getFirstOutput]
+    set strap_pin [get_pins $name/strap_${side}_pair]
+    set strap     [[[sta::sta_to_db_pin $strap_pin] getNet] getFirstOutput]
     if {$strap eq "NULL" || ![string match TIELO* [[[$strap getInst] getMaster] getName]]} continue
-    foreach pin [get_pins [get_full_name $inst]/${side}_rx_* -filter "direction == input"] {
+    foreach pin [get_pins $name/${side}_rx_* -filter "direction == input"] {
       set_disable_timing -from clk -to [get_property $pin lib_pin_name] $inst
     }
-    utl::info FLW 46 "[get_full_name $inst] $side edge: checks against clk disabled"
+    utl::info FLW 46 "$name $side edge: checks against clk disabled"
   }
 }
 estimate_parasitics -placement
@@ -474,11 +520,13 @@ if {[catch {repair_timing_helper -max_buffer_percent $budget_percent} message]} 
   utl::warn FLW 53 "hold repair stopped at its budget of $::env(HOLD_BUFFER_BUDGET) buffers: $message"
 }
 
+# Detailed placement
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
 
+# Final timing
 estimate_parasitics -placement
 report_clock_skew
 foreach clock {clk clk_north clk_south clk_east clk_west hclk} {

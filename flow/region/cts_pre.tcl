@@ -2,8 +2,8 @@
 # cts_pre.tcl  Region clock trunks, band branches and leaf taps
 # ==============================================================================
 
-# The platform estimates clock wires at 51 ohm/um. The trunks run on M4 and
-# M5, which have 19 ohm/um on M5.
+# Clock wire is estimated on M5 (19 ohm/um) instead of the platform's
+# 51 ohm/um, because the trunks run on M4 and M5.
 set_wire_rc -clock -layer M5
 
 # ORFS sources hooks inside a procedure, so shared values are global.
@@ -11,21 +11,21 @@ global block trunk_master trunk_step channel_x spine_y
 global south_top north_bottom north_top south_bottom west_left east_right
 
 set block [ord::get_db_block]
-set trunk_master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
-set trunk_step   $::env(CTS_TRUNK_STEP)
 
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
 
 proc box_microns {box} {
-  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  return [lmap value $corners {ord::dbu_to_microns $value}]
 }
 
 lassign [box_microns [$block getCoreArea]] core_left core_bottom core_right core_top
 lassign [box_microns [[$block findInst u_xp_sw] getBBox]] west_left south_bottom west_right south_top
 lassign [box_microns [[$block findInst u_xp_ne] getBBox]] east_left north_bottom east_right north_top
 
+# Spine, channel and band centers
 set spine_y   [expr {($south_top + $north_bottom) / 2}]
 set channel_x [expr {($west_right + $east_left) / 2}]
 set north_y   [expr {($north_top + $core_top) / 2}]
@@ -33,8 +33,7 @@ set south_y   [expr {($core_bottom + $south_bottom) / 2}]
 set west_x    [expr {($core_left + $west_left) / 2}]
 set east_x    [expr {($east_right + $core_right) / 2}]
 
-# Registers go to groups by the band, or the half of the spine, that holds
-# them.
+# Register group by band
 proc sink_group {x y} {
   global south_top north_bottom north_top south_bottom west_left east_right channel_x spine_y
   if {$y >= $north_top} {
@@ -52,43 +51,51 @@ proc sink_group {x y} {
 proc centroid {members} {
   set xs [lmap member $members {lindex $member 1}]
   set ys [lmap member $members {lindex $member 2}]
-  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  set x  [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y  [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  return [list $x $y]
 }
 
 # ------------------------------------------------------------------------------
 # Buffers
 # ------------------------------------------------------------------------------
 
-# One trunk buffer at x y, fed from a net, driving a new net of its own. The
-# net takes a suffix, since a net and a cell of one name break the netlist.
+set trunk_master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
+set trunk_step   $::env(CTS_TRUNK_STEP)
+
+# Trunk buffer centered at x y
+# Its output net is named with an _out suffix, because a net and a cell of
+# one name break the netlist.
 proc trunk_buffer {name x y input} {
   global block trunk_master
-  set inst [odb::dbInst_create $block $trunk_master $name]
-  set x [expr {$x - [ord::dbu_to_microns [$trunk_master getWidth]] / 2}]
-  set y [expr {$y - [ord::dbu_to_microns [$trunk_master getHeight]] / 2}]
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  set inst   [odb::dbInst_create $block $trunk_master $name]
+  set left   [expr {$x - [ord::dbu_to_microns [$trunk_master getWidth]] / 2}]
+  set bottom [expr {$y - [ord::dbu_to_microns [$trunk_master getHeight]] / 2}]
+  $inst setLocation [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
+
   set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
 }
 
-# A run of buffers from the first point along the others, spaced evenly and
-# at most trunk_step apart, the last at the final point. Returns its output.
+# Buffer run along a path
+# The buffers are spaced evenly, at most trunk_step apart, and the last one
+# sits on the final point.
 proc trunk_run {name points input} {
   global trunk_step
-  set net $input
+  set net   $input
   set index 0
   lassign [lindex $points 0] x0 y0
   foreach point [lrange $points 1 end] {
     lassign $point x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set count [expr {max(1, int(ceil($length / $trunk_step)))}]
+    set count  [expr {max(1, int(ceil($length / $trunk_step)))}]
     for {set step 1} {$step <= $count} {incr step} {
-      set x [expr {$x0 + ($x1 - $x0) * $step / $count}]
-      set y [expr {$y0 + ($y1 - $y0) * $step / $count}]
+      set x   [expr {$x0 + ($x1 - $x0) * $step / $count}]
+      set y   [expr {$y0 + ($y1 - $y0) * $step / $count}]
       set net [trunk_buffer ${name}_$index $x $y $net]
       incr index
     }
@@ -98,6 +105,7 @@ proc trunk_run {name points input} {
   return $net
 }
 
+# Sinks onto a new net
 proc move_pins {iterms net} {
   foreach iterm $iterms {
     $iterm disconnect
@@ -109,11 +117,11 @@ proc move_pins {iterms net} {
 # Trunks
 # ------------------------------------------------------------------------------
 
-# Each clock's trunk runs from its port to a center, where it splits into
-# the partition pins' side and the registers' side. The balance after the
-# tree pads the one or the other at these two roots. The clk center is the
-# middle of the spine, a neighbor clock's center lies in its band in front
-# of its port.
+# Each trunk runs from its port to a center, where it splits into a root for
+# the partition pins and a root for the registers. The balance after the
+# tree pads one of these two roots.
+
+# Band hubs of clk
 set hub(north) [list $channel_x $north_y]
 set hub(south) [list $channel_x $south_y]
 set hub(west)  [list $west_x $spine_y]
@@ -124,7 +132,7 @@ foreach {clock band} {clk spine clk_north north clk_south south clk_east east cl
   set clock_net [$block findNet $clock]
 
   # Sinks
-  set groups [dict create]
+  set groups         [dict create]
   set partition_pins [dict create]
   foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
@@ -139,8 +147,8 @@ foreach {clock band} {clk spine clk_north north clk_south south clk_east east cl
     $iterm disconnect
   }
 
-  # A handful of registers away from the clock's own band (a reset
-  # synchronizer near its port) joins the nearest group.
+  # A group of fewer than 8 registers away from the clock's own band (a
+  # reset synchronizer near its port) joins the nearest large group.
   dict for {group members} $groups {
     if {[llength $members] >= 8 || [dict size $groups] == 1} continue
     lassign [centroid $members] x y
@@ -151,7 +159,7 @@ foreach {clock band} {clk spine clk_north north clk_south south clk_east east cl
       set distance [expr {abs($ox - $x) + abs($oy - $y)}]
       if {$nearest eq "" || $distance < $best} {
         set nearest $other
-        set best $distance
+        set best    $distance
       }
     }
     dict lappend groups $nearest {*}$members
@@ -159,36 +167,37 @@ foreach {clock band} {clk spine clk_north north clk_south south clk_east east cl
   }
 
   # Port to center
-  lassign [box_microns [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]] x1 y1 x2 y2
-  set port [list [expr {min(max(($x1 + $x2) / 2, $core_left + 1.0), $core_right - 1.0)}] \
-                 [expr {min(max(($y1 + $y2) / 2, $core_bottom + 1.0), $core_top - 1.0)}]]
+  set port_pin [lindex [[$block findBTerm $clock] getBPins] 0]
+  lassign [box_microns [$port_pin getBBox]] x1 y1 x2 y2
+  set port_x [expr {min(max(($x1 + $x2) / 2, $core_left + 1.0), $core_right - 1.0)}]
+  set port_y [expr {min(max(($y1 + $y2) / 2, $core_bottom + 1.0), $core_top - 1.0)}]
+  set port   [list $port_x $port_y]
   switch $band {
     spine { set center [list $channel_x $spine_y] }
-    north { set center [list [lindex $port 0] $north_y] }
-    south { set center [list [lindex $port 0] $south_y] }
-    east  { set center [list $east_x [lindex $port 1]] }
-    west  { set center [list $west_x [lindex $port 1]] }
+    north { set center [list $port_x $north_y] }
+    south { set center [list $port_x $south_y] }
+    east  { set center [list $east_x $port_y] }
+    west  { set center [list $west_x $port_y] }
   }
-  set first [trunk_buffer ${clock}_trunk_port {*}$port $clock_net]
-  set center_net [trunk_run ${clock}_trunk_center [list $port $center] $first]
+  set first         [trunk_buffer ${clock}_trunk_port {*}$port $clock_net]
+  set center_net    [trunk_run ${clock}_trunk_center [list $port $center] $first]
   set pins_net      [trunk_buffer ${clock}_trunk_pins_root {*}$center $center_net]
   set registers_net [trunk_buffer ${clock}_trunk_registers_root {*}$center $center_net]
 
-  # Partition clock pins. The inner clk pins of each pair share a buffer in
-  # the spine between them, and the two row clock pins of a pair share one
-  # in their row channel. A neighbor clock's pins each get their own run
-  # along the band.
-  set targets [dict create]
+  # Partition clock pins
+  # On clk the inner clk pins of a pair share one branch into the spine between
+  # them, and the two row clock pins share one to their row channel.
+  set targets    [dict create]
   set pin_groups [dict create]
   dict for {iterm location} $partition_pins {
     lassign $location x y
     if {$band eq "spine"} {
       if {[[$iterm getMTerm] getName] eq "clk"} {
         set target [list $x $spine_y]
-        set name [expr {$x < $channel_x ? "inner_west" : "inner_east"}]
+        set name   [expr {$x < $channel_x ? "inner_west" : "inner_east"}]
       } else {
         set target [list $channel_x $y]
-        set name [expr {$y > $spine_y ? "row_north" : "row_south"}]
+        set name   [expr {$y > $spine_y ? "row_north" : "row_south"}]
       }
     } else {
       set name [[$iterm getInst] getName]
@@ -205,12 +214,10 @@ foreach {clock band} {clk spine clk_north north clk_south south clk_east east cl
     move_pins [dict get $pin_groups $name] $net
   }
 
-
-  # Register branches. On clk, four buffers beside the register root feed
-  # the north and south channels and the two halves of the spine. Each band
-  # branch runs up its channel or along the spine to the band, then along
-  # the band to the centroid of its group, where a tap buffer drives the
-  # group's own leaves. A neighbor clock's groups lie in its own band.
+  # Register branches
+  # On clk, four buffers beside the register root feed the north and south
+  # channels and the two spine halves. Each branch ends at the centroid of its
+  # group, where a tap buffer drives the group's leaves.
   set branch_roots [dict create]
   if {$band eq "spine"} {
     foreach side {north south west east} {
@@ -228,7 +235,7 @@ foreach {clock band} {clk spine clk_north north clk_south south clk_east east cl
         default       { set points [list $center [list $x $y]] }
       }
     } elseif {$area eq "spine"} {
-      set root [dict get $branch_roots $half]
+      set root   [dict get $branch_roots $half]
       set points [list $center [list $x $spine_y]]
     } else {
       set root [dict get $branch_roots $area]
@@ -244,16 +251,30 @@ foreach {clock band} {clk spine clk_north north clk_south south clk_east east cl
     utl::info FLW 51 [format "%-9s tap %-11s %4d registers at %6.1f %6.1f" $clock $group [llength $members] $x $y]
   }
 
-  # Every sink must hang on the new tree.
-  set sinks [concat [dict keys $partition_pins] [lmap member [concat {*}[dict values $groups]] {lindex $member 0}]]
-  set loose [llength [lsearch -all [lmap iterm $sinks {$iterm getNet}] NULL]]
+  # Every sink on the tree
+  set sinks [dict keys $partition_pins]
+  foreach members [dict values $groups] {
+    foreach member $members {
+      lappend sinks [lindex $member 0]
+    }
+  }
+  set loose 0
+  foreach iterm $sinks {
+    if {[$iterm getNet] eq "NULL"} {
+      incr loose
+    }
+  }
   if {$loose} {
     utl::error FLW 55 "$loose sinks of $clock are on no net"
   }
 }
 
-# The tree builder is given exactly these nets, or it buffers the trunks
-# again.
+# ------------------------------------------------------------------------------
+# Tap check
+# ------------------------------------------------------------------------------
+
+# The tree builder must be given exactly these nets, or it buffers the
+# trunks again.
 if {[lsort $tap_nets] ne [lsort [lsearch -all -inline -not $::env(CTS_CLOCK_TAPS) hclk]]} {
   utl::error FLW 50 "clock taps [lsort $tap_nets] differ from CTS_CLOCK_TAPS"
 }
