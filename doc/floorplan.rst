@@ -343,9 +343,9 @@ the 2.7 um half-span, so that an end is fed no worse than the middle of a
 span) therefore gets a pair of its own, 0.15 um into the row. There are
 seven such pairs, beside the two pin strips and the three pairs' halos, and
 the M5 pins on the outer and inner edges skip their tracks as they skip the
-regular pairs'. With them, the sign-off drop of xp-17's placement and power
-fell to 0.65% (VDD) and 0.52% (VSS), the worst now at the short halo rows
-inside the inner pair's channel.
+regular pairs'. Sign-off's drop script, run again on xp-17's routed
+database with these pairs in its grid, gave 0.65% (VDD) and 0.52% (VSS),
+the worst now at the short halo rows inside the inner pair's channel.
 
 The register files' M4 supply bars are 0.096 um tall, and the grid
 generator gives the via arrays under their M5 pairs an M4 enclosure of the
@@ -402,6 +402,18 @@ puts them, the figure listed. M7's power straps take a third of its tracks,
 and the top's signals used 0.07% of what remains (run region-16 global
 route).
 
+Sign-off of run region-18 found the worst drop in the top's own rows, not
+at the partitions. The first rail outside a partition's halo had no via to
+M5, because the grid generator stops a strap about 0.05 um beyond its halo
+and the rows start 0.54 um from the partition. That rail was fed from the
+ends of its row, and dropped 2.67% (VDD) in the north band. The partition
+grid's halo is therefore 0.3 um. The rows in the edge bands and the row
+channel end at the core's edge and at the partitions, up to 5 um from the
+next regular pair, which left the west band's station registers at 2.02%
+(VSS). Their ends get pairs of their own by the crosspoint's rule (section
+7.1), six in all. Sign-off's drop script, run again on region-18's routed
+database with both changes in its grid, gave 1.50% (VDD) and 1.73% (VSS).
+
 8 Clock Trees
 =============
 
@@ -455,9 +467,12 @@ the partitions' clock pins. The register side ends at taps, one for each
 group of registers, each at its group's centroid, and the tree builder
 builds only the leaves below each tap, from BUFx12 cells. Clock wires
 route on M4 to M7, and the balance estimates them on M5. Every stage is a
-cell that drives at most 60 um of wire, so the top's branches scale from the
-slow corner to the fast one as the partition's own trees do, and a balance
-made at the slow corner holds at the fast one.
+cell that drives at most 60 um of wire. Even so the top's trees speed up
+less from the slow corner to the fast one than the partition's do (0.60
+against 0.575 of the slow insertion delay), so the top's registers cannot
+meet the partitions' registers at both corners at once. A trial with a
+buffer every 30 um kept the same ratio and added 90 ps of insertion delay,
+so the step stays at 60 um.
 
 The trunk of ``clk`` is listed below by level, from the port to the leaves.
 
@@ -487,17 +502,34 @@ pin side runs along the band to the two partition pins of that edge
 (``clk_outer``, ``clk_west`` or ``clk_east``), and its register side to two
 taps, one for each station group of the band.
 
-The balance counts every arrival as the mean over a group at the slow
-corner, and works in three steps. The taps of one clock are padded at their
-inputs up to the latest tap. Leaves more than 10 ps ahead of the latest tenth
-of their clock are padded at their inputs, and so are the partition pins
-that are early, counted with each pin's own insertion delay. Last, the mean
-of the top's registers is brought to the partitions' registers, which are
-the pins' arrival plus the insertion delay of the routed views (285.2 ps
-slow and 174.0 ps fast on ``clk``, 302.6 and 179.8 ps on ``clk_outer``, 293.8
-and 171.0 ps on ``clk_west``, 294.1 and 171.2 ps on ``clk_east``). BUFx4
-buffers at the register root pad the registers, or at the pin root the pins.
-One buffer is added first to measure its step, then the gap is filled.
+The balance counts every arrival as the mean over a group, and works in
+three steps. The taps of one clock are padded at their inputs up to the
+latest tap, and leaves more than 10 ps ahead of the latest tenth of their
+clock are padded at their inputs, both at the slow corner. So are the
+partition pins that are early, counted with each pin's own insertion delay.
+Last, the mean of the top's registers is brought to the partitions'
+registers at both corners. These are the pins' arrival plus the mean
+register arrival that the routed crosspoint writes beside each view, since
+the view's own clock tree path is up to 9.3 ps off that mean (xp-17: 173.9
+ps against 165.5 ps on ``clk`` at the fast corner). BUFx4 buffers at the
+register root pad the registers, or at the pin root the pins. One buffer is
+added first to measure its step at each corner, then the count that leaves
+the smaller worst error of the two corners, and the last buffer is sized
+among BUFx2 to BUFx6f to the same rule.
+
+The balance of the tree trial on run region-18's placed database, with
+xp-17's routed views, is listed below in ps from the partitions' mean
+register arrival.
+
+===========  ===============  ===============
+Clock        Slow             Fast
+===========  ===============  ===============
+clk          -5.6             +6.5
+clk_north    -0.6             -0.1
+clk_south    -1.4             -0.7
+clk_east     -6.7             -3.6
+clk_west     -4.1             -0.2
+===========  ===============  ===============
 
 The balance of run region-16 is listed below, in ps, with placement
 parasitics and clock wires estimated on M5. The partitions' registers are
