@@ -389,6 +389,7 @@ VIEW_CORNERS      = slow fast typical
 
 HANDOFF_VIEWS = router_region.gds crosspoint.lef router_region.lef crosspoint.v router_region.v \
                 $(foreach corner,$(VIEW_CORNERS),crosspoint_$(corner).lib router_region_$(corner).lib) \
+                $(foreach corner,$(VIEW_CORNERS),crosspoint_$(corner).insertion) \
                 $(foreach corner,$(VIEW_CORNERS),crosspoint_$(corner).spef router_region_$(corner).spef) \
                 $(foreach mode,$(CROSSPOINT_MODES),crosspoint_$(mode).sdc) \
                 $(foreach mode,$(REGION_MODES),router_region_$(mode).sdc)
@@ -407,6 +408,7 @@ handoff-views:
 	cp $(REGION_RESULTS)/6_final.gds $(HANDOFF)/router_region.gds
 	cp $(REGION_PARTITION_VIEWS)/crosspoint.lef $(REGION_VIEWS)/router_region.lef $(HANDOFF)/
 	cp $(foreach corner,$(VIEW_CORNERS),$(CROSSPOINT_VIEWS)/crosspoint_$(corner).lib) $(HANDOFF)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(CROSSPOINT_VIEWS)/crosspoint_$(corner).insertion) $(HANDOFF)/
 	cp $(foreach corner,$(VIEW_CORNERS),$(REGION_VIEWS)/router_region_$(corner).lib) $(HANDOFF)/
 	cp $(CROSSPOINT_RESULTS)/6_final.v $(HANDOFF)/crosspoint.v
 	cp $(REGION_RESULTS)/6_final.v $(HANDOFF)/router_region.v
