@@ -70,6 +70,10 @@ if {[info exists ::env(CLOCK_PARTITION_LIB)] && $::env(CLOCK_PARTITION_LIB) ne "
       }
     }
     close $stream
+    if {$read_pins == 0} {
+      puts "FAIL no mean register arrival in $means"
+      exit 1
+    }
     puts "partition insertion: mean register arrivals of $read_pins clock pins from $means"
   }
 }

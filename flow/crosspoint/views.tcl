@@ -35,6 +35,8 @@ file mkdir $::env(VIEWS_DIR)
 # The mean is written beside the view: the arrival midway between early and
 # late at every register's clock pin, clock gates and register files left
 # out, as check-clocks counts it.
+worst_slack -max
+worst_slack -min
 set arrivals [dict create]
 foreach pin [all_registers -clock_pins] {
   set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
@@ -45,6 +47,11 @@ foreach pin [all_registers -clock_pins] {
   if {$early eq "NULL" || $late eq "NULL"} continue
   foreach clock [get_property $pin clocks] {
     dict lappend arrivals [get_name $clock] [sta::time_sta_ui [expr {([$early arrival] + [$late arrival]) / 2}]]
+  }
+}
+foreach clock {clk clk_outer clk_west clk_east} {
+  if {![dict exists $arrivals $clock]} {
+    utl::error FLW 60 "no clock arrival at the registers of $clock"
   }
 }
 set stream [open [file join $::env(VIEWS_DIR) crosspoint_$corner.insertion] w]

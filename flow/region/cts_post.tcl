@@ -41,12 +41,19 @@ foreach corner {slow fast} {
   set means [file rootname $view].insertion
   if {[file exists $means]} {
     set stream [open $means]
+    set found {}
     foreach line [split [read $stream] \n] {
       if {[regexp {^(\w+) ([-0-9.]+) \d+$} $line -> pin delay]} {
         dict set insertion $corner $pin $delay
+        lappend found $pin
       }
     }
     close $stream
+    foreach pin {clk clk_outer clk_west clk_east} {
+      if {$pin ni $found} {
+        utl::error FLW 37 "$means gives no mean arrival for $pin"
+      }
+    }
     utl::info FLW 39 "partition insertion at $corner: mean register arrivals from $means"
   }
 
