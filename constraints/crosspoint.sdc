@@ -102,13 +102,19 @@ if {$mode eq "merged"} {
 # Outputs leave from a register, so 250 ps stay inside and 750 ps go to the
 # top. Inputs reach their register through the write-side pointer logic or
 # the bypass into the VC slots, so 550 ps stay inside and 450 ps go to the
-# top (station, channel, or the other crosspoint of a pair).
+# top (station, channel, or the other crosspoint of a pair). A returned
+# credit only counts up the output's credit counter, so 400 ps stay inside
+# and 600 ps go to the top: on xp-17 the partition met its 550 ps with
+# 292 ps to spare, and flat timing on xp-17 and region-18 had the top's part
+# 44.7 ps over a 450 ps share.
 source /opt/signoff/sdc.tcl
 if {$mode eq "shift"} {
   set input_outside  4500
+  set credit_outside 6000
   set output_outside 7500
 } else {
   set input_outside  450
+  set credit_outside 600
   set output_outside 750
 }
 
@@ -152,7 +158,7 @@ set_output_delay {*}$region_side -min 0               [get_ports {inner_rx_credi
 set tx_out [get_ports {*_tx_valid *_tx_vc* *_tx_head *_tx_tail *_tx_data*}]
 set_output_delay {*}$region_side -max $output_outside $tx_out
 set_output_delay {*}$region_side -min 0               $tx_out
-set_input_delay  {*}$region_side -max $input_outside  [get_ports *_tx_credit*]
+set_input_delay  {*}$region_side -max $credit_outside [get_ports *_tx_credit*]
 set_input_delay  {*}$region_side -min 0               [get_ports *_tx_credit*]
 
 # Controller commands and status

@@ -667,10 +667,12 @@ partition cover its clock-to-output and the wire to the pin. An input reaches
 its register through logic. On a two-clock buffer the write side decodes the
 flit into its pointers, and on a same-clock buffer the flit is bypassed into
 its VC's slots with its route decoded in the same cycle. The placed
-crosspoint needs up to 480 ps for that, so inputs keep 550 ps inside. The
-crosspoint's port delays are therefore 450 ps on every input and 750 ps on
-every output, at every port and in every placement. The paths that the top
-must close within the remainder are listed below.
+crosspoint needs up to 480 ps for that, so inputs keep 550 ps inside. A
+returned credit (``tx_credit``) only counts up a credit counter and keeps
+400 ps inside. The crosspoint's port delays are therefore 450 ps on every
+flit and command input, 600 ps on every credit input and 750 ps on every
+output, at every port and in every placement. The paths that the top must
+close within the remainder are listed below.
 
 ===============================  ========================================  ===========
 Top-side path                    Sum at 1.0 GHz (ps)                       Top share
@@ -684,6 +686,7 @@ spine station into a partition   station clock-to-output + top + 550 + 30  up to
 edge station into a partition    station clock-to-output + top + 550 + 30  up to 420
 device port into a partition     350 + top + 550 + 30                      up to 70
 device port out of a partition   250 + top + 350 + 30                      up to 370
+credit into a partition          station clock-to-output + top + 400 + 30  up to 570
 ===============================  ========================================  ===========
 
 The device input is the tightest path. Its 70 ps cover the port buffer and
@@ -852,7 +855,7 @@ device_rx        133     in         ``clk``                             450 / 55
 device_credit    2       out        ``clk``                             750 / 250         device pin
 tx               660     out        ``clk``                             750 / 250         outbound edge station, spine
                                                                                           station, partner or device pin
-tx_credit        10      in         ``clk``                             450 / 550         as tx
+tx_credit        10      in         ``clk``                             600 / 400         as tx
 ctrl_in          20      in         ``clk``                             450 / 550         spine command register
 ctrl_out         3       out        ``clk``                             750 / 250         controller, AHB-Lite registers
 ===============  ======  =========  ==================================  ================  ==============================
@@ -860,7 +863,10 @@ ctrl_out         3       out        ``clk``                             750 / 25
 Pins counts the pins that carry a signal, so the credit lines of VCs 2 and 3
 and the ``vc[1]`` bits that ``NUM_VCS`` = 2 holds low are left out. The tx
 group holds the flit outputs of all five ports and tx_credit the credit
-inputs of all five.
+inputs of all five. A returned credit only counts up its output's credit
+counter, so tx_credit leaves the top 600 ps: the partition of run xp-17
+met the former 550 ps inside with 292 ps to spare, while flat timing of
+xp-17 and region-18 had the top's part up to 44.7 ps over a 450 ps share.
 
 14.2 Margins
 ------------

@@ -366,11 +366,13 @@ foreach miss $misses {
 title "Partition port budgets in each placement (ps)"
 
 # Budgets of the partition, as its sign-off configuration gives them: inputs
-# arrive within 450 ps of the mean clock arrival at its registers and not
-# before it, and outputs leave within 250 ps. The clock uncertainty is charged
+# arrive within 450 ps of the mean clock arrival at its registers (the
+# returned credits within 600 ps) and not before it, and outputs leave within
+# 250 ps. The clock uncertainty is charged
 # to the top's share, as in the budget table of the Physical Design Plan,
 # section 10. Required times at outputs already hold it.
 set input_budget      450
+set credit_budget     600
 set output_budget     250
 set setup_uncertainty 30
 set hold_uncertainty  8
@@ -503,7 +505,8 @@ foreach partition $partitions {
         set inside [get_pins -quiet -of_objects [get_nets $partition/$port] -filter "direction == $leaf_direction"]
         lassign [leaf_times $inside $clock] late early setup hold
         if {$direction eq "in"} {
-          set pin_setup [expr {$setup ne "" ? $mean + $input_budget - $setup_uncertainty - $late : ""}]
+          set budget [expr {$group eq "tx_credit" ? $credit_budget : $input_budget}]
+          set pin_setup [expr {$setup ne "" ? $mean + $budget - $setup_uncertainty - $late : ""}]
           set pin_hold  [expr {$hold  ne "" ? $early - ($mean + $hold_uncertainty) : ""}]
         } else {
           set pin_setup [expr {$setup ne "" ? $setup - ($mean + $output_budget) : ""}]
