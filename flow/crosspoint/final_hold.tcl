@@ -1,0 +1,128 @@
+# ==============================================================================
+# final_hold.tcl  Hold ECO by threshold-voltage swap on the routed crosspoint
+# ==============================================================================
+
+# The router's wires change a few hold paths by a picosecond or two after the
+# last repair (xp-19 missed by 0.9 ps on one register file input at the fast
+# corner). Each remaining miss is mended by swapping a cell of its path to a
+# slower threshold voltage of the same footprint, so no wire has to move.
+# A swap stays only where the slow corner keeps its setup margin.
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+
+# Parasitics as sign-off extracts them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_hold.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(CROSSPOINT_SDC)
+
+# ------------------------------------------------------------------------------
+# Swaps
+# ------------------------------------------------------------------------------
+
+set hold_margin  2.0
+set setup_margin 10.0
+
+# Same cell one threshold voltage slower, empty at the slowest
+proc slower_master {name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $name]} {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+# Worst setup slack of the paths through a cell's data pins, in ps
+proc setup_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "is_clock == 0"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Cells that drive the data part of a path, from its end back to the
+# launching register, whose clock pin ends the list
+proc data_cells {path} {
+  set cells {}
+  foreach pin [$path pins] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} break
+    if {[get_full_name $pin] in [lmap clock [get_pins -of_objects $cell -filter "is_clock == 1"] {get_full_name $clock}]} break
+    if {[get_property $pin direction] eq "output"} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+# Timing paths go stale with each swap, so the misses are found again after
+# every trial.
+proc next_candidate {} {
+  global hold_margin tried
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 1000] {
+    set end_pin [$path_end pin]
+    if {[$end_pin is_top_level_port]} continue
+    foreach cell [data_cells [$path_end path]] {
+      set target [slower_master [get_property [get_lib_cells -of_objects $cell] name]]
+      if {$target ne "" && ![dict exists $tried [get_full_name $cell],$target]} {
+        return [list $cell $target $end_pin]
+      }
+    }
+  }
+  return {}
+}
+
+set swaps 0
+set tried [dict create]
+for {set trial 0} {$trial < 200} {incr trial} {
+  set candidate [next_candidate]
+  if {![llength $candidate]} break
+  lassign $candidate cell target end_pin
+  set name [get_full_name $cell]
+  set master [get_property [get_lib_cells -of_objects $cell] name]
+  dict set tried $name,$target 1
+  set before [get_property $end_pin slack_min]
+  replace_cell $cell $target
+  if {[setup_slack $cell] < $setup_margin || [get_property $end_pin slack_min] <= $before} {
+    replace_cell $cell $master
+    continue
+  }
+  utl::info FLW 70 "$name $master to $target for [get_full_name $end_pin]"
+  incr swaps
+}
+
+# Parasitics are read again for the summary: after the trial swaps, one
+# session on xp-19 read a worst setup slack of -897.7 ps, where a new session
+# on the written database read +8.8 ps.
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set left 0
+foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 1000] {
+  if {![[$path_end pin] is_top_level_port]} {
+    incr left
+  }
+}
+utl::info FLW 71 "$swaps threshold-voltage swaps, $left register or macro endpoints miss hold at the fast corner"
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+
+# The swapped cells keep their place and pins, so the routing stands.
+write_db $::env(RESULTS_DIR)/5_route.odb
