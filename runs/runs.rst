@@ -74,6 +74,19 @@ region-17  region        global rt.   -0.8        -0.001     +1.5        0      
 region-16  region        detail rt.   n/a         n/a        n/a         0          0      n/a
 region-17  region        detail rt.   +37.2       0.0        +1.2        0          0      n/a
 region-18  region        sign-off     +66.9       0.0        +0.9        0          0      n/a
+xp-18      crosspoint    placement    -17.7       n/a        -11.2       n/a        n/a    n/a
+xp-18      crosspoint    tree         +18.4       n/a        +1.0        n/a        n/a    n/a
+xp-18      crosspoint    detail rt.   n/a         n/a        n/a         0          0      n/a
+region-19  region        tree         +3.1        n/a        n/a         n/a        n/a    n/a
+xp-19      crosspoint    placement    -26.1       -1.087     -11.3       n/a        n/a    5,362
+xp-19      crosspoint    tree         +12.7       n/a        +1.3        n/a        n/a    n/a
+xp-19      crosspoint    global rt.   +20.3       0.0        +10.0       0          n/a    n/a
+xp-19      crosspoint    detail rt.   n/a         n/a        n/a         0          0      n/a
+xp-19      crosspoint    sign-off     +8.6        0.0        -0.9        0          0      5,945
+region-20  region        placement    +135.5      0.0        -35.0       n/a        n/a    n/a
+region-20  region        tree         +0.5        n/a        +4.6        n/a        n/a    n/a
+region-20  region        global rt.   +1.1        n/a        +5.0        0          n/a    n/a
+region-20  region        detail rt.   n/a         n/a        n/a         0          0      n/a
 =========  ============  ===========  ==========  =========  ==========  =========  =====  ===========
 
 From xp-15 on, the crosspoint's inner link pins stand every third track
@@ -92,6 +105,21 @@ reads the routed views of xp-16. The global-route rows of region-16 and
 region-17 are timed in a session of their own on global-route parasitics,
 after repair there for region-17, and region-17's detailed-route row on its
 OpenRCX extraction.
+
+Xp-18 is the first crosspoint with the row-end strap pairs and the
+trimmed register file via enclosure; it was built from the floorplan on
+eight threads and its detailed routing ended with no violation in 58.5
+minutes. Region-19 is the first region balanced at both corners to xp-18's
+mean register arrival, with 1,870 hold buffers at the tree stage and 128
+more at global route. Its build machine was replaced during its detailed
+routing, so neither run has a database or a whole sign-off run, and both
+were built again as xp-19 and region-20 from an empty build folder, on
+eight threads, at commit ``1d06916``. Xp-19 gives the returned credit inputs
+600 ps outside. Its detailed routing reached zero violations at its 12th
+iteration in 114 minutes beside other work, and region-20's at its 22nd
+in 76 minutes. Region-20 put in 1,699 hold buffers at the tree
+stage and 180 at global route. The tree and global-route rows are the
+repair's own last lines.
 
 The stub run placed a partition of the same ports and register files with
 placeholder logic, to bring the flow up before the RTL was complete. xp-1 and

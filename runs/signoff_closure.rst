@@ -122,3 +122,79 @@ stations and the spine (-14.6 ps worst stage). The top's ``clk`` registers
 are 11 ps after the partitions' registers at that corner (``check-clocks``).
 Port budgets miss in some placements at every corner, the worst being the
 ``tx`` hold split (65.7 ps) and the device input setup split (22.5 ps).
+
+
+Whole Sign-off Runs of xp-19 and region-20
+==========================================
+
+Both levels were built again from an empty build folder at commit
+``1d06916`` (runs xp-19 and region-20, eight flow threads), with the
+row-end strap pairs and the trimmed register file via enclosure in the
+crosspoint, the region balanced at both corners to the crosspoint's mean
+register arrival, and the credit inputs of the crosspoint given 600 ps
+outside. The whole ``signoff run`` of each level was made with
+``--record`` in that checkout, the crosspoint's on five cores beside the
+region's flow.
+
+Crosspoint
+----------
+
+The crosspoint's run took 97 minutes. Its verdict line was::
+
+    SIGNOFF FAIL crosspoint (not signed off): 25 passed; failed: ir, slack, clocks;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The static drop now meets its 1.0% share, and the check failed only
+because its two pending rows no longer had a miss under them::
+
+    pass drop/VDD: 0.58871 % (at most 1), 4.12 mV at clkbuf_4_4__f_g_buffer[1]...gated_clk (68.094, 31.59)
+    pass drop/VSS: 0.52471 % (at most 1), 3.67 mV at g_buffer[1].u_buffer.u_write.write_data[59]$_DFF_P_ (68.229, 31.32)
+
+Two new misses appeared, each on a single net::
+
+    fail hold/func/FF: -0.000896 ns (at least 0), g_buffer[0].u_buffer.u_write.write_data[66]$_DFF_P_/QN
+      to g_buffer[0].u_buffer.u_sram_high.u_sram/wdata_in[2]; 1 of 17258 endpoints miss
+    fail slew/func/TT: 77.739 ps (at most 60), g_buffer[1].u_buffer.u_read.g_vc[0].u_slots.g_slot[0].stored[8]$_DFF_P_/CLK;
+      14 of 7959 pins over
+
+The hold path runs from an SLVT write-data register through a hold buffer
+and an inverter, both RVT already, into the register file, whose hold time
+is 50 ps. Global route had left it above the 10 ps repair margin, and the
+routed wires took the rest. The same register ends scan chain 5, so its
+output also drives ``scan_out[5]``. A new stage before the final one,
+``flow/crosspoint/final_hold.tcl``, extracts the routed database as
+sign-off does and swaps each cell of a hold path that misses by less than
+2 ps to the next slower threshold voltage of the same footprint, keeping a
+swap only where the slow corner keeps 10 ps of setup. Run by itself on
+xp-19's routed database it made two swaps (the register above and
+``g_buffer[2]...write_data[10]``, both SLVT to LVT) and left the worst hold
+slack at +5.0 ps and the worst setup slack at +8.8 ps, read in a new session
+on the written database. ``make crosspoint-final`` then ran the stage on a
+copy of xp-19's build folder with the same two swaps, and sign-off's slack
+check on its final database passed all 63 items
+(``signoff run --only slack,clocks``). The full build has not yet run it,
+so the region has not been built on a crosspoint with the swaps.
+
+The clock slew miss lies on one leaf net behind the clock gate of a VC
+slot in ``g_buffer[1]``. Its BUFx12 driver switches in 17.7 ps, while its 14
+register clock pins see 70.6 to 77.7 ps at the typical corner, so the slew
+is built up along the routed leaf wire. The tree stage estimated it on
+placement wires, and xp-17 had no pin over.
+The wire itself has not been analysed yet.
+
+The figures of xp-17 and xp-19 are listed below, each the worst over
+every mode and corner of its whole run.
+
+===========================  ==================  ==================
+Figure                       xp-17               xp-19
+===========================  ==================  ==================
+setup slack (ns)             +0.0043             +0.0086
+hold slack (ns)              +0.0030             -0.0009
+static drop VDD / VSS        1.92% / 1.55%       0.59% / 0.52%
+clock slew over 60 ps (TT)   0 pins              14 pins, 77.7 ps
+port register skew (ps)      44.6                32.6
+routing violations           0                   0
+power at the workload (mW)   93.0                93.1
+mutants (with extra bench)   90.0%               90.0%
+gate-level runs passing      22 of 22            22 of 22
+===========================  ==================  ==================

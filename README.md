@@ -31,27 +31,27 @@ The routed crosspoint of run xp-17 is pictured in
 The table gives each target of the specification against the figure
 measured, with the run that gave it. Sign-off figures are the worst over
 every mode and corner of the whole run, with extracted parasitics, 5%
-derates and the locked uncertainty. The crosspoint's run was made at commit
-`f4c77bd` and the region's at commit `7dd69ad`, each on a clean copy of
-the repository; records are in `runs/signoff_closure.rst`.
+derates and the locked uncertainty. Both levels were built from an empty
+build folder and signed off at commit `1d06916` (runs xp-19 and region-20);
+records are in `runs/signoff_closure.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Port throughput | 128 Gb/s per direction | 128 Gb/s on the lowest of 12 ports | `test=workload`, xp-17 sign-off |
-| Row latency from E0 | at most 8 cycles | 8 | `test=row_latency`, xp-17 sign-off |
-| Column latency from E0 | at most 9 cycles | 9 | `test=column_latency`, xp-17 sign-off |
-| Crosspoint cells | about 23,000 (`NUM_VCS` 2 to 4) | 33,239 synthesised, 30,444 logic cells, at `NUM_VCS` = 2 | xp-17 sign-off |
+| Port throughput | 128 Gb/s per direction | 128 Gb/s on the lowest of 12 ports | `test=workload`, xp-19 sign-off |
+| Row latency from E0 | at most 8 cycles | 8 | `test=row_latency`, xp-19 sign-off |
+| Column latency from E0 | at most 9 cycles | 9 | `test=column_latency`, xp-19 sign-off |
+| Crosspoint cells | about 23,000 (`NUM_VCS` 2 to 4) | 33,239 synthesised, 30,444 logic cells, at `NUM_VCS` = 2 | xp-19 sign-off |
 | Top's own cells | about 14,000 | 7,141 synthesised, 6,948 logic cells | region-18 sign-off |
-| Crosspoint setup and hold | >= 0 in every mode | setup +4.3 ps (SS), hold +3.0 ps (FF) | xp-17 sign-off |
+| Crosspoint setup and hold | >= 0 in every mode | setup +8.6 ps (SS); hold -0.9 ps (FF) on one register file input, +5.0 ps after the hold ECO stage on the same database (not yet in a whole run) | xp-19 sign-off; `signoff run --only slack,clocks` after `make crosspoint-final` on a copy of xp-19 |
 | Region setup and hold | >= 0 in every mode | setup +66.9 ps (SS), hold +0.9 ps (FF) | region-18 sign-off |
-| Crosspoint clock insertion | 285 ps slow, 165 ps fast, within 10 ps | 286.1 to 289.8 ps slow, 165.5 to 169.0 ps fast | xp-17, `make check-clocks` |
+| Crosspoint clock insertion | 285 ps slow, 165 ps fast, within 10 ps | 286.6 to 291.2 ps slow, 167.1 to 169.5 ps fast | xp-19, `make check-clocks` |
 | Port register skew | at most 50 ps | crosspoint 44.6 ps, region 16.1 ps | xp-17, region-18 sign-off |
 | Detailed routing | no violation | crosspoint 0 (18 iterations), region 0 | xp-17, region-18 |
 | LVS (traced metal) | no short or open | 0 at both levels | xp-17, region-18 sign-off |
 | DRC (flow deck) | no marker beyond a stock block's | crosspoint 0, region 359 markers of M4.W.3 (open) | xp-17, region-18 sign-off |
 | Slew and capacitance | Liberty's limits | no pin over at either level | xp-17, region-18 sign-off |
 | Static IR drop | 1% partition, 2% top | crosspoint 1.92% VDD, 1.55% VSS; region 2.67% VDD, 2.02% VSS (bumps 50 um apart per rail, as pads on the straps) | xp-17, region-18 sign-off |
-| Partition utilization | 48% | 46.6% placed, 50.6% routed | xp-17 |
+| Partition utilization | 48% | 46.6% placed | xp-19 |
 | Outline | frozen, within 1% | partition 16,666.7 um2, region 87,721.9 um2 | `goals`, xp-17, region-18 sign-off |
 | Row channel | at most 12 um | 10.9 um | region-18 floorplan |
 | SLVT share | at most 32% of cells | crosspoint 5.0%, top 1.2% (placed) | xp-15, region-3, `make check-floorplan` |
@@ -162,7 +162,7 @@ its inputs changes:
 
 | Level | Stages, in order |
 |---|---|
-| crosspoint | `crosspoint-synth`, `-floorplan`, `-place`, `-scan`, `-cts`, `-route`, `-eco` (reroute around the router's last violations), `-final` (fill, GDS), `-views` (LEF and Liberty per corner); `crosspoint-tree-views` writes early views from the tree database |
+| crosspoint | `crosspoint-synth`, `-floorplan`, `-place`, `-scan`, `-cts`, `-route`, `-eco` (reroute around the router's last violations, not in the chain), `-final` (hold ECO by threshold-voltage swap, fill, GDS), `-views` (LEF and Liberty per corner); `crosspoint-tree-views` writes early views from the tree database |
 | region | `region-synth`, `-floorplan`, `-place`, `-scan`, `-cts`, `-route`, `-final`, `-views` |
 
 The region reads the routed crosspoint's views once they exist, its tree
