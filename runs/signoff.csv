@@ -2,32 +2,32 @@ name,figure,value
 crosspoint,bench_column_latency_cycles,9
 crosspoint,bench_port_gbps,128
 crosspoint,bench_row_latency_cycles,8
-crosspoint,cell_area_um2,5944.11
+crosspoint,cell_area_um2,5944.97
 crosspoint,core_area_um2,16515.2
 crosspoint,die_area_um2,16666.7
 crosspoint,excepted_endpoints,5516
 crosspoint,exceptions,15
-crosspoint,hold_slack_ns,0.002982
+crosspoint,hold_slack_ns,-0.000896
 crosspoint,max_delays_ns,1
 crosspoint,period_ns,1
-crosspoint,power_mw,93.0138
-crosspoint,setup_slack_ns,0.004311
+crosspoint,power_mw,93.0614
+crosspoint,setup_slack_ns,0.008619
 crosspoint,synth_cells,33239
 crosspoint,timed_endpoints,54172
-crosspoint,wire_length_um,297938
+crosspoint,wire_length_um,299551
 region,bench_column_latency_cycles,9
 region,bench_port_gbps,128
 region,bench_row_latency_cycles,8
-region,cell_area_um2,2025.12
+region,cell_area_um2,1968.82
 region,core_area_um2,87386.5
 region,die_area_um2,87721.9
 region,excepted_endpoints,390
 region,exceptions,14
-region,hold_slack_ns,0.000882
+region,hold_slack_ns,0.001228
 region,max_delays_ns,1
 region,period_ns,1
-region,power_mw,386.488
-region,setup_slack_ns,0.066858
+region,power_mw,386.428
+region,setup_slack_ns,0.076129
 region,synth_cells,7141
 region,timed_endpoints,20890
-region,wire_length_um,107505
+region,wire_length_um,107753
