@@ -198,3 +198,43 @@ power at the workload (mW)   93.0                93.1
 mutants (with extra bench)   90.0%               90.0%
 gate-level runs passing      22 of 22            22 of 22
 ===========================  ==================  ==================
+
+Region
+------
+
+Region-20 was built on xp-19's routed views and balanced at both corners
+to the crosspoint's mean register arrival. Its whole run took 88 minutes
+beside flat timing and the own checks. Its verdict line was::
+
+    SIGNOFF FAIL region (not signed off): 27 passed; failed: ir; open: levels;
+      not applicable: frozen, antenna, rebuilt, faults, record
+
+The static drop meets the 2.0% top share, and the drop check failed only
+because its two pending rows no longer had a miss under them, so they were
+removed::
+
+    pass drop/VDD: 1.4126 % (at most 2), 9.89 mV at clkbuf_4_12__f_clk_tap_east_north (303.966, 215.73)
+    pass drop/VSS: 1.61 % (at most 2), 11.3 mV at output3448 (0.243, 66.42)
+
+The deck check has no marker left: the 359 M4.W.3 markers of region-18 lay
+on the VIA45 enclosures over the register files' bars, and the trimmed via
+enclosure removed them. The levels check stays open until the crosspoint's
+own run passes.
+
+===========================  ==================  ==================
+Figure                       region-18           region-20
+===========================  ==================  ==================
+setup slack, func            +66.9 ps            +76.1 ps
+hold slack, FF               +0.9 ps             +1.2 ps
+port register skew           16.1 ps             16.9 ps
+static drop VDD / VSS        2.67% / 2.02%       1.41% / 1.61%
+DRC markers judged           359 (M4.W.3)        0
+gate-level runs passing      22 of 22            22 of 22
+===========================  ==================  ==================
+
+``make check-clocks`` passed on both levels. The crosspoint's registers
+are clocked at 286.6 to 291.2 ps at the slow corner and 167.1 to 169.5 ps
+at the fast one, against 285 and 165 ps within 10 ps. The top's own ``clk``
+registers are 5.9 ps before the partitions' at the slow corner and 2.5 ps
+after them at the fast one, and each neighbor clock's stations are within
+4.5 ps of the partition registers on that clock at both corners.

@@ -11,18 +11,20 @@ AHB-Lite registers on the fabric clock and the region controller, which
 drains the region for a frequency change and reloads the credit windows
 afterwards.
 
-<img src="doc/images/region_route.png" alt="Routed region with its four partitions (run region-18)" width="360">
+<img src="doc/images/region_route.png" alt="Routed region with its four partitions (run region-20)" width="360">
 
 The design is built at two levels: the `crosspoint` partition (one netlist,
 placed four times, 10 SRAMs each) and the `router_region` top. It is **not
-signed off**. Both levels are routed and streamed to GDS at 1.0 GHz, and the
-whole `signoff run` was made on runs xp-17 and region-18. The crosspoint
-passes every check but its static drop (SIGNOFF OPEN, 27 checks pass). The
-region passes 26 checks and fails DRC (359 markers of one M4 width rule),
-with its static drop and its levels check open (SIGNOFF FAIL). Every miss
-is listed with its figure in `signoff/pending` and under "Open items"
-below.
-The routed crosspoint of run xp-17 is pictured in
+signed off**. Both levels were built from an empty build folder, routed and
+streamed to GDS at 1.0 GHz, and the whole `signoff run` was made on runs
+xp-19 and region-20 at commit `1d06916`. The crosspoint fails two checks
+(SIGNOFF FAIL, 25 checks pass): one hold path misses by 0.9 ps and the
+clock slew of one leaf is 77.7 ps against 60 ps at the typical corner. The
+region passes every check but its levels check, which waits for a passing
+crosspoint run (27 checks pass; its two static drop rows in
+`signoff/pending` were removed after the run, since the drop now meets 2%).
+Every miss is listed with its figure in `signoff/pending` and under "Open
+items" below. The routed crosspoint of run xp-19 is pictured in
 `doc/images/crosspoint_route.png`, and the region's clock tree in
 `doc/images/region_clock_tree.png`.
 
@@ -41,24 +43,24 @@ records are in `runs/signoff_closure.rst`.
 | Row latency from E0 | at most 8 cycles | 8 | `test=row_latency`, xp-19 sign-off |
 | Column latency from E0 | at most 9 cycles | 9 | `test=column_latency`, xp-19 sign-off |
 | Crosspoint cells | about 23,000 (`NUM_VCS` 2 to 4) | 33,239 synthesised, 30,444 logic cells, at `NUM_VCS` = 2 | xp-19 sign-off |
-| Top's own cells | about 14,000 | 7,141 synthesised, 6,948 logic cells | region-18 sign-off |
+| Top's own cells | about 14,000 | 7,141 synthesised, 6,948 logic cells | region-20 sign-off |
 | Crosspoint setup and hold | >= 0 in every mode | setup +8.6 ps (SS); hold -0.9 ps (FF) on one register file input, +5.0 ps after the hold ECO stage on the same database (not yet in a whole run) | xp-19 sign-off; `signoff run --only slack,clocks` after `make crosspoint-final` on a copy of xp-19 |
-| Region setup and hold | >= 0 in every mode | setup +66.9 ps (SS), hold +0.9 ps (FF) | region-18 sign-off |
+| Region setup and hold | >= 0 in every mode | setup +76.1 ps (SS), hold +1.2 ps (FF) | region-20 sign-off |
 | Crosspoint clock insertion | 285 ps slow, 165 ps fast, within 10 ps | 286.6 to 291.2 ps slow, 167.1 to 169.5 ps fast | xp-19, `make check-clocks` |
-| Port register skew | at most 50 ps | crosspoint 44.6 ps, region 16.1 ps | xp-17, region-18 sign-off |
-| Detailed routing | no violation | crosspoint 0 (18 iterations), region 0 | xp-17, region-18 |
-| LVS (traced metal) | no short or open | 0 at both levels | xp-17, region-18 sign-off |
-| DRC (flow deck) | no marker beyond a stock block's | crosspoint 0, region 359 markers of M4.W.3 (open) | xp-17, region-18 sign-off |
-| Slew and capacitance | Liberty's limits | no pin over at either level | xp-17, region-18 sign-off |
-| Static IR drop | 1% partition, 2% top | crosspoint 1.92% VDD, 1.55% VSS; region 2.67% VDD, 2.02% VSS (bumps 50 um apart per rail, as pads on the straps) | xp-17, region-18 sign-off |
+| Port register skew | at most 50 ps | crosspoint 32.6 ps, region 16.9 ps | xp-19, region-20 sign-off |
+| Detailed routing | no violation | crosspoint 0 (12th iteration), region 0 (22nd iteration) | xp-19, region-20 |
+| LVS (traced metal) | no short or open | 0 at both levels | xp-19, region-20 sign-off |
+| DRC (flow deck) | no marker beyond a stock block's | 0 at both levels | xp-19, region-20 sign-off |
+| Slew and capacitance | Liberty's limits; clock pins 60 ps at the typical corner | no data pin over at either level; crosspoint clock pins 77.7 ps at 14 pins of one leaf (open), region 21.7 ps | xp-19, region-20 sign-off |
+| Static IR drop | 1% partition, 2% top | crosspoint 0.59% VDD, 0.52% VSS; region 1.41% VDD, 1.61% VSS (bumps 50 um apart per rail, as pads on the straps) | xp-19, region-20 sign-off |
 | Partition utilization | 48% | 46.6% placed | xp-19 |
-| Outline | frozen, within 1% | partition 16,666.7 um2, region 87,721.9 um2 | `goals`, xp-17, region-18 sign-off |
+| Outline | frozen, within 1% | partition 16,666.7 um2, region 87,721.9 um2 | `goals`, xp-19, region-20 sign-off |
 | Row channel | at most 12 um | 10.9 um | region-18 floorplan |
 | SLVT share | at most 32% of cells | crosspoint 5.0%, top 1.2% (placed) | xp-15, region-3, `make check-floorplan` |
-| Coverage | 90% lines and branches | crosspoint 99.6% / 99.4%, region 99.0% / 98.8% | xp-17, region-18 sign-off |
-| Mutants | 85% of 30, 70% of 20 control | crosspoint 90.0% and 100%, region 93.3% and 95.0% | xp-17, region-18 sign-off |
-| Gate-level simulation | every run on both netlists | crosspoint 22 of 22, region 22 of 22 | xp-17, region-18 sign-off |
-| Power at the workload | none set | crosspoint 93.0 mW, of it 67.1 mW register files (estimate, typical-only view); top's own 14.4 mW; whole region 386.5 mW with four crosspoints | xp-17, region-18 sign-off |
+| Coverage | 90% lines and branches | crosspoint 99.6% / 99.4%, region 99.0% / 98.8% | xp-19, region-20 sign-off |
+| Mutants | 85% of 30, 70% of 20 control | crosspoint 90.0% and 100%, region 93.3% and 95.0% (extra bench runs included) | xp-19, region-20 sign-off |
+| Gate-level simulation | every run on both netlists | crosspoint 22 of 22, region 22 of 22 | xp-19, region-20 sign-off |
+| Power at the workload | none set | crosspoint 93.1 mW (estimate, typical-only register file view); top's own 14.2 mW; whole region 386.4 mW with four crosspoints | xp-19, region-20 sign-off |
 | Flat timing with parasitics | met at both levels, budgets in all four placements | slow: every clock group and latency stage met (worst setup +4.3 ps); typical: `clk` hold -9.9 ps on 13 endpoints; fast: `clk` hold -20.8 ps on 257 endpoints; port budgets miss in some placements at every corner | `make flat-timing` on xp-17 and region-18 |
 
 The crosspoint is 1.45 times its planned size although `NUM_VCS` is at its
@@ -72,45 +74,42 @@ stages and no logic was added to reach a size.
 
 Each row of `signoff/pending` is one of these.
 
-- Crosspoint static drop, 1.92% on VDD and 1.55% on VSS against 1.0%
-  (xp-17). Rails that end at a keep-out (the row stacks' pin strips, the
-  pairs' edges) are fed from one side, because the nearest M5 strap stands
-  inside the keep-out, and hold buffers cluster on them. The grid needs a
-  strap pair at each keep-out edge, and the crosspoint's flow must then run
-  again from the floorplan. This was the first attempt at the drop; the
-  edge rails and the register files' straps of xp-17 took it from 3.31%.
-- Region static drop, 2.67% on VDD and 2.02% on VSS against 2.0%
-  (region-18), in the north band and at a west station. The denser top grid
-  and the bumps modelled as pads took it from 5.16%; this was the first
-  attempt on the new grid.
-- Region DRC: 359 markers of M4.W.3 (an M4 vertical width that is an even
-  multiple of the minimum), which stock blocks do not have, in the spine and
-  bands where the clock trunks run. Not analysed further yet.
-- Region levels: the crosspoint's own run is not a pass, because of its
-  drop.
-- `check-clocks` (region): the inbound stations are 16 to 18 ps before the
-  partitions' registers at the slow corner, and `clk` 11 ps after them at
-  the fast one, against 10 ps. The crosspoint passes at both corners.
-- `flat-timing`: at the fast corner `clk` misses hold by 20.8 ps on 257
-  endpoints, on the stages from the partitions into the stations and the
-  spine, and port budgets miss in some placements at every corner (worst:
-  `tx` hold 65.7 ps, device input setup 22.5 ps, `tx_credit` setup
-  44.7 ps). At the slow corner every path meets.
+- Crosspoint hold, -0.9 ps at the fast corner on one register file
+  write-data input (xp-19), after routing. The hold ECO stage of
+  `crosspoint-final` swaps that path's register from SLVT to LVT, and on a
+  copy of xp-19's build it took the worst hold slack to +5.0 ps with
+  sign-off's slack check passing. The stage was added after the whole run,
+  so both levels must be built again to carry it.
+- Crosspoint clock slew, 77.7 ps against 60 ps at the typical corner on 14
+  register clock pins of one VC slot's gated leaf in `g_buffer[1]`
+  (xp-19). The leaf's BUFx12 switches in 17.7 ps, so the slew builds up on
+  the routed leaf wire. It has not been analysed yet; xp-17 had no pin over.
+- Region levels: the crosspoint's own run is not a pass.
+- `flat-timing` on xp-17 and region-18: at the fast corner `clk` missed
+  hold by 20.8 ps on 257 endpoints, and port budgets missed in some
+  placements at every corner (worst: `tx` hold 65.7 ps, device input setup
+  22.5 ps, `tx_credit` setup 44.7 ps). Its run on xp-19 and region-20 had
+  not ended when this was written.
 - The release 1.0 from one `make signoff` on a clean checkout has not been
-  made, and the flow scripts have not yet been read against the style
-  rules, nor the scan stitch and shift bench shared between the levels.
+  made. The steps of `make signoff` were run on xp-19 and region-20 in one
+  checkout, with the region's build and the crosspoint's sign-off run side
+  by side rather than one after the other.
 - The mutant check passes with the extra bench runs (crosspoint 90.0%), but
-  the design's own runs alone catch 83.3% of the crosspoint's mutants, and
-  only those count at a release. Survivors 8, 11 and 13 of the crosspoint
-  and 5, 7 and 90 of the region have written arguments in the
+  at xp-17 the design's own runs alone caught 83.3% of the crosspoint's
+  mutants, and only those count at a release. Survivors 8, 11 and 13 of the
+  crosspoint and 5, 7 and 90 of the region have written arguments in the
   specification's test plan; region 5 has none yet.
+- The port budgets of flat timing that miss in some placements (the
+  partition outputs' hold split, the device input's setup split) need a
+  change of budget at one level and the other level built again.
 - Weaknesses found and not mended yet. `check-floorplan` on a placed
   crosspoint after scan stitching fails on the scan port buffers, whose
   supplies are joined only at the tree stage (CI runs it before stitching,
-  where it passes). The comment on the register files' straps in
-  `flow/crosspoint/pdn.tcl` was corrected after run xp-17, so `make` builds
-  the crosspoint again from its floorplan. The thirteen findings of the
-  clock plan's review (design review, section 2) are open where marked.
+  where it passes). The region's stages hash the crosspoint's stage scripts
+  rather than the content of its views, so any change to the crosspoint's
+  flow builds the region again even where the views come out the same. The
+  thirteen findings of the clock plan's review (design review, section 2)
+  are open where marked.
 
 ## RTL freeze
 
@@ -179,14 +178,14 @@ the design is signed off, which needs SIGNOFF PASS at both levels and every
 own check passing.
 
 The project's own checks are listed below with their result on the routed
-databases of runs xp-17 and region-18. Each was seen to fail on the bad
+databases of runs xp-19 and region-20. Each was seen to fail on the bad
 input named in the table.
 
 | Target | What it checks | Result | Bad input that fails |
 |---|---|---|---|
-| `check-floorplan`, `check-final-floorplan` | utilization, macros, channels, pins, routing layers of signal and supply wires, scan, supplies, SLVT share, on the placed or the finished databases (fill cells left out) | placed crosspoint passes in CI before scan stitching (46.6%, SLVT 5.0%); finished xp-17 and region-18 pass in under a minute | `tests/cases/floorplan_broken.tcl` (placed), `route_layers_broken.tcl` (finished, a signal and a VDD wire on M7) |
+| `check-floorplan`, `check-final-floorplan` | utilization, macros, channels, pins, routing layers of signal and supply wires, scan, supplies, SLVT share, on the placed or the finished databases (fill cells left out) | placed crosspoint passes in CI before scan stitching (46.6%, SLVT 5.0%); finished xp-19 and region-20 pass in about a minute | `tests/cases/floorplan_broken.tcl` (placed), `route_layers_broken.tcl` (finished, a signal and a VDD wire on M7) |
 | `check-scan`, `check-region-scan` | a pattern shifted through every chain of one or both levels (Icarus) | both pass on the final netlists (38 chains through both levels) | `tests/cases/scan_broken.tcl`, `scan_broken_region.tcl` |
-| `check-clocks` | each tree's mean insertion against its target, top registers against partition registers, at both corners | fails: the crosspoint passes (286.1 to 289.8 ps slow, 165.5 to 169.0 ps fast); the region's inbound stations are 16 to 18 ps before the partitions' registers at the slow corner and `clk` 11 ps after them at the fast one, against 10 ps | `tests/cases/clock_late.tcl` |
+| `check-clocks` | each tree's mean insertion against its target, top registers against partition registers, at both corners | passes: the crosspoint's means are 286.6 to 291.2 ps slow and 167.1 to 169.5 ps fast; the top's `clk` registers are 5.9 ps before the partitions' at the slow corner and 2.5 ps after them at the fast one, the neighbor clocks within 4.5 ps | `tests/cases/clock_late.tcl` |
 | `flat-timing` | both levels flat with extracted parasitics, link stages, partition budgets in all four placements | fails: at the slow corner every clock group and latency stage meets; at the fast one `clk` misses hold by 20.8 ps on 257 endpoints, and port budgets miss in some placements at every corner (`runs/signoff_closure.rst`) | `tests/cases/flat_timing_late_input.tcl` |
 | `four-state` | no control output unknown after reset (Icarus) | passes | the bench's no-reset case |
 
@@ -199,17 +198,17 @@ final databases of both levels into `build/handoff/`, which is made afresh
 each time and never committed. It fails when a view is missing or empty, or
 when the region GDS does not hold four placements of a crosspoint cell with
 its own layout. The table lists each view with its source and use. Its Run
-column names the runs whose databases the views come from; `make handoff` was run on xp-16 and region-13 and not yet on xp-17 and region-18.
+column names the runs whose databases the views come from; `make handoff` was run on xp-16 and region-13 and not yet on xp-19 and region-20.
 
 | View | Files | Made from | Used for | Run |
 |---|---|---|---|---|
-| Region layout | `router_region.gds` | the region's final database streamed by the flow, with the routed crosspoint's GDS merged into its four partition cells | chip assembly, DRC and LVS | xp-17, region-18 (not yet built from them) |
-| Partition abstract | `crosspoint.lef` | `write_abstract_lef` on the routed crosspoint, with obstructions clipped to the outline, as the region was routed against it | reading the region's layout and netlist at the partition boundary | xp-17, region-18 (not yet built from them) |
-| Region abstract | `router_region.lef` | `write_abstract_lef` on the routed region | placing and routing the region at chip level | xp-17, region-18 (not yet built from them) |
-| Timing models | `crosspoint_CORNER.lib`, `router_region_CORNER.lib` for slow, fast and typical | `write_timing_model` on each routed database with its extracted parasitics, one corner a session | timing the partition, or the region, as one cell | xp-17, region-18 (not yet built from them) |
-| Netlists | `crosspoint.v`, `router_region.v` | the flow's final netlists, the region's with the four crosspoint instances | gate-level simulation, equivalence and LVS | xp-17, region-18 (not yet built from them) |
-| Parasitics | `crosspoint_CORNER.spef`, `router_region_CORNER.spef` for slow, fast and typical | OpenRCX with the platform's extraction rules on each final database | flat timing of both levels, the crosspoint's file read once for each instance | xp-17, region-18 (not yet built from them) |
-| Constraints | `crosspoint_MODE.sdc` for func, func_pair and shift, `router_region_MODE.sdc` for func and shift | the level's SDC read in each sign-off mode on its final database and written out by `write_sdc` | timing each level in each mode | xp-17, region-18 (not yet built from them) |
+| Region layout | `router_region.gds` | the region's final database streamed by the flow, with the routed crosspoint's GDS merged into its four partition cells | chip assembly, DRC and LVS | xp-19, region-20 (not yet built from them) |
+| Partition abstract | `crosspoint.lef` | `write_abstract_lef` on the routed crosspoint, with obstructions clipped to the outline, as the region was routed against it | reading the region's layout and netlist at the partition boundary | xp-19, region-20 (not yet built from them) |
+| Region abstract | `router_region.lef` | `write_abstract_lef` on the routed region | placing and routing the region at chip level | xp-19, region-20 (not yet built from them) |
+| Timing models | `crosspoint_CORNER.lib`, `router_region_CORNER.lib` for slow, fast and typical | `write_timing_model` on each routed database with its extracted parasitics, one corner a session | timing the partition, or the region, as one cell | xp-19, region-20 (not yet built from them) |
+| Netlists | `crosspoint.v`, `router_region.v` | the flow's final netlists, the region's with the four crosspoint instances | gate-level simulation, equivalence and LVS | xp-19, region-20 (not yet built from them) |
+| Parasitics | `crosspoint_CORNER.spef`, `router_region_CORNER.spef` for slow, fast and typical | OpenRCX with the platform's extraction rules on each final database | flat timing of both levels, the crosspoint's file read once for each instance | xp-19, region-20 (not yet built from them) |
+| Constraints | `crosspoint_MODE.sdc` for func, func_pair and shift, `router_region_MODE.sdc` for func and shift | the level's SDC read in each sign-off mode on its final database and written out by `write_sdc` | timing each level in each mode | xp-19, region-20 (not yet built from them) |
 
 The platform has one set of extraction rules, so the three SPEF files of a
 level hold the same parasitics. Port delays that the SDC counts from the
