@@ -80,3 +80,32 @@ registers are 11 ps after the partitions' registers at that corner
 corner, the worst being the ``tx`` hold split (65.7 ps), the
 ``tx_credit`` setup split (44.7 ps) and the device input setup split
 (22.5 ps).
+
+
+Flat timing on xp-19 and region-20
+----------------------------------
+
+The top of region-20 is balanced at both corners to xp-19's mean register
+arrival, and flat timing read both whole runs' sign-off parasitics. At the
+slow corner every clock group meets setup and hold (``clk`` +33.9 ps setup,
++7.7 ps hold), and every stage of the row and column latency paths meets,
+so the latencies of 8 and 9 cycles hold at 1.0 GHz there. The late-input
+case failed as it must.
+
+The port budgets miss in 17 group placements at the slow corner, all on
+the top's share::
+
+    FAIL budget u_xp_nw device_rx setup: 133 of 133 pins miss, worst u_xp_nw/device_rx_vc[1] by 33.5 ps
+    FAIL budget u_xp_ne device_rx hold: 133 of 133 pins miss, worst u_xp_ne/device_rx_data[1] by 27.1 ps
+    FAIL budget u_xp_nw tx hold: 155 of 660 pins miss, worst u_xp_nw/outer_tx_data[80] by 34.8 ps
+    FAIL budget u_xp_ne tx_credit hold: 1 of 10 pins miss, worst u_xp_ne/device_tx_credit[0] by 9.1 ps
+    FAIL budget u_xp_sw west_credit hold: 2 of 2 pins miss, worst u_xp_sw/west_rx_credit[0] by 2.2 ps
+
+The credit inputs' setup, which missed by up to 44.7 ps with a 450 ps share,
+now holds by at least 102.9 ps at the slow corner with the 600 ps share. The
+partition outputs' hold split improved from 65.7 to 34.8 ps there with the two-corner
+balance, and the device input now misses both its setup and its hold
+split in every placement, which points at the region's device port
+constraints rather than at a placement. The paths have not been traced yet.
+These splits need a change of budget at one level, or of the region's port
+constraints, and both levels built again.
