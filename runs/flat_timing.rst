@@ -109,3 +109,23 @@ split in every placement, which points at the region's device port
 constraints rather than at a placement. The paths have not been traced yet.
 These splits need a change of budget at one level, or of the region's port
 constraints, and both levels built again.
+
+At the fast corner ``clk`` misses hold by 3.8 ps on 29 endpoints, down from
+20.8 ps on 257 with region-18, and ``clk_north`` and ``clk_south`` by 0.9 ps
+on two endpoints each. Setup meets by at least 223.0 ps::
+
+    FAIL hold clk WNS -3.8 ps
+    FAIL hold clk_north WNS -0.9 ps
+    FAIL hold clk_south WNS -0.9 ps
+    FAIL hold ports in u_xp_ne: slack -3.6 ps
+    FAIL hold ports in u_xp_se: slack -3.8 ps
+
+The two port misses are on region inputs into the east partitions, whose
+``clk`` registers are clocked about 12 ps later than the west partitions'
+(552 against 540 ps at the slow corner). The region's own run, which reads
+the partitions' views, had its worst hold, +1.2 ps, on
+``ne_device_rx_data[66]`` into ``u_xp_ne``. The paths have not been traced
+further. At this corner 24 budget placements miss, all on hold: the
+outputs' split by up to 36.7 ps, the returned credits by up to 16.1 ps, the
+device input by up to 19.7 ps and one inner input by 1.5 ps. The typical
+corner had not finished when this was written.
