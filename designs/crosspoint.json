@@ -90,7 +90,8 @@
       "+test=reset_registers",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=sequence"
     ]
   },
   "spec": "doc/specification.rst",

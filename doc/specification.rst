@@ -327,6 +327,13 @@ trip. Once a write side has returned the first credit after a load, it
 returns one in every cycle until ``credits_held`` + ``stored`` reaches the
 window, so a window reaches an empty sender as one unbroken run of pulses.
 
+The slots lie beyond the window, because a flit leaves the count of
+``stored`` when it is read from the SRAM or takes the bypass. Behind a
+stalled receiver each VC of every buffer on the path therefore fills to its
+window plus 3 flits in its slots, and the path as a whole holds that amount
+plus the receiver's window on every VC. A window loaded larger than its class
+shows as more flits held.
+
 6.2 Round trip
 --------------
 
@@ -629,13 +636,21 @@ Run                        Contents
                            after it ends
 ``test=registers``         every register, an oversized window, W1C against a new error
 ``test=random``            random traffic, packet lengths and credit returns
+``test=sequence``          after one bring-up, the read order after ``rst_n``, then at step 0
+                           the device bypass and the row paths from ``nw_west`` and from
+                           ``ne_east``, each stalled at the far edge, which must take
+                           exactly the flits of section 6.1 (104 each), then each reset
+                           alone, ``rst_n`` across the window handshake and the concurrent
+                           requests, as in the extra runs below
 =========================  ==================================================================
 
 The design's bench holds twelve runs at most, so the runs below are listed
 as an extra bench of the same testbench in both sign-off configurations.
-The coverage and mutant checks of ``make test`` run them, but the bench check
-and the gate-level runs take only the design's own runs above. Their names
-are those that the ``signoff`` command gives them.
+Their names are those that the ``signoff`` command gives them. The coverage
+and mutant checks of ``make test`` run them, but the bench check, the
+gate-level runs and a release take only the design's own runs above.
+``test=sequence`` therefore repeats their scenarios with the same checks,
+and changes the neighbor clocks only while the region is quiet.
 
 ==================================  =========================================================
 Run                                 Contents
@@ -668,12 +683,15 @@ leaves VC 0 at the first edge after ``rst_n``, a device window taken one
 cycle late, a write side that drops flits just after its peer's reset, an
 output that drops credits while it sees its receiver in reset, LINK_RESET
 read from the raw resets, a window sent only when it changes, a load lost
-while a handshake is busy, and VC 1 kept off the bypass.
+while a handshake is busy, and VC 1 kept off the bypass. ``test=sequence``
+fails on a pair west buffer that takes the boundary window, which no other
+run sees.
 
 Each reset is run alone in mid-traffic with an access in the first cycle after
-it ends, in the runs below. Every access is made at the first edge of its
-clock after the release, which is earlier than a neighbor that sees the reset
-through its own synchronizer could make it.
+it ends, in the runs below, and ``test=sequence`` repeats the five resets of
+the extra bench with the same accesses. Every access is made at the first
+edge of its clock after the release, which is earlier than a neighbor that
+sees the reset through its own synchronizer could make it.
 
 ===============  =====================================  ========================================================
 Reset            Run                                    Access in the first cycle after the reset
@@ -784,7 +802,8 @@ a bad input kept in the tests folder. Their figures are in the runs folder.
 
 The ``mutants`` check draws the same mutants in every run of ``make test``.
 The runs of section 9.1 catch all of them but those listed below, each of
-which stays for the reason given.
+which stays for the reason given. The design's own runs, which alone count
+at a release, catch every mutant that the extra runs catch.
 
 .. list-table::
    :header-rows: 1
@@ -793,13 +812,6 @@ which stays for the reason given.
    * - Level
      - Mutant
      - Reason
-   * - crosspoint
-     - ``crosspoint``: bit 4 of the internal window of a pair west buffer
-       stuck at 1
-     - Not equivalent. The pair link's window grows from 10 to 26, within
-       the queue depth, so the region only holds more flits behind a
-       stalled east output. No run checks the number of flits that a
-       stalled path holds.
    * - crosspoint
      - ``reset_sync``: the second flop of the west reset's ``clk``
        synchronizer has no asynchronous reset

@@ -1449,11 +1449,17 @@ module region_tb;
   // credits offers a head in the first cycle of its clock. After a neighbor
   // reset, that neighbor's receivers return credits from the first clk edge.
   task automatic test_reset_alone(string which);
-    int edge_index;
-    int first_flits;
-
     neighbor_period = '{1.3, 1.0, 1.7, 1.1};
     bring_up(1, 2);
+    reset_alone(which);
+  endtask
+
+  task automatic reset_alone(string which);
+    int edge_index;
+    int first_flits;
+    int runs_before;
+
+    runs_before = credit_runs_seen;
     for (int link = 0; link < NUM_LINKS; link++) random_traffic(link, 100000, 2, 12, 10);
     run_cycles(300);
 
@@ -1477,9 +1483,10 @@ module region_tb;
           source[link].abandon_on_receiver_reset = 1'b1;
         end
       end
+      first_flits = 0;
+      for (int link = 0; link < NUM_LINKS; link++) first_flits -= source[link].first_cycle_flits;
       region_reset_first_access(12);
       run_cycles(100);
-      first_flits = 0;
       for (int link = 0; link < NUM_LINKS; link++) first_flits += source[link].first_cycle_flits;
       $display("heads offered in the first cycle after rst_n: %0d", first_flits);
       if (first_flits == 0) error("no neighbor offered a flit in the first cycle after rst_n");
@@ -1495,8 +1502,15 @@ module region_tb;
     wait_quiet(4000, $sformatf("after %s alone", which));
     check_windows($sformatf("after %s alone", which));
     check_credits_used($sformatf("after %s alone", which));
-    if (edge_index == EDGE_DEVICE && credit_runs_seen != 4 * NUM_VCS) begin
-      error($sformatf("%0d of %0d device credit runs seen after rst_n", credit_runs_seen, 4 * NUM_VCS));
+    if (edge_index == EDGE_DEVICE && credit_runs_seen - runs_before != 4 * NUM_VCS) begin
+      error($sformatf("%0d of %0d device credit runs seen after rst_n", credit_runs_seen - runs_before,
+                      4 * NUM_VCS));
+    end
+
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      source[link].early_receiver            = 1'b0;
+      source[link].abandon_on_receiver_reset = 1'b0;
+      sink[link].early_read                  = 1'b0;
     end
   endtask
 
@@ -1510,12 +1524,18 @@ module region_tb;
   // as the load leaves, so the reload after rst_n carries another window than
   // the cut handshake. At the others it carries the same one.
   task automatic test_window_reset();
+    neighbor_period = '{2.9, 1.3, 1.7, 1.1};
+    bring_up(1, 1);
+    window_reset();
+  endtask
+
+  task automatic window_reset();
     int delays [11] = '{0, 2, 4, 6, 8, 10, 13, 16, 20, 24, 28};
     int step;
     int reload_window;
+    int runs_before;
 
-    neighbor_period = '{2.9, 1.3, 1.7, 1.1};
-    bring_up(1, 1);
+    runs_before = credit_runs_seen;
     write_window(2, CLASS_BOUNDARY, 7);
     credit_run_check = 1'b1;
 
@@ -1543,8 +1563,9 @@ module region_tb;
       wait_quiet(6000, $sformatf("rst_n %0d cycles after a load", delays[position]));
       check_windows($sformatf("rst_n %0d cycles after a load", delays[position]));
     end
-    if (credit_runs_seen != 11 * 4 * NUM_VCS) begin
-      error($sformatf("%0d of %0d device credit runs seen after rst_n", credit_runs_seen, 11 * 4 * NUM_VCS));
+    if (credit_runs_seen - runs_before != 11 * 4 * NUM_VCS) begin
+      error($sformatf("%0d of %0d device credit runs seen after rst_n", credit_runs_seen - runs_before,
+                      11 * 4 * NUM_VCS));
     end
   endtask
 
@@ -1555,11 +1576,17 @@ module region_tb;
   // rst_n usually become readable at one clk edge. The read arbiter starts at
   // VC 0, so the VC 0 flit leaves first although it was sent second.
   task automatic test_read_order();
+    bring_up(1, 1);
+    read_order();
+  endtask
+
+  task automatic read_order();
     int  links [8]   = '{NW_NORTH, NE_NORTH, SW_SOUTH, SE_SOUTH, NW_WEST, SW_WEST, NE_EAST, SE_EAST};
     real offsets [4] = '{0.313, 1.313, 2.313, 3.313};
     int  attempts;
+    int  runs_before;
 
-    bring_up(1, 1);
+    runs_before = credit_runs_seen;
     change_frequency(3, 4.0, 1'b0);
     credit_run_check = 1'b1;
     attempts = 0;
@@ -1625,8 +1652,9 @@ module region_tb;
       if (same_edge == 0) error($sformatf("%s: both VCs never became readable at one edge", LINK_NAME[link]));
     end
 
-    if (credit_runs_seen != attempts * 4 * NUM_VCS) begin
-      error($sformatf("%0d of %0d device credit runs seen after rst_n", credit_runs_seen, attempts * 4 * NUM_VCS));
+    if (credit_runs_seen - runs_before != attempts * 4 * NUM_VCS) begin
+      error($sformatf("%0d of %0d device credit runs seen after rst_n", credit_runs_seen - runs_before,
+                      attempts * 4 * NUM_VCS));
     end
     check_windows("after the read order resets");
   endtask
@@ -1640,6 +1668,10 @@ module region_tb;
   // k + 4, and a receiver behind the outbound edge station at k + 5.
   task automatic test_device_latency();
     bring_up(1, 1);
+    device_latency();
+  endtask
+
+  task automatic device_latency();
     for (int device = 0; device < 4; device++) begin
       int link;
       int latency [2][4];
@@ -1710,11 +1742,14 @@ module region_tb;
   endtask
 
   task automatic test_concurrent();
-    int older_seen;
-    int newer_seen;
-
     neighbor_period = '{2.9, 1.3, 1.7, 1.1};
     bring_up(2, 1);
+    concurrent();
+  endtask
+
+  task automatic concurrent();
+    int older_seen;
+    int newer_seen;
 
     // WINDOW write swept across the fetch: the old or the new value, whole
     write_window(1, CLASS_BOUNDARY, 4);
@@ -1833,6 +1868,90 @@ module region_tb;
   endtask
 
   // ==========================================================================
+  // Flits held behind a stalled receiver
+  // ==========================================================================
+  // A row path crosses the pair link into a buffer whose window is of the
+  // internal class. With the receiver at the far edge stalled, the sender
+  // gets exactly as many flits into the region as the path holds: the
+  // receiver's window, and on each buffer the window of its class plus the
+  // slots of every VC.
+  localparam int SLOTS_PER_VC = 3;
+
+  task automatic stalled_path(int from, int to);
+    string path;
+    int    sent_before;
+    int    held;
+    int    expected;
+    int    x;
+    int    y;
+
+    path = $sformatf("row path from %s stalled at %s", LINK_NAME[from], LINK_NAME[to]);
+    wait_quiet(3000, $sformatf("before the %s", path));
+    sink[to].stalled = 1'b1;
+    sent_before = source[from].flits_sent;
+    for (int packet = 0; packet < 32; packet++) begin
+      straight_destination(from, x, y);
+      source[from].request(packet % NUM_VCS, x, y, 8);
+    end
+    run_cycles(800);
+
+    held     = source[from].flits_sent - sent_before;
+    expected = NUM_VCS * (sink[to].window + windows_loaded[CLASS_BOUNDARY] + windows_loaded[CLASS_INTERNAL]
+                          + 2 * SLOTS_PER_VC);
+    $display("%s holds %0d flits, expected %0d", path, held, expected);
+    if (held != expected) error($sformatf("%s holds %0d flits, expected %0d", path, held, expected));
+
+    sink[to].stalled = 1'b0;
+    wait_quiet(3000, $sformatf("after the %s", path));
+  endtask
+
+  // ==========================================================================
+  // Extra runs in one
+  // ==========================================================================
+  // The scenarios of the read-order, bypass, single-reset, window-reset and
+  // concurrent runs, and the stalled paths, after one bring-up. Neighbor
+  // clocks change only while the region is quiet, and each scenario leaves
+  // it quiet.
+  task automatic retime_neighbors(real periods [4]);
+    neighbor_period = periods;
+    for (int link = 0; link < NUM_LINKS; link++) begin
+      if (LINK_EDGE[link] != EDGE_DEVICE) board.link_period[link] = neighbor_period[LINK_EDGE[link]];
+    end
+    run_cycles(20);
+  endtask
+
+  task automatic test_sequence();
+    string resets [5] = '{"rst_n", "north", "south", "east", "west"};
+
+    // Read order comes first, straight after the bring-up of its own run.
+    // Whether both VCs become readable at one edge depends on the phase of
+    // the neighbor clocks, which the later scenarios shift.
+    bring_up(1, 1);
+    note("read order after rst_n");
+    read_order();
+    change_frequency(0, 1.0, 1'b0);
+
+    note("device bypass");
+    device_latency();
+    note("stalled row paths");
+    stalled_path(NW_WEST, NE_EAST);
+    stalled_path(NE_EAST, NW_WEST);
+
+    retime_neighbors('{1.3, 1.0, 1.7, 1.1});
+    foreach (resets[position]) begin
+      note($sformatf("%s alone", resets[position]));
+      reset_alone(resets[position]);
+    end
+
+    retime_neighbors('{2.9, 1.3, 1.7, 1.1});
+    note("rst_n across the window handshake");
+    window_reset();
+
+    note("concurrent requests");
+    concurrent();
+  endtask
+
+  // ==========================================================================
   // Run selection and verdict
   // ==========================================================================
   // A run cut short leaves packets in flight, so only a full run is checked for completeness
@@ -1897,6 +2016,7 @@ module region_tb;
       "read_order":      watchdog_ns = 20000.0;
       "concurrent":      watchdog_ns = 30000.0;
       "device_latency":  watchdog_ns = 5000.0;
+      "sequence":        watchdog_ns = 80000.0;
       default:           watchdog_ns = 1000.0;
     endcase
 
@@ -1916,6 +2036,7 @@ module region_tb;
       "read_order":      test_read_order();
       "concurrent":      test_concurrent();
       "device_latency":  test_device_latency();
+      "sequence":        test_sequence();
       default:           error($sformatf("unknown run %s", test));
     endcase
     finish_run(1'b1);
