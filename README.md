@@ -58,7 +58,7 @@ records are in `runs/signoff_closure.rst`.
 | Row channel | at most 12 um | 10.9 um | region-18 floorplan |
 | SLVT share | at most 32% of cells | crosspoint 5.0%, top 1.2% (placed) | xp-15, region-3, `make check-floorplan` |
 | Coverage | 90% lines and branches | crosspoint 99.6% / 99.4%, region 99.0% / 98.8% | xp-19, region-20 sign-off |
-| Mutants | 85% of 30, 70% of 20 control | crosspoint 90.0% and 100%, region 93.3% and 95.0% (extra bench runs included) | xp-19, region-20 sign-off |
+| Mutants | 85% of 30, 70% of 20 control | crosspoint 93.3% and 100%, region 93.3% and 95.0%, the same with the design's own runs alone | `signoff run --only lock,design,bench,coverage,mutants` at both levels with `test=sequence` (commit `5ce0b02`); xp-19 and region-20 sign-off had crosspoint 90.0% |
 | Gate-level simulation | every run on both netlists | crosspoint 22 of 22, region 22 of 22 | xp-19, region-20 sign-off |
 | Power at the workload | none set | crosspoint 93.1 mW (estimate, typical-only register file view); top's own 14.2 mW; whole region 386.4 mW with four crosspoints | xp-19, region-20 sign-off |
 | Flat timing with parasitics | met at both levels, budgets in all four placements | slow: every clock group and latency stage met (`clk` +33.9 ps setup, +7.7 ps hold); fast: `clk` hold -3.8 ps on 29 endpoints; port budgets miss in some placements at both corners | `make flat-timing` on xp-19 and region-20 |
@@ -99,11 +99,14 @@ Each row of `signoff/pending` is one of these.
   made. The steps of `make signoff` were run on xp-19 and region-20 in one
   checkout, with the region's build and the crosspoint's sign-off run side
   by side rather than one after the other.
-- The mutant check passes with the extra bench runs (crosspoint 90.0%), but
-  at xp-17 the design's own runs alone caught 83.3% of the crosspoint's
-  mutants, and only those count at a release. Survivors 8, 11 and 13 of the
-  crosspoint and 5, 7 and 90 of the region have written arguments in the
-  specification's test plan; region 5 has none yet.
+- The design bench gained `test=sequence` after the whole runs. With it the
+  design's own runs alone catch 28 of 30 mutants at each level, as a release
+  counts them (the crosspoint caught 25 before), from the mutant lists of
+  `signoff run --only lock,design,bench,coverage,mutants`; no run with
+  `--release` was made. Its gate-level runs on both netlists have not been
+  made yet, since those come only with a whole sign-off run. Survivors 11
+  and 13 of the crosspoint and 5, 7 and 90 of the region have written
+  arguments in the specification's test plan.
 - The port budgets of flat timing that miss in some placements (the
   partition outputs' hold split, the device input's setup split) need a
   change of budget at one level and the other level built again.
