@@ -127,5 +127,8 @@ the partitions' views, had its worst hold, +1.2 ps, on
 ``ne_device_rx_data[66]`` into ``u_xp_ne``. The paths have not been traced
 further. At this corner 24 budget placements miss, all on hold: the
 outputs' split by up to 36.7 ps, the returned credits by up to 16.1 ps, the
-device input by up to 19.7 ps and one inner input by 1.5 ps. The typical
-corner had not finished when this was written.
+device input by up to 19.7 ps and one inner input by 1.5 ps. At the
+typical corner every clock group meets (``clk`` +178.5 ps setup, +5.4 ps
+hold), and 19 budget placements miss, the worst being the outputs' hold
+split by 34.7 ps and the device input's hold split by 20.5 ps. The whole
+check took 63 minutes on four threads beside other runs.

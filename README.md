@@ -61,7 +61,7 @@ records are in `runs/signoff_closure.rst`.
 | Mutants | 85% of 30, 70% of 20 control | crosspoint 93.3% and 100%, region 93.3% and 95.0%, the same with the design's own runs alone | `signoff run --only lock,design,bench,coverage,mutants` at both levels with `test=sequence` (commit `5ce0b02`); xp-19 and region-20 sign-off had crosspoint 90.0% |
 | Gate-level simulation | every run on both netlists | crosspoint 22 of 22, region 22 of 22 | xp-19, region-20 sign-off |
 | Power at the workload | none set | crosspoint 93.1 mW (estimate, typical-only register file view); top's own 14.2 mW; whole region 386.4 mW with four crosspoints | xp-19, region-20 sign-off |
-| Flat timing with parasitics | met at both levels, budgets in all four placements | slow: every clock group and latency stage met (`clk` +33.9 ps setup, +7.7 ps hold); fast: `clk` hold -3.8 ps on 29 endpoints; port budgets miss in some placements at both corners | `make flat-timing` on xp-19 and region-20 |
+| Flat timing with parasitics | met at both levels, budgets in all four placements | slow: every clock group and latency stage met (`clk` +33.9 ps setup, +7.7 ps hold); typical: every clock group met (`clk` hold +5.4 ps); fast: `clk` hold -3.8 ps on 29 endpoints; port budgets miss in some placements at every corner | `make flat-timing` on xp-19 and region-20 |
 
 The crosspoint is 1.45 times its planned size although `NUM_VCS` is at its
 smallest accepted value. Its 7,939 flops are mostly flit storage: three
@@ -93,8 +93,8 @@ Each row of `signoff/pending` is one of these.
   in some placements: the outputs' hold split by up to 36.7 ps, the device
   input's setup split by 33.5 ps and its hold split by 27.1 ps, and the
   returned credits' hold split by up to 16.1 ps. The credit inputs' setup
-  split, which missed by 44.7 ps, now holds. The typical corner had not
-  finished when this was written.
+  split, which missed by 44.7 ps, now holds. At the typical corner every
+  clock group meets and only port budgets miss.
 - The release 1.0 from one `make signoff` on a clean checkout has not been
   made. The steps of `make signoff` were run on xp-19 and region-20 in one
   checkout, with the region's build and the crosspoint's sign-off run side
@@ -194,7 +194,7 @@ input named in the table.
 | `check-floorplan`, `check-final-floorplan` | utilization, macros, channels, pins, routing layers of signal and supply wires, scan, supplies, SLVT share, on the placed or the finished databases (fill cells left out) | placed crosspoint passes in CI before scan stitching (46.6%, SLVT 5.0%); finished xp-19 and region-20 pass in about a minute | `tests/cases/floorplan_broken.tcl` (placed), `route_layers_broken.tcl` (finished, a signal and a VDD wire on M7) |
 | `check-scan`, `check-region-scan` | a pattern shifted through every chain of one or both levels (Icarus) | both pass on the final netlists (38 chains through both levels) | `tests/cases/scan_broken.tcl`, `scan_broken_region.tcl` |
 | `check-clocks` | each tree's mean insertion against its target, top registers against partition registers, at both corners | passes: the crosspoint's means are 286.6 to 291.2 ps slow and 167.1 to 169.5 ps fast; the top's `clk` registers are 5.9 ps before the partitions' at the slow corner and 2.5 ps after them at the fast one, the neighbor clocks within 4.5 ps | `tests/cases/clock_late.tcl` |
-| `flat-timing` | both levels flat with extracted parasitics, link stages, partition budgets in all four placements | fails: at the slow corner every clock group and latency stage meets; at the fast one `clk` misses hold by 3.8 ps on 29 endpoints, and port budgets miss in some placements at both corners (`runs/flat_timing.rst`) | `tests/cases/flat_timing_late_input.tcl` |
+| `flat-timing` | both levels flat with extracted parasitics, link stages, partition budgets in all four placements | fails: at the slow corner every clock group and latency stage meets; at the fast one `clk` misses hold by 3.8 ps on 29 endpoints, and port budgets miss in some placements at every corner (`runs/flat_timing.rst`) | `tests/cases/flat_timing_late_input.tcl` |
 | `four-state` | no control output unknown after reset (Icarus) | passes | the bench's no-reset case |
 
 `make model` runs the Murphi models outside CI.
