@@ -130,5 +130,8 @@ outputs' split by up to 36.7 ps, the returned credits by up to 16.1 ps, the
 device input by up to 19.7 ps and one inner input by 1.5 ps. At the
 typical corner every clock group meets (``clk`` +178.5 ps setup, +5.4 ps
 hold), and 19 budget placements miss, the worst being the outputs' hold
-split by 34.7 ps and the device input's hold split by 20.5 ps. The whole
+split by 34.7 ps and the device input's hold split by 20.5 ps. All 28
+stages of the row and column latency paths meet setup and hold at the fast
+and typical corners as well (worst hold +8.5 ps, fast), so the latencies
+of 8 and 9 cycles hold at 1.0 GHz at every corner. The whole
 check took 63 minutes on four threads beside other runs.
