@@ -242,12 +242,13 @@ $(STAMPS)/crosspoint-eco.$(CROSSPOINT_ECO_HASH): $(STAMPS)/crosspoint-route.$(CR
 	rm -f $(STAMPS)/crosspoint-eco.*
 	touch $@
 
-# The hold ECO swaps threshold voltages on the routed database and leaves
-# the wires alone. The final report's drop analysis of VSS stops at the
-# bottom row's rail, which the grid leaves unconnected on both sides of the
-# inner pair (xp-16). Only VDD is analysed there, and sign-off's grid and
-# drop checks judge both.
+# The clock ECO moves far leaf buffers and routes their nets again. The hold
+# ECO then swaps threshold voltages and leaves the wires alone. The final
+# report's drop analysis of VSS stops at the bottom row's rail, which the
+# grid leaves unconnected on both sides of the inner pair (xp-16). Only VDD
+# is analysed there, and sign-off's grid and drop checks judge both.
 $(STAMPS)/crosspoint-final.$(CROSSPOINT_FINAL_HASH): $(STAMPS)/crosspoint-route.$(CROSSPOINT_ROUTE_HASH)
+	$(ORFS_CROSSPOINT_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/crosspoint/final_clock.tcl RUN_LOG_NAME_STEM=5_3_clock
 	$(ORFS_CROSSPOINT_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/crosspoint/final_hold.tcl RUN_LOG_NAME_STEM=5_4_hold
 	$(ORFS_CROSSPOINT_BACKEND) GND_NETS_VOLTAGES= do-finish
 	$(ORFS_CROSSPOINT_BACKEND) do-gds

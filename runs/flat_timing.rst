@@ -135,3 +135,92 @@ stages of the row and column latency paths meet setup and hold at the fast
 and typical corners as well (worst hold +8.5 ps, fast), so the latencies
 of 8 and 9 cycles hold at 1.0 GHz at every corner. The whole
 check took 63 minutes on four threads beside other runs.
+
+
+Trace of the Budget Misses on xp-19 and region-20
+-------------------------------------------------
+
+The budget misses of xp-19 and region-20 were traced path by path in
+OpenSTA on the same netlists and sign-off parasitics, one corner a run. Two
+of the four classes come from how the budgets are defined rather than from
+paths that fail, and one real hold miss remains on the device inputs.
+
+The reference of the region's port constraints (``at_mean_arrival clk``)
+is the register nearest the mean of every register that the session sees.
+In the region's own run that is a spine register (502.2 ps early, 571.7 ps
+late at the slow corner). Flat, the 28,764 partition registers outnumber
+the top's 1,749, and a partition register is chosen (508.3 ps early,
+583.6 ps late). The means by owner were, in ps:
+
+=========  ===========  ===========
+Owner      slow mean    fast mean
+=========  ===========  ===========
+top        536.9        329.6
+u_xp_nw    540.8        323.5
+u_xp_sw    540.6        323.3
+u_xp_ne    552.5        331.8
+u_xp_se    552.3        331.6
+=========  ===========  ===========
+
+The east pair is clocked 11.7 ps (slow) and 8.3 ps (fast) after the west
+pair, from the top's branches to their clock pins.
+
+**Device inputs.** The worst setup pin, ``u_xp_nw/device_rx_vc[1]``, reaches
+the first cell inside at 990.6 ps against a budget line of 960.8 ps::
+
+     583.6 ^ reference register clock pin (late)
+     933.6 v input external delay          +350.0
+     938.1 v nw_device_rx_vc[1] (in)         +4.5
+     980.0 v input673/Y (BUFx2)             +42.0   10.9 fF, slew 57.4
+     990.6 v u_xp_nw/input206/A             +10.6   first cell inside
+
+Of the 70 ps that the split leaves the top, the 5% late derate on the
+reference's 546 ps of latency takes 37.6 ps, and the port buffer, which
+drives a BUFx12f inside, takes 42 ps. For hold, the early derate puts the
+reference 44.2 ps before the east partitions' mean, and only the port
+buffer (27 ps) follows. The window that the two rules leave the top is
+412 ps wide, of which the device takes 350. The reference's own spread
+between late and early is 75 ps at the slow corner, so no top can meet
+this split. The whole paths meet at the slow corner (setup +56.1 ps, hold
++8.6 ps), and the partition keeps about 74 ps of setup inside on its worst
+device path.
+
+**Outputs' hold split.** On ``u_xp_nw/outer_tx_data[80]`` the edge station's
+register stands at the pin with 0.2 ps of wire. The station's late clock
+(579.4 ps), the 8 ps uncertainty, 15.8 ps of common-path credit and 4.2 ps
+of hold time put the required time 34.8 ps after the partition's mean. The
+rule that the top must not need an output held past the mean thus charges
+the whole capture-side spread to the top, while the partition, constrained
+with ``-min 0``, gives away the 95 ps (slow) and 42 ps (fast) that its
+outputs hold after the mean. Meeting the rule from the top would take at
+least 2,640 hold cells in the bands. The returned-credit outputs miss for
+the same reason (``u_xp_sw/inner_rx_credit[1]`` by 16.1 ps at the fast
+corner), and ``device_tx_credit`` misses like the device inputs (10.2 ps).
+
+**Fast-corner hold on ``clk``.** The 29 endpoints that miss by up to 3.8 ps
+are device inputs into the east partitions. The region's own run met them
+by 1.2 ps against the partition views' single hold arc per pin. The region's
+hold repair margin is raised from 5 to 10 ps for its next build.
+
+The budgets are to be split again at the partition, with no change to the
+specification's limits:
+
+=======================  ===================  ===================
+Group                    now                  planned
+=======================  ===================  ===================
+device_rx, max           450 ps outside       500 ps outside
+device inputs, min       0                    -40 ps
+every output, min        0                    -50 ps
+=======================  ===================  ===================
+
+With these rules applied to the check alone, on the same layouts, the slow
+corner passed every check (device input +28.4 ps setup and +6.8 ps hold,
+``tx`` hold +15.2 ps), and at the fast corner every device, output and
+credit budget held, leaving the real ``clk`` hold misses (-3.8 ps), the
+``clk_north`` and ``clk_south`` misses (-0.9 ps) and one inner input
+(-1.5 ps). The typical corner was not run. These rules need the crosspoint
+built again with the new constraints (the partition must then pad about
+26 ps of hold on its device inputs and up to 24 ps on 260 of its 681
+outputs at the fast corner) and the region built on its views, which has
+not been done. The ``clk_north``, ``clk_south`` and inner input misses
+have not been traced.

@@ -14,7 +14,7 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $library
   }
 }
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+read_db $::env(RESULTS_DIR)/5_3_clock.odb
 
 # Parasitics as sign-off extracts them
 define_process_corner -ext_model_index 0 X

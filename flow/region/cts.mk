@@ -25,7 +25,12 @@ export CTS_CLOCK_TAPS         = $(foreach group,north_west north_east south_west
                                 clk_west_tap_west_north clk_west_tap_west_south hclk
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 60 \
                                 -buf_list $(CTS_BUF_LIST) -clk_nets {$(CTS_CLOCK_TAPS)}
-export HOLD_SLACK_MARGIN      = 5
+
+# Hold is repaired to 10 ps. With 5 ps, the region's own run met hold by
+# 1.2 ps on the partitions' views, while flat timing of the same layouts had
+# device inputs into the east partitions 3.8 ps short at the fast corner
+# (xp-19, region-20).
+export HOLD_SLACK_MARGIN      = 10
 
 # Repair after the tree leaves a fifth of the slew and capacitance limits
 # free, for the routed wires' detours. Without it a spine station's output

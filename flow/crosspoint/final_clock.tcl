@@ -1,0 +1,185 @@
+# ==============================================================================
+# final_clock.tcl  Clock leaf buffer moves on the routed crosspoint
+# ==============================================================================
+
+# The tree builder left two leaf buffers of the register file's slot gates
+# about 60 um from their 14 registers, next to the gate (xp-19). Their leaf
+# wires gave 77.7 ps of slew at the typical corner, against 60 ps. Each leaf
+# buffer that stands far from its registers is moved halfway toward them, so
+# that its input and output wires share the distance. Only the moved cells'
+# nets are routed again.
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+set block [ord::get_db_block]
+
+set far_distance 40.0
+
+# ------------------------------------------------------------------------------
+# Displaced leaf buffers
+# ------------------------------------------------------------------------------
+
+proc center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set moves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} continue
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+
+  set xs {}
+  set ys {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    lassign [center [[$iterm getInst] getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers < 4} continue
+
+  set sink_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set sink_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [center [$buffer getBBox]] buffer_x buffer_y
+  set distance [ord::dbu_to_microns [expr {abs($buffer_x - $sink_x) + abs($buffer_y - $sink_y)}]]
+  if {$distance < $far_distance} continue
+
+  set input_net [[$buffer findITerm A] getNet]
+  set source [driver_of $input_net]
+  if {$source eq "NULL"} {
+    utl::error FLW 80 "clock buffer [$buffer getName] has no driver on its input"
+  }
+  lassign [center [[$source getInst] getBBox]] source_x source_y
+  set target_x [expr {($source_x + $sink_x) / 2}]
+  set target_y [expr {($source_y + $sink_y) / 2}]
+  lappend moves [list $buffer $input_net $net $target_x $target_y]
+  utl::info FLW 81 [format "%s stands %.1f um from its %d registers" [$buffer getName] $distance $registers]
+}
+
+if {![llength $moves]} {
+  utl::info FLW 82 "no clock leaf buffer to move"
+  write_db $::env(RESULTS_DIR)/5_3_clock.odb
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Moves
+# ------------------------------------------------------------------------------
+
+source $::env(PLATFORM_DIR)/fastroute.tcl
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+remove_fillers
+set moved {}
+foreach move $moves {
+  lassign $move buffer input_net output_net target_x target_y
+  set width  [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  $buffer setLocation [expr {$target_x - $width / 2}] [expr {$target_y - $height / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend moved $buffer
+}
+
+# Every other cell keeps its place while the moved buffers are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  if {$inst in $moved || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+foreach move $moves {
+  lassign $move buffer input_net output_net
+  foreach net [list $input_net $output_net] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  lassign [center [$buffer getBBox]] x y
+  utl::info FLW 83 [format "%s moved to %.2f %.2f" [$buffer getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# The router stopped with DRT-1231 on the scan enable pins of registers far
+# from the moved buffers, one more in each attempt, where the old wires left
+# those pins no access point (xp-19). Every scan enable net is routed again.
+set scan_enable_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      odb::dbWire_destroy [$net getWire]
+      incr scan_enable_nets
+      break
+    }
+  }
+}
+utl::info FLW 87 "$scan_enable_nets scan enable nets unrouted"
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Reroute
+# ------------------------------------------------------------------------------
+
+# Should the router stop with DRT-1231 on another pin, that pin's net is
+# unrouted as well and the route is run again.
+set_thread_count $::env(NUM_CORES)
+proc route {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_clock_drc.rpt -droute_end_iter 30 -verbose 1
+}
+
+set route_log $::env(LOG_DIR)/5_3_clock_route.log
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {tee -file $route_log route} message]
+  if {!$failed} break
+
+  set stream [open $route_log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+  close $stream
+  if {$attempt == 4 || ![llength $pins]} {
+    utl::error FLW 84 "detailed routing failed on attempt $attempt: $message"
+  }
+  foreach {line pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 85 "pin $pin of a routing error is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    utl::info FLW 86 "[$net getName] unrouted for its pin $pin without access"
+  }
+}
+
+set stream [open $::env(REPORTS_DIR)/5_3_clock_drc.rpt]
+set violations [regexp -all {violation type} [read $stream]]
+close $stream
+if {$violations} {
+  utl::error FLW 88 "$violations routing violations after the clock ECO"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+write_db $::env(RESULTS_DIR)/5_3_clock.odb
