@@ -107,15 +107,29 @@ if {$mode eq "merged"} {
 # and 600 ps go to the top: on xp-17 the partition met its 550 ps with
 # 292 ps to spare, and flat timing on xp-17 and region-18 had the top's part
 # 44.7 ps over a 450 ps share.
+#
+# A device input has no station, and the region times it from a reference
+# register whose 5% derates put about 38 ps between its early and late
+# clock at the slow corner. The device input therefore gets 500 ps outside,
+# and may arrive 40 ps before the mean. Every output holds for 50 ps after
+# the mean, because the top's capture registers stand at the pins, and a
+# late tap with its derate beyond the common trunk needs 35 to 37 ps there
+# (flat timing of xp-19 and region-20).
 source /opt/signoff/sdc.tcl
 if {$mode eq "shift"} {
   set input_outside  4500
+  set device_outside 5000
   set credit_outside 6000
   set output_outside 7500
+  set device_lead    0
+  set output_hold    0
 } else {
   set input_outside  450
+  set device_outside 500
   set credit_outside 600
   set output_outside 750
+  set device_lead    -40
+  set output_hold    -50
 }
 
 set region_side [at_mean_arrival clk]
@@ -132,8 +146,8 @@ if {$mode eq "func_pair"} {
 set outer_rx [get_ports {outer_rx_valid outer_rx_vc* outer_rx_head outer_rx_tail outer_rx_data*}]
 set west_rx  [get_ports {west_rx_valid west_rx_vc* west_rx_head west_rx_tail west_rx_data*}]
 set east_rx  [get_ports {east_rx_valid east_rx_vc* east_rx_head east_rx_tail east_rx_data*}]
-set clk_rx   [get_ports {inner_rx_valid inner_rx_vc* inner_rx_head inner_rx_tail inner_rx_data*
-                         device_rx_valid device_rx_vc* device_rx_head device_rx_tail device_rx_data*}]
+set inner_rx  [get_ports {inner_rx_valid inner_rx_vc* inner_rx_head inner_rx_tail inner_rx_data*}]
+set device_rx [get_ports {device_rx_valid device_rx_vc* device_rx_head device_rx_tail device_rx_data*}]
 
 set_input_delay  {*}$outer_side  -max $input_outside  $outer_rx
 set_input_delay  {*}$outer_side  -min 0               $outer_rx
@@ -141,31 +155,34 @@ set_input_delay  {*}$west_side   -max $input_outside  $west_rx
 set_input_delay  {*}$west_side   -min 0               $west_rx
 set_input_delay  {*}$east_side   -max $input_outside  $east_rx
 set_input_delay  {*}$east_side   -min 0               $east_rx
-set_input_delay  {*}$region_side -max $input_outside  $clk_rx
-set_input_delay  {*}$region_side -min 0               $clk_rx
+set_input_delay  {*}$region_side -max $input_outside  $inner_rx
+set_input_delay  {*}$region_side -min 0               $inner_rx
+set_input_delay  {*}$region_side -max $device_outside $device_rx
+set_input_delay  {*}$region_side -min $device_lead    $device_rx
 
 # Credits returned on the write clock of each buffer
 set_output_delay {*}$outer_side  -max $output_outside [get_ports outer_rx_credit*]
-set_output_delay {*}$outer_side  -min 0               [get_ports outer_rx_credit*]
+set_output_delay {*}$outer_side  -min $output_hold    [get_ports outer_rx_credit*]
 set_output_delay {*}$west_side   -max $output_outside [get_ports west_rx_credit*]
-set_output_delay {*}$west_side   -min 0               [get_ports west_rx_credit*]
+set_output_delay {*}$west_side   -min $output_hold    [get_ports west_rx_credit*]
 set_output_delay {*}$east_side   -max $output_outside [get_ports east_rx_credit*]
-set_output_delay {*}$east_side   -min 0               [get_ports east_rx_credit*]
+set_output_delay {*}$east_side   -min $output_hold    [get_ports east_rx_credit*]
 set_output_delay {*}$region_side -max $output_outside [get_ports {inner_rx_credit* device_rx_credit*}]
-set_output_delay {*}$region_side -min 0               [get_ports {inner_rx_credit* device_rx_credit*}]
+set_output_delay {*}$region_side -min $output_hold    [get_ports {inner_rx_credit* device_rx_credit*}]
 
 # Flits out and credits in on the region clock
 set tx_out [get_ports {*_tx_valid *_tx_vc* *_tx_head *_tx_tail *_tx_data*}]
 set_output_delay {*}$region_side -max $output_outside $tx_out
-set_output_delay {*}$region_side -min 0               $tx_out
+set_output_delay {*}$region_side -min $output_hold    $tx_out
 set_input_delay  {*}$region_side -max $credit_outside [get_ports *_tx_credit*]
-set_input_delay  {*}$region_side -min 0               [get_ports *_tx_credit*]
+set_input_delay  {*}$region_side -min 0               [get_ports {outer_tx_credit* west_tx_credit* east_tx_credit* inner_tx_credit*}]
+set_input_delay  {*}$region_side -min $device_lead    [get_ports device_tx_credit*]
 
 # Controller commands and status
 set_input_delay  {*}$region_side -max $input_outside  [get_ports {ctrl_withhold ctrl_load ctrl_window_*}]
 set_input_delay  {*}$region_side -min 0               [get_ports {ctrl_withhold ctrl_load ctrl_window_*}]
 set_output_delay {*}$region_side -max $output_outside [get_ports {ctrl_drained ctrl_error_*}]
-set_output_delay {*}$region_side -min 0               [get_ports {ctrl_drained ctrl_error_*}]
+set_output_delay {*}$region_side -min $output_hold    [get_ports {ctrl_drained ctrl_error_*}]
 
 # Scan chains run on the clock of their flops: five on clk, then the outer,
 # west and east write clocks.

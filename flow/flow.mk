@@ -111,7 +111,8 @@ CROSSPOINT_SCAN_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/crosspoint/scan_stitch.tcl,$(CROSSPOINT_PLACE_HASH))
 CROSSPOINT_CTS_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/crosspoint/cts.mk \
-  $(PROJECT_ROOT)/flow/crosspoint/cts_pre.tcl $(PROJECT_ROOT)/flow/crosspoint/cts_post.tcl, \
+  $(PROJECT_ROOT)/flow/crosspoint/cts_pre.tcl $(PROJECT_ROOT)/flow/crosspoint/cts_post.tcl \
+  $(PROJECT_ROOT)/flow/crosspoint/clock_leaves.tcl, \
   $(CROSSPOINT_SCAN_HASH))
 CROSSPOINT_ROUTE_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/crosspoint/backend.mk $(wildcard $(PROJECT_ROOT)/flow/crosspoint/route*), \
@@ -119,7 +120,8 @@ CROSSPOINT_ROUTE_HASH := $(call content_hash, \
 CROSSPOINT_ECO_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/crosspoint/eco.tcl,$(CROSSPOINT_ROUTE_HASH))
 CROSSPOINT_FINAL_HASH := $(call content_hash, \
-  $(wildcard $(PROJECT_ROOT)/flow/crosspoint/final*),$(CROSSPOINT_ROUTE_HASH))
+  $(wildcard $(PROJECT_ROOT)/flow/crosspoint/final*) $(PROJECT_ROOT)/flow/crosspoint/clock_leaves.tcl, \
+  $(CROSSPOINT_ROUTE_HASH))
 CROSSPOINT_VIEWS_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/crosspoint/views.tcl,$(CROSSPOINT_FINAL_HASH))
 CROSSPOINT_TREE_VIEWS_HASH := $(call content_hash, \

@@ -365,15 +365,19 @@ foreach miss $misses {
 
 title "Partition port budgets in each placement (ps)"
 
-# Budgets of the partition, as its sign-off configuration gives them: inputs
-# arrive within 450 ps of the mean clock arrival at its registers (the
-# returned credits within 600 ps) and not before it, and outputs leave within
-# 250 ps. The clock uncertainty is charged
-# to the top's share, as in the budget table of the Physical Design Plan,
-# section 10. Required times at outputs already hold it.
+# Budgets of the partition, as its constraints give them: inputs arrive
+# within 450 ps of the mean clock arrival at its registers (device inputs
+# 500 ps, returned credits 600 ps) and not before it (device inputs and
+# device credits 40 ps before it), and outputs leave within 250 ps and hold
+# for 50 ps after it. The clock uncertainty is charged to the top's share,
+# as in the budget table of the Physical Design Plan, section 10. Required
+# times at outputs already hold it.
 set input_budget      450
 set credit_budget     600
 set output_budget     250
+set device_budget     500
+set device_hold_lead  40
+set output_hold_lag   50
 set setup_uncertainty 30
 set hold_uncertainty  8
 
@@ -505,12 +509,13 @@ foreach partition $partitions {
         set inside [get_pins -quiet -of_objects [get_nets $partition/$port] -filter "direction == $leaf_direction"]
         lassign [leaf_times $inside $clock] late early setup hold
         if {$direction eq "in"} {
-          set budget [expr {$group eq "tx_credit" ? $credit_budget : $input_budget}]
+          set budget [expr {$group eq "tx_credit" ? $credit_budget : $group eq "device_rx" ? $device_budget : $input_budget}]
+          set lead [expr {[string match "device_*" $port] ? $device_hold_lead : 0}]
           set pin_setup [expr {$setup ne "" ? $mean + $budget - $setup_uncertainty - $late : ""}]
-          set pin_hold  [expr {$hold  ne "" ? $early - ($mean + $hold_uncertainty) : ""}]
+          set pin_hold  [expr {$hold  ne "" ? $early - ($mean - $lead + $hold_uncertainty) : ""}]
         } else {
           set pin_setup [expr {$setup ne "" ? $setup - ($mean + $output_budget) : ""}]
-          set pin_hold  [expr {$hold  ne "" ? $mean - $hold : ""}]
+          set pin_hold  [expr {$hold  ne "" ? $mean + $output_hold_lag - $hold : ""}]
         }
         if {$pin_setup ne "" || $pin_hold ne ""} {
           incr judged

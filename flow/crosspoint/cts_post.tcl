@@ -48,6 +48,17 @@ dict for {key insts} $taps {
 }
 
 # ------------------------------------------------------------------------------
+# Far leaf buffers
+# ------------------------------------------------------------------------------
+
+# The tree builder left two leaf buffers of the register file's slot gates
+# about 60 um from their 14 registers, next to the gate, and their routed
+# leaf wires gave 77.7 ps of clock slew against 60 ps (xp-19). Such a buffer
+# is moved halfway toward its registers before legalization.
+source $::env(PROJECT_ROOT)/flow/crosspoint/clock_leaves.tcl
+place_leaf_moves [far_leaf_moves $block 40.0]
+
+# ------------------------------------------------------------------------------
 # One insertion delay
 # ------------------------------------------------------------------------------
 

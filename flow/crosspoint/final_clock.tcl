@@ -11,65 +11,8 @@
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 set block [ord::get_db_block]
 
-set far_distance 40.0
-
-# ------------------------------------------------------------------------------
-# Displaced leaf buffers
-# ------------------------------------------------------------------------------
-
-proc center {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-set moves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} continue
-  set buffer [$driver getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]]} continue
-
-  set xs {}
-  set ys {}
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $driver} continue
-    lassign [center [[$iterm getInst] getBBox]] x y
-    lappend xs $x
-    lappend ys $y
-    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      incr registers
-    }
-  }
-  if {$registers < 4} continue
-
-  set sink_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set sink_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  lassign [center [$buffer getBBox]] buffer_x buffer_y
-  set distance [ord::dbu_to_microns [expr {abs($buffer_x - $sink_x) + abs($buffer_y - $sink_y)}]]
-  if {$distance < $far_distance} continue
-
-  set input_net [[$buffer findITerm A] getNet]
-  set source [driver_of $input_net]
-  if {$source eq "NULL"} {
-    utl::error FLW 80 "clock buffer [$buffer getName] has no driver on its input"
-  }
-  lassign [center [[$source getInst] getBBox]] source_x source_y
-  set target_x [expr {($source_x + $sink_x) / 2}]
-  set target_y [expr {($source_y + $sink_y) / 2}]
-  lappend moves [list $buffer $input_net $net $target_x $target_y]
-  utl::info FLW 81 [format "%s stands %.1f um from its %d registers" [$buffer getName] $distance $registers]
-}
-
+source $::env(PROJECT_ROOT)/flow/crosspoint/clock_leaves.tcl
+set moves [far_leaf_moves $block 40.0]
 if {![llength $moves]} {
   utl::info FLW 82 "no clock leaf buffer to move"
   write_db $::env(RESULTS_DIR)/5_3_clock.odb
@@ -85,15 +28,7 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 remove_fillers
-set moved {}
-foreach move $moves {
-  lassign $move buffer input_net output_net target_x target_y
-  set width  [[$buffer getMaster] getWidth]
-  set height [[$buffer getMaster] getHeight]
-  $buffer setLocation [expr {$target_x - $width / 2}] [expr {$target_y - $height / 2}]
-  $buffer setPlacementStatus PLACED
-  lappend moved $buffer
-}
+set moved [place_leaf_moves $moves]
 
 # Every other cell keeps its place while the moved buffers are legalized.
 set locked {}
@@ -115,7 +50,7 @@ foreach move $moves {
       odb::dbWire_destroy $wire
     }
   }
-  lassign [center [$buffer getBBox]] x y
+  lassign [box_center [$buffer getBBox]] x y
   utl::info FLW 83 [format "%s moved to %.2f %.2f" [$buffer getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
