@@ -669,10 +669,14 @@ flit into its pointers, and on a same-clock buffer the flit is bypassed into
 its VC's slots with its route decoded in the same cycle. The placed
 crosspoint needs up to 480 ps for that, so inputs keep 550 ps inside. A
 returned credit (``tx_credit``) only counts up a credit counter and keeps
-400 ps inside. The crosspoint's port delays are therefore 450 ps on every
-flit and command input, 600 ps on every credit input and 750 ps on every
-output, at every port and in every placement. The paths that the top must
-close within the remainder are listed below.
+400 ps inside. A device input has no station, and the region times it
+from a reference register whose 5% derates put about 75 ps between its late
+and early clock at the slow corner, so the device input keeps 500 ps inside
+and gives the top 50 ps more. The crosspoint's port delays are therefore
+450 ps on every other flit and command input, 500 ps on the device input,
+600 ps on every credit input and 750 ps on every output, at every port and
+in every placement. The paths that the top must close within the remainder
+are listed below.
 
 ===============================  ========================================  ===========
 Top-side path                    Sum at 1.0 GHz (ps)                       Top share
@@ -684,14 +688,15 @@ column link into a spine         250 + top + station setup + 30            about
 station
 spine station into a partition   station clock-to-output + top + 550 + 30  up to 420
 edge station into a partition    station clock-to-output + top + 550 + 30  up to 420
-device port into a partition     350 + top + 550 + 30                      up to 70
+device port into a partition     350 + top + 500 + 30                      up to 120
 device port out of a partition   250 + top + 350 + 30                      up to 370
 credit into a partition          station clock-to-output + top + 400 + 30  up to 570
 ===============================  ========================================  ===========
 
-The device input is the tightest path. Its 70 ps cover the port buffer and
-the wire across the 10 um station band, and they leave no room for a
-repeater. The budgets hold in all four placements because every port has the
+The device input is the tightest path. Its 120 ps cover the 5% derate on
+the reference register's clock (about 38 ps at the slow corner), the port
+buffer and the wire across the 10 um station band, and they leave no room
+for a repeater. The budgets hold in all four placements because every port has the
 same budget whatever its placement. The row ports' two cases, a neighbor
 clock at the region edge and ``clk`` within a pair, are timed by the
 crosspoint's ``func`` and ``func_pair`` modes.
@@ -830,8 +835,14 @@ top's own registers of the same clock.
 The port groups are listed below with their clocks in each placement and
 their split. Outside is the top's share and inside the partition's, in ps
 at 1.0 GHz. The top's share carries the 30 ps setup uncertainty. For hold,
-an input must arrive no earlier than 8 ps after the mean clock arrival, and
-the top must not need an output to hold past the mean clock arrival.
+an input must arrive no earlier than 8 ps after the mean clock arrival
+(device inputs and device credits 32 ps before it), and the top must not
+need an output to hold past 50 ps after the mean clock arrival. The
+partition's outputs change no earlier than that, because the top's station
+registers stand at the pins, and a late tap with its derate beyond the
+common trunk needed 35 to 37 ps there (flat timing of xp-19 and region-20).
+The device inputs may arrive 40 ps early, because only the port buffer
+follows the early-derated reference there.
 
 ===============  ======  =========  ==================================  ================  ==============================
 Ports            Pins    Direction  Clock                               Outside / inside  Top side
@@ -850,7 +861,7 @@ east_rx          132,    in         ``clk_east``: ``clk`` in the west   450 / 55
 east_credit      2       out        as east_rx                          750 / 250         as west_rx
 inner_rx         133     in         ``clk``                             450 / 550         spine station
 inner_credit     2       out        ``clk``                             750 / 250         spine station
-device_rx        133     in         ``clk``                             450 / 550         device pin, 350 ps outside the
+device_rx        133     in         ``clk``                             500 / 500         device pin, 350 ps outside the
                                                                                           region
 device_credit    2       out        ``clk``                             750 / 250         device pin
 tx               660     out        ``clk``                             750 / 250         outbound edge station, spine
@@ -876,7 +887,7 @@ the routed region of run region-13 with four copies of the routed crosspoint
 of run xp-16 and the sign-off parasitics of both levels (``make
 flat-timing``, ``scripts/flat_timing.tcl``). A margin is what the top leaves
 of its share. For an input it is the budget line (mean arrival plus 450 ps,
-less the uncertainty) less the latest arrival at the first cells inside, and
+500 ps for the device input, less the uncertainty) less the latest arrival at the first cells inside, and
 for an output the top's required time at the driver less the mean arrival
 and 250 ps. A hold margin is measured against the rules of section 14.1. The
 tables in this section are generated from the flat timing reports by
