@@ -2,12 +2,11 @@
 # final_clock.tcl  Clock leaf buffer moves on the routed crosspoint
 # ==============================================================================
 
-# The tree builder left two leaf buffers of the register file's slot gates
-# about 60 um from their 14 registers, next to the gate (xp-19). Their leaf
-# wires gave 77.7 ps of slew at the typical corner, against 60 ps. Each leaf
-# buffer that stands far from its registers is moved halfway toward them, so
-# that its input and output wires share the distance. Only the moved cells'
-# nets are routed again.
+# The tree stage moves far leaf buffers before routing, so this stage
+# normally finds none and only writes the database. A leaf buffer that still
+# stands far from its registers is moved halfway toward them, and the nets
+# around it are routed again. The router redoes nearly the whole block then
+# (83 minutes on eight threads for xp-19).
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 set block [ord::get_db_block]
 
@@ -54,21 +53,27 @@ foreach move $moves {
   utl::info FLW 83 [format "%s moved to %.2f %.2f" [$buffer getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# The router stopped with DRT-1231 on the scan enable pins of registers far
-# from the moved buffers, one more in each attempt, where the old wires left
-# those pins no access point (xp-19). Every scan enable net is routed again.
-set scan_enable_nets 0
+# On xp-19 the router stopped with DRT-1231 on the scan enable pins of
+# registers far from the moved buffers, one more in each attempt, and with
+# every scan enable net unrouted it stopped 83 minutes in with DRT-0206 on
+# the old wire of clk_west, whose root rule is wider. Every scan enable net
+# and every clock net is routed again.
+set unrouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+  if {[$net getWire] eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+  set reroute [expr {[$net getSigType] eq "CLOCK"}]
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      odb::dbWire_destroy [$net getWire]
-      incr scan_enable_nets
+      set reroute 1
       break
     }
   }
+  if {$reroute} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
 }
-utl::info FLW 87 "$scan_enable_nets scan enable nets unrouted"
+utl::info FLW 87 "$unrouted scan enable and clock nets unrouted"
 global_route -end_incremental
 
 # ------------------------------------------------------------------------------
