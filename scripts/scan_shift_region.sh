@@ -14,8 +14,7 @@ crosspoint_database=$3
 crosspoint_chains=$4
 work=$5
 edit=${6:-}
-root=$(cd "$(dirname "$0")/.." && pwd)
-models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+. "$(dirname "$0")/scan_shift_common.sh"
 
 # Chains 0 to 31 are the crosspoints' own eight each, in the order nw, ne,
 # sw, se, and 32 to 37 the top's.
@@ -27,23 +26,7 @@ lengths="$lengths$(awk '{printf " +length%s=%s", $1, $2}' "$region_chains")"
 # The region netlist instantiates the crosspoint by name, and the
 # crosspoint's own netlist supplies the module.
 mkdir -p "$work"
-SCAN_DATABASE=$region_database SCAN_EDIT=$edit SCAN_NETLIST=$work/region.v \
-  openroad -threads 1 -no_splash -exit "$root/scripts/scan_netlist.tcl" > "$work/region_netlist.log" 2>&1 \
-  || { cat "$work/region_netlist.log"; exit 1; }
-SCAN_DATABASE=$crosspoint_database SCAN_EDIT= SCAN_NETLIST=$work/crosspoint.v \
-  openroad -threads 1 -no_splash -exit "$root/scripts/scan_netlist.tcl" > "$work/crosspoint_netlist.log" 2>&1 \
-  || { cat "$work/crosspoint_netlist.log"; exit 1; }
+write_netlist region "$region_database" "$edit"
+write_netlist crosspoint "$crosspoint_database" ""
 
-# The kit ships models for its RVT cells only. The other flavors share their
-# function, so the copies in the work folder are mapped onto them.
-sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' "$work/region.v" > "$work/region_rvt.v"
-sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' "$work/crosspoint.v" > "$work/crosspoint_rvt.v"
-
-# Compile and shift
-iverilog -g2012 -o "$work/scan_shift" -s scan_shift_region_tb \
-  "$root/scripts/scan_shift_region_tb.sv" "$work/region_rvt.v" "$work/crosspoint_rvt.v" \
-  "$root/macros/fakeregfile_64x64.sv" "$models"/asap7sc7p5t_*.v 2> "$work/compile.log" \
-  || { cat "$work/compile.log"; exit 1; }
-
-vvp -n "$work/scan_shift" $lengths | tee "$work/simulation.log"
-grep -q '^PASS scan shift' "$work/simulation.log"
+shift_chains scan_shift_region_tb "$lengths" "$work/region_rvt.v" "$work/crosspoint_rvt.v"
