@@ -1,12 +1,14 @@
 # ==============================================================================
-# final_hold.tcl  Hold ECO by threshold-voltage swap on the routed crosspoint
+# final_hold.tcl  Setup and hold ECO by threshold-voltage swap
 # ==============================================================================
 
-# The router's wires change a few hold paths by a picosecond or two after the
-# last repair (xp-19 missed by 0.9 ps on one register file input at the fast
-# corner). Each remaining miss is mended by swapping a cell of its path to a
-# slower threshold voltage of the same footprint, so no wire has to move.
-# A swap stays only where the slow corner keeps its setup margin.
+# The router's wires change a few paths by a few picoseconds after the last
+# repair. Xp-19 lost 11.7 ps of setup from global route to sign-off and
+# missed hold by 0.9 ps on one register file input at the fast corner. Each
+# remaining miss is mended by swapping cells of its path to another
+# threshold voltage of the same footprint, so no wire has to move: faster
+# for setup, as long as the fast corner keeps its hold margin, and slower
+# for hold, as long as the slow corner keeps its setup margin.
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 define_corners slow fast
 foreach corner {slow fast} {
@@ -34,8 +36,9 @@ read_sdc $::env(CROSSPOINT_SDC)
 
 set hold_margin  2.0
 set setup_margin 10.0
+set setup_target 10.0
 
-# Same cell one threshold voltage slower, empty at the slowest
+# Same cell one threshold voltage slower or faster, empty past the last
 proc slower_master {name} {
   foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
     if {[string match *$from $name]} {
@@ -43,6 +46,34 @@ proc slower_master {name} {
     }
   }
   return ""
+}
+
+proc faster_master {name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+# Worst hold slack of the paths through a cell's data pins, in ps
+proc hold_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "is_clock == 0"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc read_parasitics {} {
+  global spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
 
 # Worst setup slack of the paths through a cell's data pins, in ps
@@ -62,6 +93,7 @@ proc setup_slack {cell} {
 proc data_cells {path} {
   set cells {}
   foreach pin [$path pins] {
+    if {[$pin is_top_level_port]} continue
     set cell [get_cells -quiet -of_objects $pin]
     if {$cell eq ""} break
     if {[get_full_name $pin] in [lmap clock [get_pins -of_objects $cell -filter "is_clock == 1"] {get_full_name $clock}]} break
@@ -71,6 +103,62 @@ proc data_cells {path} {
   }
   return $cells
 }
+
+# ------------------------------------------------------------------------------
+# Setup
+# ------------------------------------------------------------------------------
+
+# Slack read right after replace_cell can be far off until the parasitics
+# are read again (one session on xp-19 read -897.7 ps where a new session
+# read +8.8 ps). Setup swaps are therefore made in rounds: every cell of each
+# path under the target goes one threshold voltage faster, the parasitics
+# are read again, and a swap that takes its cell under the hold margin at
+# the fast corner, and lower than before, is undone.
+set setup_swaps 0
+for {set round 0} {$round < 6} {incr round} {
+  set batch {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_target -group_path_count 500] {
+    foreach cell [data_cells [$path_end path]] {
+      set name [get_full_name $cell]
+      set master [get_property [get_lib_cells -of_objects $cell] name]
+      set target [faster_master $master]
+      if {$target eq "" || [dict exists $batch $name] || ![llength [get_lib_cells -quiet */$target]]} continue
+      dict set batch $name [list $cell $master $target]
+    }
+  }
+  if {![dict size $batch]} break
+
+  # Slack queries free the paths found above, so they come after the search.
+  dict for {name entry} $batch {
+    dict lappend batch $name [hold_slack [lindex $entry 0]]
+  }
+
+  dict for {name entry} $batch {
+    lassign $entry cell master target
+    replace_cell $cell $target
+  }
+  read_parasitics
+  set undone 0
+  dict for {name entry} $batch {
+    lassign $entry cell master target before
+    set after [hold_slack $cell]
+    if {$after < $hold_margin && $after < $before} {
+      replace_cell $cell $master
+      incr undone
+    }
+  }
+  if {$undone} {
+    read_parasitics
+  }
+  incr setup_swaps [expr {[dict size $batch] - $undone}]
+  utl::info FLW 72 "setup round $round: [dict size $batch] swaps to a faster threshold voltage, $undone undone for hold"
+  if {$undone == [dict size $batch]} break
+}
+utl::info FLW 73 "$setup_swaps threshold-voltage swaps for setup"
+
+# ------------------------------------------------------------------------------
+# Hold
+# ------------------------------------------------------------------------------
 
 # Timing paths go stale with each swap, so the misses are found again after
 # every trial.
@@ -111,9 +199,7 @@ for {set trial 0} {$trial < 200} {incr trial} {
 # Parasitics are read again for the summary: after the trial swaps, one
 # session on xp-19 read a worst setup slack of -897.7 ps, where a new session
 # on the written database read +8.8 ps.
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+read_parasitics
 set left 0
 foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 1000] {
   if {![[$path_end pin] is_top_level_port]} {
