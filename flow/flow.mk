@@ -244,8 +244,9 @@ $(STAMPS)/crosspoint-eco.$(CROSSPOINT_ECO_HASH): $(STAMPS)/crosspoint-route.$(CR
 	rm -f $(STAMPS)/crosspoint-eco.*
 	touch $@
 
-# The clock ECO moves far leaf buffers and routes their nets again. The hold
-# ECO then swaps threshold voltages and leaves the wires alone. The final
+# The clock ECO moves far leaf buffers and routes their nets again, where
+# the tree stage left any. The setup and hold ECO then swaps threshold
+# voltages and leaves the wires alone. The final
 # report's drop analysis of VSS stops at the bottom row's rail, which the
 # grid leaves unconnected on both sides of the inner pair (xp-16). Only VDD
 # is analysed there, and sign-off's grid and drop checks judge both.
