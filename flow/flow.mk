@@ -89,7 +89,7 @@ REGION_PARTITION_VIEWS = $(FLOW_BUILD)/region/partition
 # A stage reruns when the content of its inputs or of the stage before it
 # changes. File dates are ignored, so a touched or checked-out file with the
 # same content reruns nothing.
-content_hash = $(firstword $(shell (echo '$(2)'; cat $(1)) | sha1sum))
+content_hash = $(firstword $(shell (echo '$(2)'; cat /dev/null $(1)) | sha1sum))
 
 STAMPS = $(FLOW_BUILD)/stamps
 
@@ -137,16 +137,21 @@ REGION_ASSUMED_INSERTION ?= 300 180
 ifneq ($(wildcard $(STAMPS)/crosspoint-views.$(CROSSPOINT_VIEWS_HASH)),)
 REGION_PARTITION       = $(CROSSPOINT_VIEWS)
 REGION_PARTITION_STAMP = $(STAMPS)/crosspoint-views.$(CROSSPOINT_VIEWS_HASH)
-REGION_PARTITION_HASH  = $(CROSSPOINT_VIEWS_HASH)
 else ifneq ($(wildcard $(STAMPS)/crosspoint-tree-views.$(CROSSPOINT_TREE_VIEWS_HASH)),)
 REGION_PARTITION       = $(CROSSPOINT_TREE_VIEWS)
 REGION_PARTITION_STAMP = $(STAMPS)/crosspoint-tree-views.$(CROSSPOINT_TREE_VIEWS_HASH)
-REGION_PARTITION_HASH  = $(CROSSPOINT_TREE_VIEWS_HASH)
 else
 REGION_PARTITION       = $(CROSSPOINT_ABSTRACT)
 REGION_PARTITION_STAMP = $(STAMPS)/crosspoint-abstract.$(CROSSPOINT_ABSTRACT_HASH)
-REGION_PARTITION_HASH  = $(CROSSPOINT_ABSTRACT_HASH)
 endif
+
+# The region's stages follow the content of the partition's views, so that
+# a change to the crosspoint's flow that leaves its views alone rebuilds no
+# region stage. Views that are not yet written hash to the stamp's name, and
+# the region is built in a make of its own once they are.
+REGION_PARTITION_HASH := $(call content_hash, \
+  $(sort $(wildcard $(REGION_PARTITION)/*.lef $(REGION_PARTITION)/*.lib $(REGION_PARTITION)/*.insertion)), \
+  $(if $(wildcard $(REGION_PARTITION_STAMP)),,$(REGION_PARTITION_STAMP)))
 
 REGION_SYNTH_HASH := $(call content_hash, \
   $(REGION_SOURCES) $(PROJECT_ROOT)/constraints/region.sdc \
