@@ -257,6 +257,7 @@ $(STAMPS)/crosspoint-eco.$(CROSSPOINT_ECO_HASH): $(STAMPS)/crosspoint-route.$(CR
 # is analysed there, and sign-off's grid and drop checks judge both.
 $(STAMPS)/crosspoint-final.$(CROSSPOINT_FINAL_HASH): $(STAMPS)/crosspoint-route.$(CROSSPOINT_ROUTE_HASH)
 	$(ORFS_CROSSPOINT_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/crosspoint/final_clock.tcl RUN_LOG_NAME_STEM=5_3_clock
+	$(ORFS_CROSSPOINT_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/crosspoint/final_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(ORFS_CROSSPOINT_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/crosspoint/final_hold.tcl RUN_LOG_NAME_STEM=5_4_hold
 	$(ORFS_CROSSPOINT_BACKEND) GND_NETS_VOLTAGES= do-finish
 	$(ORFS_CROSSPOINT_BACKEND) do-gds

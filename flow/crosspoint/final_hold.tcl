@@ -18,11 +18,8 @@ foreach corner {slow fast} {
 }
 read_db $::env(RESULTS_DIR)/5_3_clock.odb
 
-# Parasitics as sign-off extracts them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Parasitics as sign-off extracts them, from a session of their own
 set spef $::env(RESULTS_DIR)/5_4_hold.spef
-write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
@@ -166,7 +163,6 @@ proc next_candidate {} {
   global hold_margin tried
   foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 1000] {
     set end_pin [$path_end pin]
-    if {[$end_pin is_top_level_port]} continue
     foreach cell [data_cells [$path_end path]] {
       set target [slower_master [get_property [get_lib_cells -of_objects $cell] name]]
       if {$target ne "" && ![dict exists $tried [get_full_name $cell],$target]} {
@@ -202,11 +198,9 @@ for {set trial 0} {$trial < 200} {incr trial} {
 read_parasitics
 set left 0
 foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 1000] {
-  if {![[$path_end pin] is_top_level_port]} {
-    incr left
-  }
+  incr left
 }
-utl::info FLW 71 "$swaps threshold-voltage swaps, $left register or macro endpoints miss hold at the fast corner"
+utl::info FLW 71 "$swaps threshold-voltage swaps, $left endpoints miss hold at the fast corner"
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
