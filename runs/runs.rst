@@ -87,6 +87,17 @@ region-20  region        placement    +135.5      0.0        -35.0       n/a    
 region-20  region        tree         +0.5        n/a        +4.6        n/a        n/a    n/a
 region-20  region        global rt.   +1.1        n/a        +5.0        0          n/a    n/a
 region-20  region        detail rt.   n/a         n/a        n/a         0          0      n/a
+xp-19c     crosspoint    clock ECO    n/a         n/a        n/a         n/a        4      n/a
+region-21  region        tree         +0.5        n/a        +8.4        n/a        n/a    n/a
+xp-20      crosspoint    placement    -10.8       -0.159     -9.8        n/a        n/a    5,360
+xp-20      crosspoint    tree         -19.1       -0.083     -0.5        n/a        n/a    n/a
+xp-20      crosspoint    global rt.   +9.3        0.0        +4.5        0          n/a    n/a
+xp-20      crosspoint    detail rt.   n/a         n/a        n/a         0          0      n/a
+xp-20      crosspoint    final ECO    +10.2       n/a        +0.1        n/a        n/a    n/a
+xp-20      crosspoint    sign-off     +10.0       0.0        -0.2        0          9,691  6,063
+xp-20f     crosspoint    final ECO    +10.2       n/a        +4.6        n/a        n/a    n/a
+region-22  region        tree         +1.0        n/a        +8.3        n/a        n/a    n/a
+region-22  region        global rt.   +0.6        n/a        +10.0       0          n/a    n/a
 =========  ============  ===========  ==========  =========  ==========  =========  =====  ===========
 
 From xp-15 on, the crosspoint's inner link pins stand every third track
@@ -120,6 +131,31 @@ iteration in 114 minutes beside other work, and region-20's at its 22nd
 in 76 minutes. Region-20 put in 1,699 hold buffers at the tree
 stage and 180 at global route. The tree and global-route rows are the
 repair's own last lines.
+
+Xp-19c is the clock leaf ECO on xp-19's routed database (two far leaf
+buffers moved, their nets and the scan enable nets unrouted). Its detailed
+routing redid nearly the whole block and stopped after 83 minutes, at the
+end of its fourth iteration with 4 violations, on DRT-0206 (a broken old
+wire of ``clk_west``), so it wrote no database. Region-21 was built on
+xp-19's views with hold repaired to 10 ps, and was stopped during detailed
+routing once xp-19c had failed, with 2,132 hold buffers at the tree stage
+(1,699 with 5 ps in region-20). Xp-20 is the crosspoint with the device
+input split 500/500 with a 40 ps lead, every output held 50 ps after the
+mean, and far leaf buffers moved at the tree stage. It was built from an
+empty build folder, on four threads up to global routing and on eight from
+there, from commits whose stage inputs equal those of ``07cdac7``. Its
+detailed routing reached zero violations at its 11th iteration in 129
+minutes. The final ECO row is the threshold-voltage stage's own report on
+extracted parasitics after 13 swaps for setup and none for hold. Xp-20's
+final stage lost the router's patch rectangles, so its sign-off DRC count
+is the deck's markers from that loss. Xp-20f is xp-20's final stage run
+again on a copy of its routed build, with extraction in a session of its
+own and output ports in the hold swaps. Region-22 is the region built on
+xp-20's views, beside xp-20's sign-off run, at a lower priority on six
+threads. It put in 1,351 hold buffers at the tree stage and 370 at global
+route (1,699 and 180 in region-20, with 5 ps of margin), since the
+partition's outputs now hold 50 ps past the mean. Its detailed routing was
+still running when these records were written.
 
 The stub run placed a partition of the same ports and register files with
 placeholder logic, to bring the flow up before the RTL was complete. xp-1 and

@@ -238,3 +238,148 @@ at the fast one, against 285 and 165 ps within 10 ps. The top's own ``clk``
 registers are 5.9 ps before the partitions' at the slow corner and 2.5 ps
 after them at the fast one, and each neighbor clock's stations are within
 4.5 ps of the partition registers on that clock at both corners.
+
+
+Clock Leaf Slew and the Second Budget Split (xp-19c, xp-20)
+===========================================================
+
+Far Leaf Buffers
+----------------
+
+The clock slew miss of xp-19 lay on the leaf nets of two VC slot clock
+gates in ``g_buffer[1]``. The tree builder had placed both leaf buffers
+next to the gate, 61.4 and 61.9 um (Manhattan) from the middle of their 14
+registers, and the routed leaf wire built the slew up from 17.7 ps at the
+BUFx12 to 77.7 ps at the far registers. The buffers already stood there in
+the tree database, so the cause lay in the tree stage and not in routing.
+
+A routed-database ECO (run xp-19c, ``flow/crosspoint/final_clock.tcl``)
+moved the two buffers halfway toward their registers, legalised them with
+every other cell locked, and routed their nets again. The detailed router
+then redid nearly the whole block. It stopped twice at the end of its first
+iteration with DRT-1231 on scan enable pins far from the moved buffers::
+
+    [ERROR DRT-1231] Pin g_buffer\[4\].u_buffer.u_read.g_vc\[1\].u_slots.g_slot\[0\].stored\[9\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin g_buffer\[0\].u_buffer.u_read.switch_head$_SDFF_PN0_/SE does not have access point
+
+With every scan enable net unrouted as well, it ran four iterations
+(4,304, 1,140, 939 and 4 violations) and stopped after 83 minutes on eight
+threads with a broken old wire of the clock input net::
+
+    Error: clk_west 1 pin not visited #guides = 12
+    [ERROR DRT-0206] checkConnectivity error.
+
+The stage now unroutes every clock net as well, which has not been run on a
+database with far buffers since. The tree stage (``cts_post.tcl``) instead
+moves every leaf buffer that stands more than 40 um from the middle of at
+least four registers halfway toward them before legalisation, so that the
+routed-database stage normally finds none. In xp-20 it moved six such
+buffers (40.9 to 47.1 um away), and after global routing the farthest leaf
+buffer of four or more registers stood 27.1 um from them.
+
+Budget Split
+------------
+
+The second split of the crosspoint's ports follows the trace of flat
+timing on xp-19 and region-20 (flat timing record, section "Trace of the
+Budget Misses on xp-19 and region-20"). The device input gets 500 ps
+outside and may arrive 40 ps before the mean clock arrival, as may the
+device credit input, and every output holds for 50 ps after the mean. The
+crosspoint's placement and tree stages then read as follows, against xp-19.
+
+===========================  ==================  ==================
+Figure                       xp-19               xp-20
+===========================  ==================  ==================
+placement setup WNS          -26.1 ps            -10.8 ps
+placement hold WNS (slow)    +17.6 ps            -9.8 ps
+tree setup / hold            +12.7 / +1.3 ps     -19.1 / -0.5 ps
+hold buffers at the tree     1,320               1,297
+global route setup / hold    +20.3 / +10.0 ps    +9.3 / +4.5 ps
+hold buffers at global rt.   86                  252
+===========================  ==================  ==================
+
+The partition pays for the split with about 11 ps of setup at global route
+and with the hold buffers on its outputs and device inputs. To keep
+sign-off's setup, which lost 11.7 ps from global route in xp-19, the final
+stage's threshold-voltage ECO now also swaps the cells of every path under
+10 ps of setup to a faster threshold voltage, in rounds, undoing a swap
+that takes its cell under the hold margin at the fast corner. Run on
+xp-19's routed database with a target of 15 ps, it made 17 swaps in one
+round and took the worst setup slack from +8.8 to +17.6 ps, and the hold
+pass then made its two swaps and left +5.0 ps, as read in the same session
+after the parasitics were read again.
+
+Whole Sign-off Run of xp-20
+---------------------------
+
+Xp-20 reached zero routing violations at its 11th iteration in 129 minutes
+on eight threads. Its final stage found no far leaf buffer, made 13 setup
+swaps (worst setup +10.2 ps) and no hold swap, and its own report left hold
+at +0.1 ps. The whole ``signoff run --record`` took 63 minutes on
+twelve jobs. Its verdict line was::
+
+    SIGNOFF FAIL crosspoint (not signed off): 24 passed; failed: routing, drc, lvs, slack;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clock slew now passes at every mode (41.3 ps at worst), and so does
+every other clock item, although the port register skew of ``clk`` rose
+from 32.6 to 43.7 ps against 50 ps. Two causes lie under the misses. The first is one output port::
+
+    fail output_hold/func_pair/FF: -0.000234 ns (at least 0), g_output[4].u_output.tx_data[41]$_DFF_P_/QN
+      to device_tx_data[41]; 1 of 681 endpoints miss
+
+Every output must now hold for 50 ps after the mean clock arrival, and the
+final stage's hold swaps still left port endpoints to the flow's repair.
+The second is the final database itself::
+
+    fail gds/wires: 9 wires, vias or pins of the database are missing from the GDS: on M2 at 13.116 21.483 um, ...
+    fail rule/V1.M2.EN.2: 8589 of 'enclosure of V1 by M2 on one side : 5nm' ...
+    fail rules/Corner_Spacing/M3: 3293 in .../routing/violations.txt ...
+
+The routed DEF of xp-19 carries 66,322 patch rectangles in its nets, and
+xp-20's final DEF none. The DEF of a copy of xp-19's build that had been
+through the hold swap stage has none either, so the stage lost them. It
+extracted the parasitics in the session whose database it wrote, and the
+extraction rewrites the wires' encoding without the router's patches. The
+patches carry the M2 end caps and the corner fills, so the enclosure,
+corner spacing and GDS shape items fail without them.
+
+The final stage now extracts in a session of its own that writes no
+database (``final_extract.tcl``), and the hold swaps take output ports as
+well. Run again on a copy of xp-20's routed build (xp-20f), it made the
+same 13 setup swaps and one hold swap (``output831`` from LVT to RVT, on
+``device_tx_data[41]``), and left setup at +10.2 ps and hold at +4.6 ps. Its
+final DEF has 67,727 patch rectangles. ``signoff run --only
+lvs,slack,electrical,clocks,routing`` on xp-20f gave the lines below; its
+clocks check had not ended when this record was written::
+
+    PASS  lvs          7 of 7 items passed, 110 s
+    PASS  electrical   19 of 19 items passed, 419 s
+    PASS  slack        63 of 63 items passed, 420 s
+    PASS  routing      6 of 6 items passed, 544 s
+
+and ``signoff run --only drc`` gave::
+
+    PASS  drc          3 of 3 items passed, 747 s
+
+A whole run of xp-20f has not been made.
+
+===========================  ==================  ==================
+Figure                       xp-19               xp-20
+===========================  ==================  ==================
+setup slack (ns)             +0.0086             +0.0100
+hold slack (ns)              -0.0009             -0.0002 (port)
+clock slew over 60 ps (TT)   14 pins, 77.7 ps    0 pins
+port register skew (ps)      32.6                43.7
+static drop VDD / VSS        0.59% / 0.52%       0.75% / 0.52%
+router's checker markers     0                   22,940 (patches lost)
+power at the workload (mW)   93.1                93.6
+mutants                      90.0%               93.3%
+gate-level runs passing      22 of 22            24 of 24
+===========================  ==================  ==================
+
+``make check-scan`` passed on xp-20 (and failed on its broken case), and
+the crosspoint's clock report put the mean register arrival at 286.3 to
+291.3 ps at the slow corner and 166.4 to 169.6 ps at the fast one, within
+10 ps of 285 and 165 ps. The region's own checks and flat timing need the
+region built on xp-20 and were not run.

@@ -15,53 +15,59 @@ afterwards.
 
 The design is built at two levels: the `crosspoint` partition (one netlist,
 placed four times, 10 SRAMs each) and the `router_region` top. It is **not
-signed off**. Both levels were built from an empty build folder, routed and
-streamed to GDS at 1.0 GHz, and the whole `signoff run` was made on runs
-xp-19 and region-20 at commit `1d06916`. The crosspoint fails two checks
-(SIGNOFF FAIL, 25 checks pass): one hold path misses by 0.9 ps and the
-clock slew of one leaf is 77.7 ps against 60 ps at the typical corner. The
-region passes every check but its levels check, which waits for a passing
-crosspoint run (27 checks pass; its two static drop rows in
-`signoff/pending` were removed after the run, since the drop now meets 2%).
-Every miss is listed with its figure in `signoff/pending` and under "Open
-items" below. The routed crosspoint of run xp-19 is pictured in
-`doc/images/crosspoint_route.png`, and the region's clock tree in
-`doc/images/region_clock_tree.png`.
+signed off**. The crosspoint was built again as run xp-20 with its port
+budgets split a second time (the device input 500 ps outside with a 40 ps
+lead, every output held 50 ps after the mean clock arrival), far clock leaf
+buffers moved at the tree stage, and a final stage that swaps threshold
+voltages for setup and hold. Its whole run (SIGNOFF FAIL, 24 checks pass) cleared the
+clock slew and the former hold path, and failed on one output port's hold
+(-0.23 ps) and on the final stage, whose extraction had dropped the
+router's patch shapes (routing, drc and lvs). With the final stage mended
+and run again on a copy of the routed build (xp-20f), slack, lvs, routing,
+electrical and drc passed under `signoff run --only`, but no whole run of
+it has been made. The region has not been built on
+xp-20 yet, so its last whole run is region-20, on xp-19, and its levels
+check stays open. Every miss is listed with its figure in `signoff/pending`
+and under "Open items" below. The routed crosspoint of run xp-20 is
+pictured in `doc/images/crosspoint_route.png`, and the region's clock tree
+in `doc/images/region_clock_tree.png`.
 
 ## Targets and measured results
 
 The table gives each target of the specification against the figure
 measured, with the run that gave it. Sign-off figures are the worst over
 every mode and corner of the whole run, with extracted parasitics, 5%
-derates and the locked uncertainty. Both levels were built from an empty
-build folder and signed off at commit `1d06916` (runs xp-19 and region-20);
-records are in `runs/signoff_closure.rst`.
+derates and the locked uncertainty. The crosspoint's figures come from the
+whole run of xp-20, built from an empty build folder, at commit `07cdac7`,
+and from the checks run again on xp-20f, whose final stage differs
+(commit `4b2a17d`). The region's figures come from region-20, built on
+xp-19 at commit `1d06916`. Records are in `runs/signoff_closure.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Port throughput | 128 Gb/s per direction | 128 Gb/s on the lowest of 12 ports | `test=workload`, xp-19 sign-off |
-| Row latency from E0 | at most 8 cycles | 8 | `test=row_latency`, xp-19 sign-off |
-| Column latency from E0 | at most 9 cycles | 9 | `test=column_latency`, xp-19 sign-off |
-| Crosspoint cells | about 23,000 (`NUM_VCS` 2 to 4) | 33,239 synthesised, 30,444 logic cells, at `NUM_VCS` = 2 | xp-19 sign-off |
+| Port throughput | 128 Gb/s per direction | 128 Gb/s on the lowest of 12 ports | `test=workload`, xp-20 sign-off |
+| Row latency from E0 | at most 8 cycles | 8 | `test=row_latency`, xp-20 sign-off |
+| Column latency from E0 | at most 9 cycles | 9 | `test=column_latency`, xp-20 sign-off |
+| Crosspoint cells | about 23,000 (`NUM_VCS` 2 to 4) | 33,239 synthesised, 30,444 logic cells, at `NUM_VCS` = 2 | xp-20 sign-off |
 | Top's own cells | about 14,000 | 7,141 synthesised, 6,948 logic cells | region-20 sign-off |
-| Crosspoint setup and hold | >= 0 in every mode | setup +8.6 ps (SS); hold -0.9 ps (FF) on one register file input, +5.0 ps after the hold ECO stage on the same database (not yet in a whole run) | xp-19 sign-off; `signoff run --only slack,clocks` after `make crosspoint-final` on a copy of xp-19 |
+| Crosspoint setup and hold | >= 0 in every mode | setup +10.0 ps (SS); hold -0.2 ps (FF, func_pair) at the output port `device_tx_data[41]`; xp-20f: all 63 slack items pass, hold +4.6 ps in the final stage's own report | xp-20 sign-off; `signoff run --only` on xp-20f |
 | Region setup and hold | >= 0 in every mode | setup +76.1 ps (SS), hold +1.2 ps (FF) | region-20 sign-off |
-| Crosspoint clock insertion | 285 ps slow, 165 ps fast, within 10 ps | 286.6 to 291.2 ps slow, 167.1 to 169.5 ps fast | xp-19, `make check-clocks` |
-| Port register skew | at most 50 ps | crosspoint 32.6 ps, region 16.9 ps | xp-19, region-20 sign-off |
-| Detailed routing | no violation | crosspoint 0 (12th iteration), region 0 (22nd iteration) | xp-19, region-20 |
-| LVS (traced metal) | no short or open | 0 at both levels | xp-19, region-20 sign-off |
-| DRC (flow deck) | no marker beyond a stock block's | 0 at both levels | xp-19, region-20 sign-off |
-| Slew and capacitance | Liberty's limits; clock pins 60 ps at the typical corner | no data pin over at either level; crosspoint clock pins 77.7 ps at 14 pins of one leaf (open), region 21.7 ps | xp-19, region-20 sign-off |
-| Static IR drop | 1% partition, 2% top | crosspoint 0.59% VDD, 0.52% VSS; region 1.41% VDD, 1.61% VSS (bumps 50 um apart per rail, as pads on the straps) | xp-19, region-20 sign-off |
-| Partition utilization | 48% | 46.6% placed | xp-19 |
-| Outline | frozen, within 1% | partition 16,666.7 um2, region 87,721.9 um2 | `goals`, xp-19, region-20 sign-off |
+| Crosspoint clock insertion | 285 ps slow, 165 ps fast, within 10 ps | 286.3 to 291.3 ps slow, 166.4 to 169.6 ps fast | xp-20, the crosspoint half of `make check-clocks` |
+| Port register skew | at most 50 ps | crosspoint 43.7 ps, region 16.9 ps | xp-20, region-20 sign-off |
+| Detailed routing | no violation | crosspoint 0 (11th iteration), region 0 (22nd iteration); sign-off's checker 22,940 markers on xp-20, whose final stage lost the router's patches, none on xp-20f | xp-20, region-20, xp-20f |
+| LVS (traced metal) | no short or open | crosspoint: 9 M2 shapes of the database missing from the GDS (xp-20), none on xp-20f; region 0 | xp-20, xp-20f, region-20 sign-off |
+| DRC (flow deck) | no marker beyond a stock block's | crosspoint 9,691 markers on xp-20 from the lost patches, none on xp-20f; region 0 | xp-20, xp-20f, region-20 sign-off |
+| Slew and capacitance | Liberty's limits; clock pins 60 ps at the typical corner | no data pin over at either level; clock pins at most 41.3 ps in the crosspoint, 21.7 ps in the region | xp-20, region-20 sign-off |
+| Static IR drop | 1% partition, 2% top | crosspoint 0.75% VDD, 0.52% VSS; region 1.41% VDD, 1.61% VSS (bumps 50 um apart per rail, as pads on the straps) | xp-20, region-20 sign-off |
+| Partition utilization | 48% | 46.6% placed | xp-20 |
+| Outline | frozen, within 1% | partition 16,666.7 um2, region 87,721.9 um2 | `goals`, xp-20, region-20 sign-off |
 | Row channel | at most 12 um | 10.9 um | region-18 floorplan |
 | SLVT share | at most 32% of cells | crosspoint 5.0%, top 1.2% (placed) | xp-15, region-3, `make check-floorplan` |
-| Coverage | 90% lines and branches | crosspoint 99.6% / 99.4%, region 99.0% / 98.8% | xp-19, region-20 sign-off |
-| Mutants | 85% of 30, 70% of 20 control | crosspoint 93.3% and 100%, region 93.3% and 95.0%, the same with the design's own runs alone | `signoff run --only lock,design,bench,coverage,mutants` at both levels with `test=sequence` (commit `5ce0b02`); xp-19 and region-20 sign-off had crosspoint 90.0% |
-| Gate-level simulation | every run on both netlists | crosspoint 22 of 22, region 22 of 22 | xp-19, region-20 sign-off |
-| Power at the workload | none set | crosspoint 93.1 mW (estimate, typical-only register file view); top's own 14.2 mW; whole region 386.4 mW with four crosspoints | xp-19, region-20 sign-off |
-| Flat timing with parasitics | met at both levels, budgets in all four placements | slow: every clock group and latency stage met (`clk` +33.9 ps setup, +7.7 ps hold); typical: every clock group met (`clk` hold +5.4 ps); fast: `clk` hold -3.8 ps on 29 endpoints; port budgets miss in some placements at every corner | `make flat-timing` on xp-19 and region-20 |
+| Coverage | 90% lines and branches | crosspoint 99.6% / 99.4%, region 99.0% / 98.8% | xp-20, region-20 sign-off |
+| Mutants | 85% of 30, 70% of 20 control | crosspoint 93.3% and 100%, region 93.3% and 95.0%, the same with the design's own runs alone | xp-20 sign-off; region from `signoff run --only lock,design,bench,coverage,mutants` with `test=sequence` (commit `5ce0b02`) |
+| Gate-level simulation | every run on both netlists | crosspoint 24 of 24 with `test=sequence`, region 22 of 22 without it | xp-20, region-20 sign-off |
+| Power at the workload | none set | crosspoint 93.6 mW (estimate, typical-only register file view); top's own 14.2 mW; whole region 386.4 mW with four crosspoints of xp-19 | xp-20, region-20 sign-off |
+| Flat timing with parasitics | met at both levels, budgets in all four placements | slow: every clock group and latency stage met (`clk` +33.9 ps setup, +7.7 ps hold); typical: every clock group met (`clk` hold +5.4 ps); fast: `clk` hold -3.8 ps on 29 endpoints; port budgets miss in some placements at every corner; not run since the second budget split | `make flat-timing` on xp-19 and region-20 |
 
 The crosspoint is 1.45 times its planned size although `NUM_VCS` is at its
 smallest accepted value. Its 7,939 flops are mostly flit storage: three
@@ -74,50 +80,40 @@ stages and no logic was added to reach a size.
 
 Each row of `signoff/pending` is one of these.
 
-- Crosspoint hold, -0.9 ps at the fast corner on one register file
-  write-data input (xp-19), after routing. The hold ECO stage of
-  `crosspoint-final` swaps that path's register from SLVT to LVT, and on a
-  copy of xp-19's build it took the worst hold slack to +5.0 ps with
-  sign-off's slack check passing. The stage was added after the whole run,
-  so both levels must be built again to carry it.
-- Crosspoint clock slew, 77.7 ps against 60 ps at the typical corner on 14
-  register clock pins of one VC slot's gated leaf in `g_buffer[1]`
-  (xp-19). The leaf's BUFx12 switches in 17.7 ps, so the slew builds up on
-  the routed leaf wire. It has not been analysed yet; xp-17 had no pin over.
-- Region levels: the crosspoint's own run is not a pass.
-- `flat-timing` on xp-19 and region-20: at the slow corner every clock
-  group and latency stage meets (`clk` +33.9 ps setup, +7.7 ps hold). At
-  the fast corner `clk` misses hold by 3.8 ps on 29 endpoints (region
-  inputs into the east partitions) and `clk_north` and `clk_south` by
-  0.9 ps, against 20.8 ps on 257 endpoints with region-18. Port budgets miss
-  in some placements: the outputs' hold split by up to 36.7 ps, the device
-  input's setup split by 33.5 ps and its hold split by 27.1 ps, and the
-  returned credits' hold split by up to 16.1 ps. The credit inputs' setup
-  split, which missed by 44.7 ps, now holds. At the typical corner every
-  clock group meets and only port budgets miss.
+- Crosspoint, xp-20. Its whole run failed on one output port's hold
+  (-0.23 ps) and on the final database, whose patch rectangles the final
+  stage's extraction had dropped (9 M2 shapes missing from the GDS, and
+  enclosure and corner spacing markers in the deck and the router's
+  checker). The final stage now extracts in a session of its own and mends
+  output ports too. On a copy of xp-20's routed build (xp-20f) the checks
+  that had failed were run again with `--only`: slack (63 of 63), lvs, routing, electrical and drc passed; its clocks check had not ended when this was written. A whole run
+  of xp-20f has not been made, so the crosspoint is not signed off.
+- Region levels: the region has not been built on xp-20. Region-20, on
+  xp-19, passed every other check.
+- `flat-timing` has not been run since the budgets were split again. On
+  xp-19 and region-20 it met every clock group and latency stage at the
+  slow corner, missed `clk` hold by 3.8 ps on 29 endpoints at the fast
+  corner, and the device input's split and the outputs' hold split missed
+  in every placement. Tracing them showed that the device input's split was
+  out of any top's reach once the reference register's derate was counted,
+  and that the outputs' hold rule charged the capture side's spread to the
+  top (`runs/flat_timing.rst`), which led to the second split. The region's
+  hold repair margin was raised from 5 to 10 ps for the device inputs that
+  flat timing found 3.8 ps short.
 - The release 1.0 from one `make signoff` on a clean checkout has not been
-  made. The steps of `make signoff` were run on xp-19 and region-20 in one
-  checkout, with the region's build and the crosspoint's sign-off run side
-  by side rather than one after the other.
-- The design bench gained `test=sequence` after the whole runs. With it the
-  design's own runs alone catch 28 of 30 mutants at each level, as a release
-  counts them (the crosspoint caught 25 before), from the mutant lists of
-  `signoff run --only lock,design,bench,coverage,mutants`; no run with
-  `--release` was made. Its gate-level runs on both netlists have not been
-  made yet, since those come only with a whole sign-off run. Survivors 11
-  and 13 of the crosspoint and 5, 7 and 90 of the region have written
-  arguments in the specification's test plan.
-- The port budgets of flat timing that miss in some placements (the
-  partition outputs' hold split, the device input's setup split) need a
-  change of budget at one level and the other level built again.
+  made.
+- The design bench's `test=sequence` ran in xp-20's whole run, at RTL and
+  gate level. Survivors 11 and 13 of the crosspoint and 5, 7 and 90 of the
+  region have written arguments in the specification's test plan.
 - Weaknesses found and not mended yet. `check-floorplan` on a placed
   crosspoint after scan stitching fails on the scan port buffers, whose
   supplies are joined only at the tree stage (CI runs it before stitching,
-  where it passes). The region's stages hash the crosspoint's stage scripts
-  rather than the content of its views, so any change to the crosspoint's
-  flow builds the region again even where the views come out the same. The
-  thirteen findings of the clock plan's review (design review, section 2)
-  are open where marked.
+  where it passes). A clock leaf ECO on a routed database redoes nearly the
+  whole detailed route and failed on xp-19 (DRT-1231, then DRT-0206 after
+  83 minutes), so far leaf buffers are moved at the tree stage instead and
+  the routed-database stage is a fallback that has not completed on any
+  run. The thirteen findings of the clock plan's review (design review,
+  section 2) are open where marked.
 
 ## RTL freeze
 
@@ -169,7 +165,7 @@ its inputs changes:
 
 | Level | Stages, in order |
 |---|---|
-| crosspoint | `crosspoint-synth`, `-floorplan`, `-place`, `-scan`, `-cts`, `-route`, `-eco` (reroute around the router's last violations, not in the chain), `-final` (hold ECO by threshold-voltage swap, fill, GDS), `-views` (LEF and Liberty per corner); `crosspoint-tree-views` writes early views from the tree database |
+| crosspoint | `crosspoint-synth`, `-floorplan`, `-place`, `-scan`, `-cts`, `-route`, `-eco` (reroute around the router's last violations, not in the chain), `-final` (moves of far clock leaf buffers with a reroute where any remain, setup and hold ECO by threshold-voltage swap, fill, GDS), `-views` (LEF and Liberty per corner); `crosspoint-tree-views` writes early views from the tree database |
 | region | `region-synth`, `-floorplan`, `-place`, `-scan`, `-cts`, `-route`, `-final`, `-views` |
 
 The region reads the routed crosspoint's views once they exist, its tree
