@@ -350,13 +350,13 @@ well. Run again on a copy of xp-20's routed build (xp-20f), it made the
 same 13 setup swaps and one hold swap (``output831`` from LVT to RVT, on
 ``device_tx_data[41]``), and left setup at +10.2 ps and hold at +4.6 ps. Its
 final DEF has 67,727 patch rectangles. ``signoff run --only
-lvs,slack,electrical,clocks,routing`` on xp-20f gave the lines below; its
-clocks check had not ended when this record was written::
+lvs,slack,electrical,clocks,routing`` on xp-20f gave::
 
     PASS  lvs          7 of 7 items passed, 110 s
     PASS  electrical   19 of 19 items passed, 419 s
     PASS  slack        63 of 63 items passed, 420 s
     PASS  routing      6 of 6 items passed, 544 s
+    PASS  clocks       36 of 36 items passed, 2316 s
 
 and ``signoff run --only drc`` gave::
 

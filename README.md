@@ -23,8 +23,8 @@ voltages for setup and hold. Its whole run (SIGNOFF FAIL, 24 checks pass) cleare
 clock slew and the former hold path, and failed on one output port's hold
 (-0.23 ps) and on the final stage, whose extraction had dropped the
 router's patch shapes (routing, drc and lvs). With the final stage mended
-and run again on a copy of the routed build (xp-20f), slack, lvs, routing,
-electrical and drc passed under `signoff run --only`, but no whole run of
+and run again on a copy of the routed build (xp-20f), slack, clocks, lvs,
+routing, electrical and drc passed under `signoff run --only`, but no whole run of
 it has been made. The region has not been built on
 xp-20 yet, so its last whole run is region-20, on xp-19, and its levels
 check stays open. Every miss is listed with its figure in `signoff/pending`
@@ -86,7 +86,7 @@ Each row of `signoff/pending` is one of these.
   enclosure and corner spacing markers in the deck and the router's
   checker). The final stage now extracts in a session of its own and mends
   output ports too. On a copy of xp-20's routed build (xp-20f) the checks
-  that had failed were run again with `--only`: slack (63 of 63), lvs, routing, electrical and drc passed; its clocks check had not ended when this was written. A whole run
+  that had failed were run again with `--only`: slack (63 of 63), clocks (36 of 36), lvs, routing, electrical and drc passed. A whole run
   of xp-20f has not been made, so the crosspoint is not signed off.
 - Region levels: the region has not been built on xp-20. Region-20, on
   xp-19, passed every other check.
