@@ -46,45 +46,103 @@ early: crosspoint-place region-synth
 # ============================================================================
 # Each level is built by a make of its own, because the crosspoint views that
 # the region reads, and the crosspoint GDS that it merges, are chosen when make
-# starts. The crosspoint is signed off first, since the region's levels check
-# reads its run. Every run and own check goes ahead whatever failed before it,
-# and an own check that runs past its time limit fails.
+# starts. The steps run side by side as soon as what they read is there: the
+# crosspoint's sign-off run beside the region's build, the region's run once
+# both are done, since its levels check reads the crosspoint's report, and
+# flat timing after both runs, since it reads their netlists and parasitics.
+# A step whose build failed is not run and counts as failed. Every other step
+# goes ahead whatever failed before it, and an own check that runs past its
+# time limit fails. Each step writes its log under build/signoff/ and one
+# summary line.
 SIGNOFF_OUT     = build/signoff
+SIGNOFF_RESULTS = $(SIGNOFF_OUT)/results
 OWN_CHECKS      = check-final-floorplan check-scan check-region-scan check-clocks four-state flat-timing
 OWN_CHECK_LIMIT ?= 7200
+SIGNOFF_STEPS   = build-crosspoint build-region run-crosspoint run-region $(addprefix own-,$(OWN_CHECKS))
+
+# Sign-off checks run side by side within each run: the crosspoint's beside
+# the region's build (eight threads), the region's beside the last own checks.
+CROSSPOINT_SIGNOFF_JOBS ?= 6
+REGION_SIGNOFF_JOBS     ?= $(CORES)
 
 signoff:
-	@mkdir -p $(SIGNOFF_OUT)/own; status=0; signed=1; summary=(); \
-	for build in crosspoint-views region-final; do \
-	  if ! $(MAKE) --no-print-directory $$build; then \
-	    summary+=("$$(printf '%-28s %s' "build $$build" FAIL)"); status=1; signed=0; \
-	  fi; \
+	@rm -rf $(SIGNOFF_RESULTS); mkdir -p $(SIGNOFF_RESULTS) $(SIGNOFF_OUT)/own
+	@$(MAKE) --no-print-directory -j 4 $(addprefix signoff-,$(SIGNOFF_STEPS))
+	@signed=1; echo; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if [ -f $(SIGNOFF_RESULTS)/$$step.line ]; then cat $(SIGNOFF_RESULTS)/$$step.line; \
+	  else printf '%-28s %s\n' "$$step" "FAIL, no result"; signed=0; fi; \
+	  [ ! -f $(SIGNOFF_RESULTS)/$$step.fail ] || signed=0; \
 	done; \
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(CORES) --out $(SIGNOFF_OUT)/$$level 2>&1 \
-	    | tee $(SIGNOFF_OUT)/$$level.log; \
-	  [ $${PIPESTATUS[0]} = 0 ] || status=1; \
-	  verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(SIGNOFF_OUT)/$$level.log | tail -n 1); \
-	  [ -n "$$verdict" ] || status=1; \
-	  [ "$$verdict" = "SIGNOFF PASS" ] || signed=0; \
-	  summary+=("$$(printf '%-28s %s' "signoff $$level" "$${verdict:-no verdict}")"); \
-	done; \
-	for check in $(OWN_CHECKS); do \
-	  start=$$SECONDS; \
-	  timeout $(OWN_CHECK_LIMIT) $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/own/$$check.log 2>&1; \
-	  code=$$?; \
-	  case $$code in \
-	    0)   result=PASS ;; \
-	    124) result="FAIL, stopped after $(OWN_CHECK_LIMIT) s" ;; \
-	    *)   result="FAIL, exit $$code" ;; \
-	  esac; \
-	  [ $$code = 0 ] || { status=1; signed=0; }; \
-	  summary+=("$$(printf '%-28s %-32s %4d min  %s' "own $$check" "$$result" $$(((SECONDS - start) / 60)) \
-	    $(SIGNOFF_OUT)/own/$$check.log)"); \
-	done; \
-	echo; printf '%s\n' "$${summary[@]}"; \
-	if [ $$signed = 1 ]; then echo "make signoff: signed off"; else echo "make signoff: not signed off"; fi; \
-	exit $$status
+	if [ $$signed = 1 ]; then echo "make signoff: signed off"; else echo "make signoff: not signed off"; exit 1; fi
+
+# $(1) step, $(2) command, $(3) log. The step's summary line gives its result,
+# its minutes and its log; a failed step also leaves STEP.fail.
+signoff_step = start=$$SECONDS; echo "$$(date -u +%H:%M) start $(1)"; \
+  ( $(2) ) > $(3) 2>&1; code=$$?; \
+  case $$code in \
+    0)   result=PASS ;; \
+    124) result="FAIL, stopped after $(OWN_CHECK_LIMIT) s" ;; \
+    *)   result="FAIL, exit $$code" ;; \
+  esac; \
+  [ $$code = 0 ] || touch $(SIGNOFF_RESULTS)/$(1).fail; \
+  printf '%-28s %-32s %4d min  %s\n' "$(1)" "$$result" $$(((SECONDS - start) / 60)) $(3) \
+    > $(SIGNOFF_RESULTS)/$(1).line; \
+  echo "$$(date -u +%H:%M) $$(cat $(SIGNOFF_RESULTS)/$(1).line)"
+
+# $(1) step, $(2) the build steps that it needs. A step whose build failed
+# records so and is not run.
+signoff_needs = for need in $(2); do \
+  if [ -f $(SIGNOFF_RESULTS)/$$need.fail ]; then \
+    printf '%-28s %s\n' "$(1)" "FAIL, not run: $$need failed" > $(SIGNOFF_RESULTS)/$(1).line; \
+    touch $(SIGNOFF_RESULTS)/$(1).fail; exit 0; \
+  fi; \
+done
+
+# A sign-off run passes only with the verdict SIGNOFF PASS, since a run that
+# ends in SIGNOFF OPEN exits without error.
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(2) --out $(SIGNOFF_OUT)/$(1) \
+  && grep -qx 'SIGNOFF PASS.*' $(SIGNOFF_OUT)/$(1).log
+
+# The run's verdict line goes under its step's summary line.
+signoff_verdict = { grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(SIGNOFF_OUT)/$(1).log | tail -n 1 \
+  || echo "no verdict"; } | sed 's/^/    /' >> $(SIGNOFF_RESULTS)/$(2).line
+
+# Each step's make runs its own stages one at a time.
+SUBMAKE = $(MAKE) -j 1 --no-print-directory
+
+.PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
+signoff-build-crosspoint:
+	@$(call signoff_step,build-crosspoint,$(SUBMAKE) crosspoint-views,$(SIGNOFF_OUT)/build-crosspoint.log)
+
+signoff-build-region: signoff-build-crosspoint
+	@$(call signoff_needs,build-region,build-crosspoint); \
+	$(call signoff_step,build-region,$(SUBMAKE) region-final,$(SIGNOFF_OUT)/build-region.log)
+
+signoff-run-crosspoint: signoff-build-crosspoint
+	@$(call signoff_needs,run-crosspoint,build-crosspoint); \
+	$(call signoff_step,run-crosspoint,$(call signoff_run,crosspoint,$(CROSSPOINT_SIGNOFF_JOBS)),$(SIGNOFF_OUT)/crosspoint.log); \
+	$(call signoff_verdict,crosspoint,run-crosspoint)
+
+signoff-run-region: signoff-build-region signoff-run-crosspoint
+	@$(call signoff_needs,run-region,build-region); \
+	$(call signoff_step,run-region,$(call signoff_run,region,$(REGION_SIGNOFF_JOBS)),$(SIGNOFF_OUT)/region.log); \
+	$(call signoff_verdict,region,run-region)
+
+signoff-own-four-state:
+	@$(call signoff_step,own-four-state,timeout $(OWN_CHECK_LIMIT) $(SUBMAKE) four-state,$(SIGNOFF_OUT)/own/four-state.log)
+
+signoff-own-check-scan: signoff-build-crosspoint
+	@$(call signoff_needs,own-check-scan,build-crosspoint); \
+	$(call signoff_step,own-check-scan,timeout $(OWN_CHECK_LIMIT) $(SUBMAKE) check-scan,$(SIGNOFF_OUT)/own/check-scan.log)
+
+signoff-own-check-final-floorplan signoff-own-check-region-scan signoff-own-check-clocks: signoff-own-%: signoff-build-region
+	@$(call signoff_needs,own-$*,build-crosspoint build-region); \
+	$(call signoff_step,own-$*,timeout $(OWN_CHECK_LIMIT) $(SUBMAKE) $*,$(SIGNOFF_OUT)/own/$*.log)
+
+signoff-own-flat-timing: signoff-run-crosspoint signoff-run-region
+	@$(call signoff_needs,own-flat-timing,build-crosspoint build-region); \
+	$(call signoff_step,own-flat-timing,timeout $(OWN_CHECK_LIMIT) $(SUBMAKE) flat-timing,$(SIGNOFF_OUT)/own/flat-timing.log)
 
 # ============================================================================
 # Continuous integration

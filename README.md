@@ -171,15 +171,19 @@ its inputs changes:
 The region reads the routed crosspoint's views once they exist, its tree
 views before that, and its placed abstract before either.
 
-`make signoff` builds both levels to GDS, each in a make of its own, and
-runs the whole `signoff run` of the crosspoint and then of the region, into
-`build/signoff/crosspoint/` and `build/signoff/region/`. Every own check in
-the table below then runs, whatever failed before it, with a limit of two
-hours and its log in `build/signoff/own/`. The target ends with one line for
-each run and check, and fails when any of them fails. Because a run that
-ends in SIGNOFF OPEN exits without error, the last line also says whether
-the design is signed off, which needs SIGNOFF PASS at both levels and every
-own check passing.
+`make signoff` builds both levels to GDS, each in a make of its own, runs
+the whole `signoff run` of each level into `build/signoff/crosspoint/` and
+`build/signoff/region/`, and runs every own check in the table below, with
+a limit of two hours each. The steps run side by side as soon as their
+inputs exist: the crosspoint's run beside the region's build, the region's
+run after both (its levels check reads the crosspoint's report), and flat
+timing after both runs. A step whose build failed is not run and counts as
+failed; every other step goes ahead whatever failed before it. Each step's
+log is under `build/signoff/` (own checks in `build/signoff/own/`). The
+target ends with one line for each step, with the verdict line under each
+sign-off run, and the last line says whether the design is signed off,
+which needs SIGNOFF PASS at both levels and every own check passing; the
+target fails otherwise.
 
 The project's own checks are listed below with their result on the routed
 databases of runs xp-19 and region-20. Each was seen to fail on the bad
