@@ -100,8 +100,10 @@ signoff_needs = for need in $(2); do \
 done
 
 # A sign-off run passes only with the verdict SIGNOFF PASS, since a run that
-# ends in SIGNOFF OPEN exits without error.
-signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(2) --out $(SIGNOFF_OUT)/$(1) \
+# ends in SIGNOFF OPEN exits without error. With RECORD=1 both runs write
+# their figures to runs/signoff.csv instead of comparing them with it, as the
+# run that makes a release does.
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(2) --out $(SIGNOFF_OUT)/$(1) $(if $(RECORD),--record) \
   && grep -qx 'SIGNOFF PASS.*' $(SIGNOFF_OUT)/$(1).log
 
 # The run's verdict line goes under its step's summary line.

@@ -184,6 +184,11 @@ target ends with one line for each step, with the verdict line under each
 sign-off run, and the last line says whether the design is signed off,
 which needs SIGNOFF PASS at both levels and every own check passing; the
 target fails otherwise.
+With `RECORD=1` both sign-off runs write their figures to
+`runs/signoff.csv` instead of comparing them with it. A release is made by
+`make signoff RECORD=1` on a clean checkout, the figures are committed, and
+`signoff run --release` on each level then compares its own figures with
+them.
 
 The project's own checks are listed below with their result on the routed
 databases of runs xp-19 and region-20. Each was seen to fail on the bad
