@@ -7,7 +7,7 @@ crosspoint,core_area_um2,16515.2
 crosspoint,die_area_um2,16666.7
 crosspoint,excepted_endpoints,5516
 crosspoint,exceptions,15
-crosspoint,hold_slack_ns,-0.000234
+crosspoint,hold_slack_ns,0.002927
 crosspoint,max_delays_ns,1
 crosspoint,period_ns,1
 crosspoint,power_mw,93.5826
