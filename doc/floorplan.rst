@@ -823,9 +823,10 @@ partition's own registers of the port's clock, which the constraints of
 both levels take with ``at_mean_arrival``. That arrival is the partition's
 insertion delay after the clock pin, whose target is 285 ps at the slow
 corner and 165 ps at the fast one, within 10 ps (section 8). The routed
-trees of run xp-16 reach 280.8 ps (``clk``) and 289.8 to 290.0 ps (write
-clocks) at the slow corner, and 161.7 ps and 168.9 to 169.8 ps at the fast
-one, as its sign-off run measured them. The top must deliver each clock to
+trees of run xp-20f reach 289.4 ps (``clk``), 286.3 ps (``clk_outer``) and
+289.8 to 291.3 ps (row clocks) at the slow corner, and 166.4 ps, 167.3 ps
+and 168.7 to 169.6 ps at the fast one (``make check-clocks`` in the
+release 1.0 run). The top must deliver each clock to
 the partition pins so that these registers are clocked together with the
 top's own registers of the same clock.
 
@@ -883,13 +884,14 @@ xp-17 and region-18 had the top's part up to 44.7 ps over a 450 ps share.
 ------------
 
 Flat timing measures each group against its budget in each placement, on
-the routed region of run region-13 with four copies of the routed crosspoint
-of run xp-16 and the sign-off parasitics of both levels (``make
-flat-timing``, ``scripts/flat_timing.tcl``). A margin is what the top leaves
-of its share. For an input it is the budget line (mean arrival plus 450 ps,
-500 ps for the device input, less the uncertainty) less the latest arrival at the first cells inside, and
-for an output the top's required time at the driver less the mean arrival
-and 250 ps. A hold margin is measured against the rules of section 14.1. The
+the routed region of run region-23 with four copies of the routed crosspoint
+of run xp-20f and the sign-off parasitics of both levels, both from the
+release 1.0 run (``make flat-timing``, ``scripts/flat_timing.tcl``). A
+margin is what the top leaves of its share. For an input it is the budget
+line (mean arrival plus the outside share of section 14.1, less the
+uncertainty) less the latest arrival at the first cells inside, and for an
+output the top's required time at the driver less the mean arrival and
+250 ps. A hold margin is measured against the rules of section 14.1. The
 tables in this section are generated from the flat timing reports by
 ``scripts/budget_margins.tcl``.
 
@@ -899,10 +901,10 @@ count, is listed below for the slow corner, in ps.
 =========  =====  =========  =========  ========  ========
 Partition  clk    clk_north  clk_south  clk_west  clk_east
 =========  =====  =========  =========  ========  ========
-u_xp_nw    460.9  369.1      -          394.9     -
-u_xp_ne    462.5  372.2      -          -         387.5
-u_xp_sw    464.9  -          372.0      395.9     -
-u_xp_se    458.3  -          380.4      -         383.7
+u_xp_nw    536.8  430.7      -          431.4     -
+u_xp_ne    550.3  427.0      -          -         434.8
+u_xp_sw    536.7  -          424.2      422.8     -
+u_xp_se    550.2  -          423.6      -         422.7
 =========  =====  =========  =========  ========  ========
 
 The same arrivals at the fast corner are listed below, in ps.
@@ -910,10 +912,10 @@ The same arrivals at the fast corner are listed below, in ps.
 =========  =====  =========  =========  ========  ========
 Partition  clk    clk_north  clk_south  clk_west  clk_east
 =========  =====  =========  =========  ========  ========
-u_xp_nw    274.1  221.1      -          239.5     -
-u_xp_ne    282.4  223.8      -          -         233.9
-u_xp_sw    277.0  -          223.3      240.5     -
-u_xp_se    278.2  -          230.4      -         232.4
+u_xp_nw    321.6  255.6      -          256.5     -
+u_xp_ne    331.6  252.8      -          -         259.0
+u_xp_sw    321.5  -          251.2      249.4     -
+u_xp_se    331.5  -          250.6      -         249.7
 =========  =====  =========  =========  ========  ========
 
 The margins at the slow corner are listed below, setup and then hold, in ps.
@@ -921,20 +923,20 @@ The margins at the slow corner are listed below, setup and then hold, in ps.
 =============  =========  ================  ====================  ====================  ====================  ====================
 Ports          Direction  Outside / inside  u_xp_nw setup / hold  u_xp_ne setup / hold  u_xp_sw setup / hold  u_xp_se setup / hold
 =============  =========  ================  ====================  ====================  ====================  ====================
-outer_rx       in         450 / 550         211.2 / 87.4          218.3 / 77.6          197.2 / 83.7          240.0 / 70.8
-outer_credit   out        750 / 250         669.6 / -44.9         663.7 / -39.2         666.7 / -42.9         655.6 / -29.6
-west_rx        in         450 / 550         230.1 / 62.3          178.6 / 40.3          149.8 / 59.8          168.9 / 49.1
-west_credit    out        750 / 250         684.1 / -16.1         448.5 / 91.2          639.3 / -14.7         455.5 / 84.1
-east_rx        in         450 / 550         178.6 / 72.1          175.3 / 77.8          183.6 / 66.0          139.2 / 86.0
-east_credit    out        750 / 250         403.4 / 104.7         647.3 / -24.6         394.7 / 116.2         654.9 / -32.3
-inner_rx       in         450 / 550         156.7 / 78.9          135.1 / 80.6          144.8 / 65.9          -54.6 / 78.1
-inner_credit   out        750 / 250         673.9 / -46.6         719.9 / -68.0         673.5 / -45.3         705.6 / -68.7
-device_rx      in         450 / 550         -16.4 / -9.4          -15.0 / -12.3         -12.5 / -14.6         -19.1 / -8.0
-device_credit  out        750 / 250         370.6 / 52.5          368.6 / 53.6          366.4 / 55.9          372.3 / 50.0
-tx             out        750 / 250         232.2 / -151.2        223.6 / -122.6        223.2 / -138.4        230.3 / -103.2
-tx_credit      in         450 / 550         -24.6 / 8.1           -23.1 / 6.7           -21.2 / 4.7           -27.9 / 11.2
-ctrl_in        in         450 / 550         92.3 / 137.7          25.7 / 164.2          100.6 / 132.1         20.1 / 168.3
-ctrl_out       out        750 / 250         617.9 / -48.1         408.7 / 80.5          613.3 / -48.9         536.9 / 54.0
+outer_rx       in         450 / 550         271.7 / 44.1          277.6 / 36.8          249.9 / 45.6          274.2 / 38.6
+outer_credit   out        750 / 250         637.3 / 52.1          632.2 / 56.5          642.1 / 47.4          659.2 / 54.8
+west_rx        in         450 / 550         269.6 / 33.1          198.2 / 69.3          244.3 / 48.5          196.2 / 70.3
+west_credit    out        750 / 250         624.8 / 61.6          426.0 / 149.2         639.8 / 43.5          423.9 / 151.0
+east_rx        in         450 / 550         161.2 / 97.8          222.4 / 52.4          163.5 / 97.3          233.6 / 55.2
+east_credit    out        750 / 250         447.1 / 135.6         628.9 / 54.1          447.8 / 134.5         654.4 / 54.7
+inner_rx       in         450 / 550         214.1 / 22.7          228.7 / 27.6          229.0 / 30.2          232.9 / 27.5
+inner_credit   out        750 / 250         686.2 / 50.4          662.5 / 47.4          683.4 / 43.4          636.4 / 59.7
+device_rx      in         500 / 500         29.8 / 30.4           42.7 / 17.7           29.2 / 30.7           42.7 / 17.5
+device_credit  out        750 / 250         373.5 / 103.3         360.8 / 116.0         373.7 / 103.1         359.3 / 117.3
+tx             out        750 / 250         253.8 / 4.5           244.6 / 18.0          211.9 / 9.5           245.1 / 18.1
+tx_credit      in         600 / 400         134.2 / 35.4          147.9 / 22.5          134.0 / 36.7          147.8 / 22.7
+ctrl_in        in         450 / 550         174.4 / 58.7          121.7 / 70.2          172.7 / 55.6          123.4 / 70.6
+ctrl_out       out        750 / 250         554.3 / 90.1          210.6 / 392.9         553.3 / 85.3          258.3 / 365.7
 =============  =========  ================  ====================  ====================  ====================  ====================
 
 The margins at the fast corner are listed below in the same form.
@@ -942,35 +944,28 @@ The margins at the fast corner are listed below in the same form.
 =============  =========  ================  ====================  ====================  ====================  ====================
 Ports          Direction  Outside / inside  u_xp_nw setup / hold  u_xp_ne setup / hold  u_xp_sw setup / hold  u_xp_se setup / hold
 =============  =========  ================  ====================  ====================  ====================  ====================
-outer_rx       in         450 / 550         306.9 / 46.5          313.5 / 38.8          303.2 / 43.4          328.2 / 33.0
-outer_credit   out        750 / 250         698.3 / -39.3         716.1 / -34.7         696.7 / -38.2         709.7 / -27.2
-west_rx        in         450 / 550         328.5 / 25.7          297.3 / 6.4           293.0 / 25.5          289.3 / 13.9
-west_credit    out        750 / 250         702.3 / -17.6         579.6 / 48.7          676.9 / -17.6         586.0 / 42.2
-east_rx        in         450 / 550         284.4 / 42.1          303.0 / 36.8          289.9 / 35.3          279.1 / 40.3
-east_credit    out        750 / 250         565.6 / 39.6          704.5 / -23.0         557.9 / 49.1          685.9 / -28.1
-inner_rx       in         450 / 550         278.2 / 44.2          272.3 / 38.7          270.4 / 37.6          228.6 / 39.5
-inner_credit   out        750 / 250         704.8 / -45.2         721.7 / -47.3         704.2 / -44.0         718.8 / -49.3
-device_rx      in         450 / 550         17.8 / -5.3           25.9 / -13.9          20.7 / -8.4           21.7 / -9.6
-device_credit  out        750 / 250         376.6 / 20.2          368.1 / 28.3          373.5 / 22.8          372.0 / 24.4
-tx             out        750 / 250         377.4 / -163.4        354.5 / -132.2        374.1 / -154.0        360.6 / -101.3
-tx_credit      in         450 / 550         12.8 / 4.7            21.1 / -3.3           15.5 / 2.4            17.1 / 0.5
-ctrl_in        in         450 / 550         250.8 / 81.3          166.6 / 99.7          258.0 / 76.8          162.1 / 103.8
-ctrl_out       out        750 / 250         675.8 / -41.8         556.5 / 38.4          672.7 / -42.2         613.8 / 29.5
+outer_rx       in         450 / 550         343.6 / 17.9          351.9 / 10.5          332.9 / 19.2          350.2 / 11.8
+outer_credit   out        750 / 250         675.9 / 41.5          684.7 / 48.2          680.0 / 38.2          685.9 / 47.0
+west_rx        in         450 / 550         347.6 / 9.6           307.0 / 29.5          326.4 / 17.7          306.4 / 29.6
+west_credit    out        750 / 250         667.2 / 50.2          566.3 / 99.8          681.1 / 32.8          564.9 / 101.1
+east_rx        in         450 / 550         280.2 / 52.4          321.1 / 21.8          279.7 / 52.3          327.9 / 22.5
+east_credit    out        750 / 250         580.3 / 92.6          669.8 / 45.3          581.0 / 91.8          683.8 / 46.3
+inner_rx       in         450 / 550         317.8 / 8.5           321.4 / 9.7           318.7 / 13.1          323.5 / 9.6
+inner_credit   out        750 / 250         707.1 / 37.9          692.3 / 38.3          706.1 / 33.8          682.1 / 44.6
+device_rx      in         500 / 500         67.7 / 30.8           77.6 / 21.1           67.5 / 31.0           76.9 / 21.1
+device_credit  out        750 / 250         375.3 / 74.9          365.4 / 84.5          375.4 / 74.8          365.0 / 85.2
+tx             out        750 / 250         371.1 / 6.9           361.6 / 16.9          371.5 / 10.3          361.7 / 22.3
+tx_credit      in         600 / 400         170.4 / 15.4          180.5 / 16.1          170.5 / 19.2          180.6 / 18.5
+ctrl_in        in         450 / 550         293.0 / 27.0          234.5 / 40.6          291.2 / 24.3          236.0 / 41.0
+ctrl_out       out        750 / 250         641.4 / 58.3          453.8 / 220.6         640.9 / 55.0          488.1 / 207.1
 =============  =========  ================  ====================  ====================  ====================  ====================
 
-Five groups hold their budgets in every placement at both corners: outer_rx,
-west_rx, east_rx, device_credit and ctrl_in. The inner_rx group holds as
-well apart from one pin of ``u_xp_se`` (``inner_rx_data[55]``, 54.6 ps at
-the slow corner). The margins of a group differ little between placements
-with the same clocks, so no miss comes from a placement as such. Most come
-from the balance between the levels. The top was built against the
-partition's early views, whose insertion delay is 319.6 ps, while the routed
-partition has 281 ps, so the top's own ``clk`` registers are clocked at
-527.4 ps and the partitions' at 458 to 465 ps. The partition outputs into
-top registers (tx, the outer and inner credits, the row credits on the
-region edge, and ctrl_out of the west pair) then miss hold by up to 163.4
-ps, and the inputs launched by top registers or counted from them
-(device_rx, tx_credit) miss setup by up to 27.9 ps. The region must be built
-again on the routed views, and the margins measured again. The device input
-is also the tightest share of section 10, 70 ps for the port buffer and the
-wire across the band.
+Every group holds its budget in every placement at both corners. The
+tightest margins are the device input's setup (29.2 ps at the slow corner),
+the partition outputs into the top's stations for hold (4.5 ps on tx of
+``u_xp_nw`` at the slow corner, 6.9 ps at the fast one) and the inner and
+row inputs for hold at the fast corner (8.5 to 9.7 ps). The two copies on
+one side of the spine agree within a few ps, so no margin comes from a
+placement as such. The east copies' ``clk`` registers are clocked 10 to
+14 ps later than the west copies' at both corners, which gives the east
+copies more setup on the device input and more hold on their tx outputs.

@@ -16,6 +16,14 @@ set groups {
   ctrl_in in  ctrl_out out
 }
 
+# Outside / inside split in ps, by group where it differs from its direction's
+set splits {
+  in        "450 / 550"
+  out       "750 / 250"
+  device_rx "500 / 500"
+  tx_credit "600 / 400"
+}
+
 proc table {header rows} {
   set widths [lmap cell $header {string length $cell}]
   foreach row $rows {
@@ -73,7 +81,7 @@ foreach file $argv {
   puts "\n.. $corner corner, from $file"
   set rows {}
   foreach {group direction} $groups {
-    set split [expr {$direction eq "in" ? "450 / 550" : "750 / 250"}]
+    set split [dict get $splits [expr {[dict exists $splits $group] ? $group : $direction}]]
     set row [list $group $direction $split]
     foreach partition $partitions {
       lappend row [join [dict get $margins $partition $group] " / "]
