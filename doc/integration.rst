@@ -306,18 +306,18 @@ The static drop limit of 3% per rail is shared between the levels, because
 their drops add. A partition may drop 1.0% (7 mV at 0.7 V) below its M6
 supply pins, and the top 2.0% (14 mV) from the bumps to the partition pins
 and its own cells. The SoC's package and bumps must hold the supply at the
-bumps. The sign-off runs measured 3.31% (23.2 mV) of VDD drop in the
-crosspoint (xp-16) and 5.16% (36.1 mV) at the top (region-13, fed at 42 VDD
-bumps). Both exceed their shares, and VSS was not judged, because the VSS
-rail along the bottom edge of both levels was cut off from the grid. Both
-figures rest on the register files' power and are estimates (section 9).
+bumps. The sign-off runs of the release 1.0 run measured 0.75% (5.2 mV) of
+VDD drop and 0.52% (3.6 mV) of VSS drop in the crosspoint (xp-20f), and
+1.47% (10.3 mV) and 1.61% (11.3 mV) at the top (region-23), each within its
+share. All four figures rest on the register files' power and are
+estimates (section 9).
 
 9 Power
 =======
 
 The power of both levels at the sustained workload is listed below in mW.
-It was measured by the power check of the sign-off runs of xp-16 and
-region-13, on ``test=workload`` (2,780 ns with all twelve outputs busy at
+It was measured by the power check of the sign-off runs of xp-20f and
+region-23 in the release 1.0 run, on ``test=workload`` (2,780 ns with all twelve outputs busy at
 1.0 GHz and ``hclk`` at 500 MHz), at the typical corner in func mode. The
 activity comes from a simulation without cell delays, so glitch power is
 left out. The crosspoint's activity is that of one crosspoint in the region
@@ -328,15 +328,15 @@ alike.
 =============================  =======  ===============  ===========  ======  =======
 Level                          Total    Register files   Other cells  Clock   Leakage
 =============================  =======  ===============  ===========  ======  =======
-crosspoint, one copy (xp-16)   93.3     67.2             26.2         7.2     1.35
-top's own cells (region-13)    16.3     none             16.3         4.9     0.02
-region, top and four copies    389.6    268.6            121.0        33.8    5.4
+crosspoint, one copy (xp-20f)  93.6     67.1             26.4         7.2     1.35
+top's own cells (region-23)    14.4     none             14.4         5.2     0.02
+region, top and four copies    388.7    268.6            120.1        33.8    5.4
 =============================  =======  ===============  ===========  ======  =======
 
 Every figure that contains the register files is an estimate. The file has
 only a typical view, whose Liberty states about 5.5 mW per file at any
 activity (55.2 mW for the ten), and sign-off adds the specification's
-1.2 mW per file to that, which gives the 67.2 mW above. The specification's
+1.2 mW per file to that, which gives the 67.1 mW above. The specification's
 drop limit counts 1.2 mW per file, while these figures come to about 6.7 mW
 per file, so the drop budget of section 8 must be checked again once the
 file has a real view. The power was not measured at the slow or fast

@@ -98,6 +98,12 @@ xp-20      crosspoint    sign-off     +10.0       0.0        -0.2        0      
 xp-20f     crosspoint    final ECO    +10.2       n/a        +4.6        n/a        n/a    n/a
 region-22  region        tree         +1.0        n/a        +8.3        n/a        n/a    n/a
 region-22  region        global rt.   +0.6        n/a        +10.0       0          n/a    n/a
+xp-20f     crosspoint    sign-off     +10.0       0.0        +2.9        0          0      6,063
+region-23  region        tree         +1.0        n/a        +8.3        n/a        n/a    n/a
+region-23  region        global rt.   +0.6        n/a        +10.0       0          n/a    n/a
+region-23  region        detail rt.   n/a         n/a        n/a         0          0      n/a
+region-23  region        final        +14.7       0.0        +7.9        n/a        n/a    n/a
+region-23  region        sign-off     +18.9       0.0        +4.0        0          0      1,955
 =========  ============  ===========  ==========  =========  ==========  =========  =====  ===========
 
 From xp-15 on, the crosspoint's inner link pins stand every third track
@@ -155,7 +161,18 @@ xp-20's views, beside xp-20's sign-off run, at a lower priority on six
 threads. It put in 1,351 hold buffers at the tree stage and 370 at global
 route (1,699 and 180 in region-20, with 5 ps of margin), since the
 partition's outputs now hold 50 ps past the mean. Its detailed routing was
-still running when these records were written.
+stopped at the end of its session.
+
+Xp-20f and region-23 are the release 1.0 run, one ``make signoff
+NUM_CORES=8 RECORD=1`` on a clean checkout of ``cbab84f``
+(``runs/release_1_0.rst``). The crosspoint's stages up to detailed routing
+were taken from xp-20's build, whose inputs have the same content, and its
+final stage ran again with the same result as xp-20f. Region-23 was built
+from synthesis on xp-20f's views on eight threads, beside the crosspoint's
+sign-off run. Its tree and global-route rows equal region-22's, its
+detailed routing reached zero violations at its 22nd iteration in 118
+minutes, and its final row is the flow's own report on extracted
+parasitics.
 
 The stub run placed a partition of the same ports and register files with
 placeholder logic, to bring the flow up before the RTL was complete. xp-1 and
