@@ -119,6 +119,21 @@ if {$mode eq "shift"} {
 set region_side [at_mean_arrival clk]
 set bus_side    [at_mean_arrival hclk]
 
+# Inputs into the top's own clk registers (returned credits, frequency
+# change) count their minimum delay from the mean clk arrival. In this run
+# that mean covers the top's registers alone; flat, it covers the
+# partitions' registers too, and lay 8 ps earlier at the fast corner in the
+# release 1.0 run, where three returned credits missed hold by 0.5 ps. The
+# flow's hold repair sets REGION_INPUT_HOLD_MARGIN to the 10 ps that the
+# top's registers may stand from the partitions' (the clock plan's rule),
+# so that those inputs are repaired against either reference. Sign-off and
+# the views read the minimum delay of 0.
+if {[info exists ::env(REGION_INPUT_HOLD_MARGIN)]} {
+  set top_input_min [expr {-$::env(REGION_INPUT_HOLD_MARGIN)}]
+} else {
+  set top_input_min 0
+}
+
 # Boundary links, flits in and credits out on the neighbor's clock
 foreach {link clock} {nw_north clk_north ne_north clk_north sw_south clk_south se_south clk_south
                       nw_west clk_west sw_west clk_west ne_east clk_east se_east clk_east} {
@@ -133,7 +148,7 @@ foreach {link clock} {nw_north clk_north ne_north clk_north sw_south clk_south s
   set_output_delay {*}$region_side -max $link_outside   $flits_out
   set_output_delay {*}$region_side -min 0               $flits_out
   set_input_delay  {*}$region_side -max $link_outside   [get_ports ${link}_tx_credit*]
-  set_input_delay  {*}$region_side -min 0               [get_ports ${link}_tx_credit*]
+  set_input_delay  {*}$region_side -min $top_input_min  [get_ports ${link}_tx_credit*]
 }
 
 # Device ports, all on the region clock
@@ -148,7 +163,7 @@ set_output_delay {*}$region_side -min 0               $device_out
 
 # Frequency change handshake
 set_input_delay  {*}$region_side -max $freq_outside   [get_ports {freq_req freq_target*}]
-set_input_delay  {*}$region_side -min 0               [get_ports {freq_req freq_target*}]
+set_input_delay  {*}$region_side -min $top_input_min  [get_ports {freq_req freq_target*}]
 set_output_delay {*}$region_side -max $freq_outside   [get_ports freq_ack]
 set_output_delay {*}$region_side -min 0               [get_ports freq_ack]
 

@@ -49,6 +49,13 @@ export CAP_MARGIN             = 20
 # partitions' outputs: on region-18's placement 2,615 endpoints missed, and
 # a budget of 2,000 stopped at -13.6 ps.
 export HOLD_BUFFER_BUDGET     = 3000
+
+# The returned credits and the frequency change inputs feed the top's own
+# clk registers, and flat timing counts them from an earlier reference than
+# the region's run: 8 ps at the fast corner in the release 1.0 run, where
+# three credits missed hold by 0.5 ps. Hold repair gives them 10 ps more,
+# the clock plan's bound between the top's and the partitions' registers.
+export TOP_INPUT_HOLD_MARGIN  = 10
 export HOLD_DELAY_CELLS      ?= */HB*xp67_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------

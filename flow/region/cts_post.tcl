@@ -523,9 +523,15 @@ if {$::env(HOLD_DELAY_CELLS) ne ""} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
 set budget_percent [expr {100.0 * $::env(HOLD_BUFFER_BUDGET) / [llength [$block getInsts]]}]
+# The inputs into the top's own clk registers are repaired with the margin
+# that region.sdc describes, and the constraints are read back after.
+set ::env(REGION_INPUT_HOLD_MARGIN) $::env(TOP_INPUT_HOLD_MARGIN)
+read_sdc $::env(REGION_SDC)
 if {[catch {repair_timing_helper -max_buffer_percent $budget_percent} message]} {
   utl::warn FLW 53 "hold repair stopped at its budget of $::env(HOLD_BUFFER_BUDGET) buffers: $message"
 }
+unset ::env(REGION_INPUT_HOLD_MARGIN)
+read_sdc $::env(REGION_SDC)
 
 # Detailed placement
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

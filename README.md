@@ -87,8 +87,10 @@ Each row of `signoff/pending` is one of these.
   region's own run, which counts the top's registers alone. The station
   register sits at the far end of the north band (360.7 ps with its late
   derate). The region's own run meets the path. The hold repair of the
-  region's input ports does not see the flat reference, so the fix is a
-  margin on those ports, not yet made.
+  region's input ports did not see the flat reference. The flow now
+  repairs the inputs into the top's own `clk` registers (returned credits,
+  frequency change) with 10 ps more hold margin; this change has not yet
+  been built or run.
 - `check-final-floorplan`: the finished crosspoint is at 51.3% utilization
   against the 48% target within 3 points (46.6% placed). The check holds
   the finished database to the placement target, and the tree, repair and
