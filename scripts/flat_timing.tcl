@@ -229,11 +229,25 @@ foreach group [lsort [dict keys $groups]] {
   }
   say [format "%-22s %10s %12s %8s %10s %12s %8s" {*}$row]
 }
+# A group that misses is named with its failing paths, up to ten endpoints,
+# and its worst path is written in full to the paths file.
 foreach group [lsort [dict keys $groups]] {
   foreach delay {max min} check {setup hold} {
-    if {[dict exists $groups $group $delay] && [lindex [dict get $groups $group $delay] 0] < 0} {
-      fail "$check $group WNS [format %.1f [lindex [dict get $groups $group $delay] 0]] ps"
+    if {![dict exists $groups $group $delay] || [lindex [dict get $groups $group $delay] 0] >= 0} continue
+    fail "$check $group WNS [format %.1f [lindex [dict get $groups $group $delay] 0]] ps"
+    set options [list -path_group [list $group] -path_delay $delay -slack_max 0 \
+                   -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach end [find_timing_paths {*}$options] {
+      set start [[$end path] start_path]
+      say [format "    %8.1f  %s > %s" [sta::time_sta_ui [$end slack]] \
+             [get_full_name [$start pin]] [get_full_name [$end pin]]]
     }
+    set paths [open $::env(FLAT_PATHS) a]
+    puts $paths "\n---- $group ($check miss)"
+    close $paths
+    sta::redirect_file_append_begin $::env(FLAT_PATHS)
+    report_checks -path_group [list $group] -path_delay $delay -format full_clock_expanded -digits 1
+    sta::redirect_file_end
   }
 }
 

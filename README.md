@@ -111,8 +111,9 @@ Each row of `signoff/pending` is one of these.
   whole detailed route and failed on xp-19 (DRT-1231, then DRT-0206 after
   83 minutes), so far leaf buffers are moved at the tree stage instead and
   the routed-database stage is a fallback that has not completed on any
-  run. `flat-timing` names the worst path of a failed clock group only by
-  its slack. The thirteen findings of the clock plan's review (design
+  run. `flat-timing` now lists up to ten failing endpoints of a failed clock
+  group, with their start points, and writes its worst path in full; this
+  listing has not yet run on a group that fails. The thirteen findings of the clock plan's review (design
   review, section 2) are open where marked.
 
 ## RTL freeze
