@@ -143,8 +143,10 @@ below. The bench runs are named by their plusargs, and the models run under
 
 The region's clock distribution was redesigned (Physical Design Plan,
 section 8), and the plan was read again by a reader who had only the
-requirements and the plan. The findings are listed below with their state.
-A finding marked open has no fix in the plan or the flow yet.
+requirements and the plan. The findings are listed below with their state
+at release 1.0 (runs xp-20f and region-23). A finding marked open has no
+fix in the plan or the flow yet, and one marked in part has a fix only for
+the part that its entry names.
 
 .. list-table::
    :header-rows: 1
@@ -160,68 +162,95 @@ A finding marked open has no fix in the plan or the flow yet.
        run, differ from run xp-16's, and ``clk_outer`` lies outside the
        partition target.
      - high
-     - The region is rebuilt on the routed views of run xp-17, and the
-       crosspoint's trees are padded toward the tree of ``clk``. The
-       crosspoint meets its target at both corners; the top's inbound
-       stations are still 16 to 18 ps early at the slow corner (open).
-     - ``check-clocks`` on runs xp-17 and region-18
+     - The crosspoint's write-clock trees are padded toward ``clk``
+       (Physical Design Plan, section 8). The top is balanced at both
+       corners to the mean register arrival beside the routed views of
+       xp-20f (section 8.1, and Integration Notes, section 3.2).
+     - ``check-clocks`` in the release 1.0 run (partition trees 286.3 to
+       291.3 ps slow, 166.4 to 169.6 ps fast, inbound stations within
+       6.0 ps)
    * - C2
      - No tolerance is stated for the top's arrival against the
        partitions', and the extracted taps of region-17 spread from -20.9 to
        +16.3 ps at the slow corner.
      - high
-     - open
-     - ``check-clocks`` (10 ps), sign-off port skew (50 ps)
+     - In part. The Integration Notes, section 3.2 state the 10 ps that
+       ``check-clocks`` allows between the top's and the partitions'
+       registers. The Physical Design Plan states no tolerance, and no tap
+       spread of region-23 is reported (open).
+     - ``check-clocks`` on region-23 (``clk`` +0.5 ps slow, +5.5 ps fast),
+       region-23 sign-off (port skew 28.3 ps)
    * - C3
      - No skew limit is set for port registers, and the partition's tree of
        ``clk`` has 71 to 86 ps of skew.
      - high
-     - open; sign-off's port skew check applies at both levels
-     - sign-off ``clocks``
+     - Open. The plan sets no limit of its own, so sign-off's port skew
+       check (50 ps) is the only bound. The skew of ``clk`` comes from its
+       40 clock gates (Physical Design Plan, section 8).
+     - xp-20f and region-23 sign-off (port register skew 43.7 and 28.3 ps)
    * - C4
      - The flat-timing margins come from region-13, built on the early
        views, and none exist for the new tree.
      - high
-     - ``make flat-timing`` on runs xp-17 and region-18: every path meets
-       at the slow corner, hold misses by 20.8 ps at the fast one (open)
-     - ``flat-timing``
+     - In part. The margins of region-23 on xp-20f are in the Physical
+       Design Plan, section 14.2, and every budget holds in every placement
+       at both corners. The ``clk`` hold miss at the fast corner stays
+       open, and cts.mk now gives the top's ``clk`` inputs 10 ps more hold
+       margin, which has not been built or run.
+     - ``flat-timing`` on xp-20f and region-23 (``clk`` hold -0.5 ps on
+       three returned credits at the fast corner)
    * - C5
      - Hold repair on the device inputs comes out of their 70 ps top share,
        which already misses setup.
      - high
-     - open
-     - ``flat-timing`` budgets
+     - The device input is split 500/500 and may arrive 40 ps before the
+       mean clock arrival (Physical Design Plan, sections 10 and 14.1). The
+       top's share is 120 ps, and region-23 has no hold buffer on the
+       device inputs (Pin and Bus Plan, section 5).
+     - ``flat-timing`` on xp-20f and region-23 (device_rx margins at least
+       29.2 ps setup, 17.5 ps hold)
    * - C6
      - The region's insertion delays and the offset between a sender's
        ``clk`` registers and a receiver's neighbor-clock stations are not
        published for the integrator.
      - high
-     - open
-     - integration notes
+     - The Integration Notes, section 3.2 list each clock's insertion delay
+       and the delay from a region's ``clk`` pin to its neighbor's ``clk_X``
+       pin (110.8 to 120.3 ps slow, 77.1 to 82.7 ps fast).
+     - ``check-clocks`` on region-23 (``clk`` 539.5 ps slow, 330.9 ps fast)
    * - C7
      - Hold after extraction, the hold buffer budget and the derate without
        reconvergence credit are not stated.
      - medium
-     - open
-     - sign-off ``slack``
+     - The Physical Design Plan, section 8.2 states the 10 ps repair
+       margin, the 3,000-buffer budget with its reason, and the derate
+       without reconvergence credit.
+     - region-23 sign-off (hold +4.0 ps at FF, extracted)
    * - C8
      - Nothing keeps the top's clock wires off M7 over the partitions, and
        horizontal band runs are estimated on M5, a vertical layer.
      - medium
-     - open
-     - ``check-final-floorplan`` (layers only)
+     - Open. Clock nets still route on M4 to M7, and the flow estimates
+       every clock wire on M5 because the trunks run on M4 and M5.
+     - ``check-final-floorplan`` (layers only), passed on region-23
    * - C9
      - ``hclk`` has no tree, while the plan speaks of five clocks.
      - medium
-     - open
-     - sign-off ``clocks``
+     - In part. The tree builder builds a tree for ``hclk`` (cts.mk), which
+       clocks the AHB-Lite registers at 82.0 ps slow and 47.7 ps fast in
+       region-23 (Integration Notes, section 3.2). The Physical Design Plan,
+       section 8.1 still covers five clocks only (open).
+     - ``check-clocks`` on region-23, region-23 sign-off ``clocks``
    * - C10
      - The register files' early clock is shown only at the fast corner, and
        no run showed the write-clock aim of 9 ps below ``clk``.
      - medium
-     - The aim is met at the tree stage of run xp-17 (300.3 to 302.2 ps
-       against 308.9 ps).
-     - ``check-clocks`` on run xp-17
+     - In part. The routed write-clock trees of xp-20f end within 3.2 ps of
+       ``clk`` at both corners (Physical Design Plan, section 14), so the
+       aim served. The plan still shows the files' early clock at the fast
+       corner only (open).
+     - ``check-clocks`` in the release 1.0 run, xp-20f sign-off (hold
+       +2.9 ps, worst of every mode and corner)
    * - C11
      - The trunk table counts seven pin-run cells for eight ``clk`` pins,
        and the neighbor clocks' stage counts are missing.
@@ -232,11 +261,16 @@ A finding marked open has no fix in the plan or the flow yet.
      - Clock and repeater buffers stand in the row channels, which the
        architecture calls plain.
      - low
-     - open
+     - Open. The plan keeps clock and scan buffers in the channels because
+       no buffer can stand over a partition (Physical Design Plan, sections
+       8.1 and 13.1). The row links themselves cross the channel without a
+       cell in region-23 (Pin and Bus Plan, section 5).
      - none
    * - C13
      - Several figures name no run (synthesis counts, grid table, chain
        lengths and others).
      - medium
-     - open
+     - Open. The synthesis counts, the region grid table and the region
+       chain table of the Physical Design Plan (sections 2, 7.2 and 13.1)
+       still name no run.
      - none

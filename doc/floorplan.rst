@@ -430,7 +430,7 @@ while the shortfall exceeds half of a buffer's step (about 23 ps). Their aim
 is 9 ps below the tree of ``clk``, because routing shortened them by about
 10 ps and the tree of ``clk`` by 19 ps (run xp-16). The partition's
 budgets count from these means, the top balances its own registers to the
-routed views, and the clock check of section 12 holds the routed trees to
+routed views, and ``make check-clocks`` holds the routed trees to
 the target at both corners.
 
 The means and skews of the routed trees (run xp-17, ``make check-clocks``
@@ -609,18 +609,29 @@ corner, against 54 ps at the slow corner at which the tree was balanced
 8.2 Hold Repair
 ---------------
 
-Hold is repaired after the tree with a budget of 2,000 buffers, using the
-kit's HB4 hold cells. Every input port's first register misses hold by 20 to
-45 ps at the fast corner before repair, because the port's minimum delay
-counts from the mean clock arrival and the 5% derates act on the whole
-insertion delay of both the reference register and the capturing one, with
-no reconvergence credit. One HB4 covers such a miss, where three or four
-BUFx2 were needed. Run region-16 repaired 1,836 endpoints with 1,844
-buffers. The repair on global-route parasitics added 320 BUFx2 and ended
-at +1.5 ps (run region-17). On the tree of run region-15, BUFx2 repair
-stopped at its budget
-of 6,000 buffers with 8.0 ps still missing, and HB4 cells repaired the same
-database with 2,352.
+Hold is repaired after the tree to a margin of 10 ps with a budget of
+3,000 buffers, using the kit's HB4 hold cells. Every input port's first
+register misses hold by 20 to 45 ps at the fast corner before repair,
+because the port's minimum delay counts from the mean clock arrival and the
+5% derates act on the whole insertion delay of both the reference register
+and the capturing one, with no reconvergence credit. One HB4 covers such a
+miss, where three or four BUFx2 were needed. Run region-16 repaired 1,836
+endpoints with 1,844 buffers, and on the tree of run region-15 BUFx2 repair
+stopped at a budget of 6,000 buffers with 8.0 ps still missing, where HB4
+cells repaired the same database with 2,352. The partitions' outputs add
+to the count, because the flow reads the fast view's output arcs about 7%
+short. On the placement of run region-18, 2,615 endpoints missed, and a
+budget of 2,000 stopped at -13.6 ps, so the budget is 3,000. Region-23 put
+in 1,351 buffers at the tree stage and 370 at global route.
+
+The returned credits and the frequency-change inputs feed the top's own
+``clk`` registers. Their minimum delay counts from the mean ``clk`` arrival,
+which in the region's own run covers the top's registers alone. Flat, the
+mean covers the partitions' registers too, and in the release 1.0 run it lay
+about 8 ps earlier at the fast corner, where three returned credits missed
+hold by 0.5 ps. Hold repair therefore gives these inputs a further 10 ps,
+the bound that ``make check-clocks`` allows between the top's and the
+partitions' registers. Sign-off and the views keep a minimum delay of 0.
 
 9 Timing Modes
 ==============
