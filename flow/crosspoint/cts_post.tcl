@@ -116,10 +116,20 @@ read_sdc $::env(CROSSPOINT_SDC)
 estimate_parasitics -placement
 
 repair_design_helper
+if {$::env(HOLD_DELAY_CELLS) ne ""} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 
 # Every scan link is a hold path, so the repair may add more buffers than
 # the stock limit of a fifth of the instances.
 repair_timing_helper -max_buffer_percent 40
+
+# With hold delay cells alone the repair stalls at -30 ps on device inputs
+# into the write-data registers, which BUFx2 then repairs.
+if {$::env(HOLD_DELAY_CELLS) ne ""} {
+  set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  repair_timing_helper -max_buffer_percent 40
+}
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
