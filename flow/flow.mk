@@ -112,7 +112,7 @@ CROSSPOINT_SCAN_HASH := $(call content_hash, \
 CROSSPOINT_CTS_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/crosspoint/cts.mk \
   $(PROJECT_ROOT)/flow/crosspoint/cts_pre.tcl $(PROJECT_ROOT)/flow/crosspoint/cts_post.tcl \
-  $(PROJECT_ROOT)/flow/crosspoint/clock_leaves.tcl, \
+  $(PROJECT_ROOT)/flow/crosspoint/clock_leaves.tcl $(PROJECT_ROOT)/flow/crosspoint/pair_hold.tcl, \
   $(CROSSPOINT_SCAN_HASH))
 CROSSPOINT_ROUTE_HASH := $(call content_hash, \
   $(PROJECT_ROOT)/flow/crosspoint/backend.mk $(wildcard $(PROJECT_ROOT)/flow/crosspoint/route*), \

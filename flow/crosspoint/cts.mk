@@ -16,3 +16,7 @@ export HOLD_SLACK_MARGIN      = 10
 # 5,664 BUFx2 (2.5 points of utilization) where one HB4 covers a miss that
 # needs three or four.
 export HOLD_DELAY_CELLS      ?= */HB*xp67_ASAP7_75t_R
+
+# The top's clk and row clock branches to a pair may differ by the clock
+# plan's 10 ps, which the row buffers' synchronizers see as hold in func_pair.
+export PAIR_HOLD_MARGIN       = 10

@@ -120,6 +120,8 @@ if {$::env(HOLD_DELAY_CELLS) ne ""} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
 
+source $::env(PROJECT_ROOT)/flow/crosspoint/pair_hold.tcl
+
 # Every scan link is a hold path, so the repair may add more buffers than
 # the stock limit of a fifth of the instances.
 repair_timing_helper -max_buffer_percent 40
@@ -130,6 +132,7 @@ if {$::env(HOLD_DELAY_CELLS) ne ""} {
   set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
   repair_timing_helper -max_buffer_percent 40
 }
+unset_clock_uncertainty -hold $pair_stage_pins
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

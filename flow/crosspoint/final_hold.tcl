@@ -26,6 +26,7 @@ foreach corner {slow fast} {
 
 set ::clock_tree_built 1
 read_sdc $::env(CROSSPOINT_SDC)
+source $::env(PROJECT_ROOT)/flow/crosspoint/pair_hold.tcl
 
 # ------------------------------------------------------------------------------
 # Swaps
@@ -191,6 +192,8 @@ for {set trial 0} {$trial < 200} {incr trial} {
   utl::info FLW 70 "$name $master to $target for [get_full_name $end_pin]"
   incr swaps
 }
+
+unset_clock_uncertainty -hold $pair_stage_pins
 
 # Parasitics are read again for the summary: after the trial swaps, one
 # session on xp-19 read a worst setup slack of -897.7 ps, where a new session

@@ -8,3 +8,6 @@
 # capacity, while the layers average a third of their tracks.
 set_global_routing_layer_adjustment M2-M4 0.15
 set_global_routing_layer_adjustment M5-M6 0.0
+
+# Repair at global route keeps the pair synchronizers' margin
+source $::env(PROJECT_ROOT)/flow/crosspoint/pair_hold.tcl
