@@ -224,3 +224,50 @@ built again with the new constraints (the partition must then pad about
 outputs at the fast corner) and the region built on its views, which has
 not been done. The ``clk_north``, ``clk_south`` and inner input misses
 have not been traced.
+
+Returned Credits and the Pair Synchronizers (region-24)
+-------------------------------------------------------
+
+In the release 1.0 run three returned credits into the ``nw_north``
+outbound station missed hold by 0.5 ps at the fast corner. Flat, their
+minimum delay counts from the mean over every ``clk`` register, which lay
+about 8 ps before the top-only mean of the region's own run. The region's
+hold repair now gives the inputs into the top's own ``clk`` registers
+10 ps more (``TOP_INPUT_HOLD_MARGIN``). Region-24 was built with it on
+xp-20f, which was rebuilt from an empty build folder at commit ``364e670``
+with the same placement, the same 13 setup swaps and the same hold swap,
+and whose whole sign-off run gave SIGNOFF PASS again (29 checks pass,
+record 18 of 18).
+
+On a build of the region's tree stage on the crosspoint's tree views, the
+margin moved the credits' fast hold slack by exactly 10 ps
+(``sw_south_tx_credit[1]``, 32.96 to 22.96 ps), and hold repair put in
+1,519 buffers against the budget of 3,000. Region-24 itself put in 1,375 at
+the tree stage and 370 at global route (1,351 and 370 in region-23).
+
+Flat timing on xp-20f and region-24 was run at the slow and fast corners
+on the region's ``signoff run --only parasitics,slack`` output (setup
++13.2 ps, hold +7.9 ps), not on a whole run. The slow corner passed
+(``clk`` setup +5.6 ps, hold +20.5 ps). At the fast corner no credit and no
+budget missed, but ``clk`` missed hold on two endpoints inside the
+partition::
+
+    FAIL hold clk WNS -0.5 ps
+            -0.5  u_xp_nw/g_buffer[3].u_buffer.u_read.read_gray[7]$_SDFFE_PN0P_/QN > u_xp_nw/g_buffer[3].u_buffer.g_pointer_sync[1].g_bit[1].u_read_gray_sync.stage$_DFF_P_/D
+            -0.2  u_xp_nw/g_buffer[3].u_buffer.u_read.read_gray[10]$_SDFFE_PN0P_/QN > u_xp_nw/g_buffer[3].u_buffer.g_pointer_sync[1].g_bit[4].u_read_gray_sync.stage$_DFF_P_/D
+
+In the pair placement the east buffer's write clock is the region clock
+itself, so its read-side Gray pointer into the write-side synchronizer is
+an ordinary hold path. The partition's own func_pair timing, with sign-off's
+extracted parasitics and derates, gives it +8.8 ps, since its clock pins all
+start at zero. Flat, the top feeds ``u_xp_nw/clk`` through
+``clk_trunk_inner_west`` and ``u_xp_nw/clk_east`` through
+``clk_trunk_row_north``. Below ``clk_trunk_pins_root`` the two branches
+share nothing, so the launch is taken early (151.5 ps at the ``clk`` pin)
+and the capture late (172.6 ps at the ``clk_east`` pin). The credit of
+12.0 ps for the common trunk leaves 9.3 ps against the partition's own
+figure. The crosspoint's repair now sees the first stages of the row
+buffers' synchronizers with 10 ps more hold uncertainty at the tree, at
+global route and in the final hold swaps (``pair_hold.tcl``). This
+change, and the use of hold delay cells in the crosspoint's hold repair,
+are built as xp-22, described below.

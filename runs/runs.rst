@@ -104,6 +104,15 @@ region-23  region        global rt.   +0.6        n/a        +10.0       0      
 region-23  region        detail rt.   n/a         n/a        n/a         0          0      n/a
 region-23  region        final        +14.7       0.0        +7.9        n/a        n/a    n/a
 region-23  region        sign-off     +18.9       0.0        +4.0        0          0      1,955
+region-24  region        tree         +1.0        n/a        +8.3        n/a        n/a    n/a
+region-24  region        global rt.   +0.6        n/a        +10.0       0          n/a    n/a
+region-24  region        detail rt.   n/a         n/a        n/a         0          0      n/a
+region-24  region        final        +9.8        0.0        +6.6        n/a        n/a    n/a
+region-24  region        sign-off     +13.2       0.0        +7.9        0          0      1,958
+xp-21      crosspoint    tree         -2.4        n/a        +4.9        n/a        n/a    n/a
+xp-21      crosspoint    global rt.   +7.4        n/a        +4.7        0          n/a    n/a
+xp-22      crosspoint    tree         -2.4        n/a        +4.9        n/a        n/a    n/a
+xp-22      crosspoint    global rt.   +7.3        n/a        +4.6        0          n/a    n/a
 =========  ============  ===========  ==========  =========  ==========  =========  =====  ===========
 
 From xp-15 on, the crosspoint's inner link pins stand every third track
@@ -173,6 +182,19 @@ sign-off run. Its tree and global-route rows equal region-22's, its
 detailed routing reached zero violations at its 22nd iteration in 118
 minutes, and its final row is the flow's own report on extracted
 parasitics.
+
+Xp-20f was built again, with region-24, by one ``make signoff NUM_CORES=8``
+on a clean checkout of ``364e670`` into an empty build folder
+(``runs/signoff_region_24.rst``). The crosspoint came out as xp-20f: the
+same placement, zero routing violations, the same 13 setup swaps and one
+hold swap, and a whole sign-off run within 2% of every recorded figure.
+Its detailed routing took 50 minutes. Region-24 differs from region-23
+only in the extra 10 ps of hold margin on the inputs into the top's own
+``clk`` registers. Its detailed routing reached zero violations at its
+22nd iteration in 37 minutes, and its sign-off row is the region's whole
+run. Xp-21 and xp-22 are the crosspoint with hold delay cells in its tree
+stage's repair, xp-22 also with the pair synchronizers' extra hold margin,
+both built from xp-20f's placement (``runs/signoff_region_24.rst``).
 
 The stub run placed a partition of the same ports and register files with
 placeholder logic, to bring the flow up before the RTL was complete. xp-1 and

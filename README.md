@@ -34,10 +34,26 @@ listed in `signoff/pending` and under "Open items" below. The routed
 crosspoint is pictured in `doc/images/crosspoint_route.png`, and the
 region's clock tree in `doc/images/region_clock_tree.png`.
 
+**Since release 1.0**, one `make signoff NUM_CORES=8` on a clean checkout of
+commit `364e670`, into an empty build folder, gave SIGNOFF PASS at both
+levels (`runs/signoff_region_24.rst`): the crosspoint came out as xp-20f
+again (29 checks pass) and the region as run region-24 (30 checks pass).
+The returned credits now meet hold in flat timing. Two own checks still
+fail, so the design is still **not signed off**: `flat-timing` (`clk` hold
+-0.5 ps at the fast corner on the east buffer's Gray pointer into its
+synchronizer inside `u_xp_nw`, in the pair placement) and
+`check-final-floorplan` (the finished crosspoint at 51.3%). Commit
+`3ee9227` and the one before it change the crosspoint's hold repair for
+both. Its crosspoint, xp-22, is routed with no violation and finished at
+50.48% utilization, and its whole run with the region built on it had not
+ended when this was written.
+
 ## Targets and measured results
 
 The table gives each target of the specification against the figure
-measured in the release 1.0 run at commit `cbab84f`. Sign-off figures are
+measured in the release 1.0 run at commit `cbab84f`, or in the whole run at
+commit `364e670` where its Run column says so. That run's crosspoint equals
+the release's. Sign-off figures are
 the worst over every mode and corner of the whole run, with extracted
 parasitics, 5% derates and the locked uncertainty.
 
@@ -49,16 +65,16 @@ parasitics, 5% derates and the locked uncertainty.
 | Crosspoint cells | about 23,000 (`NUM_VCS` 2 to 4) | 33,239 synthesised, 30,444 logic cells, at `NUM_VCS` = 2 | xp-20f sign-off |
 | Top's own cells | about 14,000 | 7,141 synthesised, 6,948 logic cells | region-23 sign-off |
 | Crosspoint setup and hold | >= 0 in every mode | setup +10.0 ps (SS, func), hold +2.9 ps (FF, func_pair) | xp-20f sign-off |
-| Region setup and hold | >= 0 in every mode | setup +18.9 ps (SS), hold +4.0 ps (FF) | region-23 sign-off |
+| Region setup and hold | >= 0 in every mode | setup +13.2 ps (SS), hold +7.9 ps (FF) | region-24 sign-off, `364e670` run |
 | Crosspoint clock insertion | 285 ps slow, 165 ps fast, within 10 ps | 286.3 to 291.3 ps slow, 166.4 to 169.6 ps fast | `make check-clocks`, release run |
 | Top against partition registers | within 10 ps at both corners | `clk` +0.5 ps slow, +5.5 ps fast; neighbor clocks within 6.0 ps | `make check-clocks`, release run |
-| Port register skew | at most 50 ps | crosspoint 43.7 ps, region 28.3 ps | xp-20f, region-23 sign-off |
+| Port register skew | at most 50 ps | crosspoint 43.7 ps, region 29.2 ps | xp-20f, region-24 sign-off, `364e670` run |
 | Detailed routing | no violation | crosspoint 0 (11th iteration), region 0 (22nd iteration); sign-off's checker 0 at both levels | xp-20, region-23, sign-off |
 | LVS (traced metal) | no short or open | 0 at both levels | xp-20f, region-23 sign-off |
 | DRC (flow deck) | no marker beyond a stock block's | 0 at both levels | xp-20f, region-23 sign-off |
 | Slew and capacitance | Liberty's limits; clock pins 60 ps at the typical corner | no data pin over at either level; clock pins at most 41.3 ps in the crosspoint, 24.6 ps in the region | xp-20f, region-23 sign-off |
 | Static IR drop | 1% partition, 2% top | crosspoint 0.75% VDD, 0.52% VSS; region 1.47% VDD, 1.61% VSS (bumps 50 um apart per rail, as pads on the straps) | xp-20f, region-23 sign-off |
-| Partition utilization | 48% | 46.6% placed, 51.3% finished | xp-20 placement, xp-20f sign-off |
+| Partition utilization | 48% | 46.6% placed, 51.3% finished (xp-22: 50.48% finished) | xp-20 placement, xp-20f sign-off, xp-22 final stage |
 | Outline | frozen, within 1% | partition 16,666.7 um2, region 87,721.9 um2 | `goals`, xp-20f, region-23 sign-off |
 | Row channel | at most 12 um | 10.9 um | region-18 floorplan, unchanged since |
 | SLVT share | at most 32% of cells | crosspoint 5.7%, top 1.8% (finished) | `make check-final-floorplan`, release run |
@@ -66,7 +82,7 @@ parasitics, 5% derates and the locked uncertainty.
 | Mutants | 85% of 30, 70% of 20 control | crosspoint 93.3% and 100%, region 93.3% and 95.0% | xp-20f, region-23 sign-off |
 | Gate-level simulation | every run on both netlists | 24 of 24 at each level | xp-20f, region-23 sign-off |
 | Power at the workload | none set | crosspoint 93.6 mW, top's own 14.4 mW, whole region 388.7 mW (estimates, typical-only register file view) | xp-20f, region-23 sign-off |
-| Flat timing with parasitics | met at both levels, budgets in all four placements | slow and typical: every clock group, latency stage and budget met (`clk` +15.8 ps setup, +23.7 ps hold at slow); fast: every budget met, `clk` hold -0.5 ps on 3 endpoints | flat run on the release inputs before the release run; the release run's step failed (exit 2) and its paths were not read |
+| Flat timing with parasitics | met at both levels, budgets in all four placements | slow and typical: every clock group, latency stage and budget met (`clk` +5.6 ps setup, +20.5 ps hold at slow); fast: every budget met, `clk` hold -0.5 ps on 2 endpoints inside `u_xp_nw` | `make flat-timing` in the `364e670` run (xp-20f, region-24) |
 
 The crosspoint is 1.45 times its planned size although `NUM_VCS` is at its
 smallest accepted value. Its 7,959 flops are mostly flit storage: three
@@ -79,29 +95,30 @@ stages and no logic was added to reach a size.
 
 Each row of `signoff/pending` is one of these.
 
-- `flat-timing`, fast corner: `clk` misses hold by 0.5 ps on
-  `nw_north_tx_credit[0]`, `[1]` and `[3]` into the `nw_north` outbound
-  station (+0.3 ps on `[2]`). Flat, the input's budget counts from the mean
-  over every `clk` register, the partitions' included, and with its early
-  derate that reference (306.3 ps) lies about 8 ps before the one of the
-  region's own run, which counts the top's registers alone. The station
-  register sits at the far end of the north band (360.7 ps with its late
-  derate). The region's own run meets the path. The hold repair of the
-  region's input ports did not see the flat reference. The flow now
-  repairs the inputs into the top's own `clk` registers (returned credits,
-  frequency change) with 10 ps more hold margin; this change has not yet
-  been built or run.
-- `check-final-floorplan`: the finished crosspoint is at 51.3% utilization
-  against the 48% target within 3 points (46.6% placed). The check holds
-  the finished database to the placement target, and the tree, repair and
-  hold buffers add 4.7 points after placement. The Physical Design Plan
-  derives no routed target, so whether the finished database should have
-  one of its own is open. The finished region passes.
-- The region's whole run at `cbab84f` ended in SIGNOFF FAIL on the stale
-  pending row alone (see above). The region's `--release` run with the row
-  removed has no verdict, since its machine was shut down during it; it
-  needs the region rebuilt first.
-- `make handoff` has not completed on the release databases (see below).
+- `flat-timing`, fast corner: `clk` misses hold by 0.5 ps on two
+  endpoints, the east buffer's read-side Gray pointer into its write-side
+  synchronizer inside `u_xp_nw` (`read_gray[7]` and `[10]`), in the
+  `364e670` run. In the pair placement that buffer's write clock is the
+  region clock, and the top feeds the partition's `clk` and `clk_east`
+  pins through branches that share no path below its trunk, which costs
+  9.3 ps against the partition's own func_pair figure of +8.8 ps. The
+  crosspoint's repair now gives the row buffers' synchronizers 10 ps more
+  hold (`flow/crosspoint/pair_hold.tcl`, commit `3ee9227`). The returned
+  credits that missed in release 1.0 now hold, after the region's hold
+  repair gave the inputs into the top's own `clk` registers 10 ps more.
+- `check-final-floorplan`: the finished crosspoint xp-20f is at 51.3%
+  utilization against the 48% target within 3 points (46.6% placed). Of
+  the 4.7 points added after placement, 2.6 are 5,916 BUFx2 hold buffers,
+  most on the write-data registers in front of the register files. The
+  crosspoint's repair now uses the kit's hold delay cells first and BUFx2
+  for what they leave, and xp-22 finished at 50.48%. The finished region
+  passes.
+- xp-22 and the region built on it have no whole run yet, so neither
+  change above has a verdict.
+- A region `signoff run --release` on region-24 had not ended when this
+  was written. The region of release 1.0 has no `--release` verdict.
+- `make handoff` built every view from the databases of the `364e670` run
+  (xp-20f, region-24), not from those of release 1.0.
 - Survivors 11 and 13 of the crosspoint and 5, 7 and 90 of the region have
   written arguments in the specification's test plan.
 - Weaknesses found and not mended yet. `check-floorplan` on a placed
@@ -212,17 +229,17 @@ final databases of both levels into `build/handoff/`, which is made afresh
 each time and never committed. It fails when a view is missing or empty, or
 when the region GDS does not hold four placements of a crosspoint cell with
 its own layout. The table lists each view with its source and use. Its Run
-column names the runs whose databases the views come from; `make handoff` was run on xp-16 and region-13. On the release databases (xp-20f, region-23) it was started and did not end before its build machine was shut down, so no view of the release layouts has been built and checked.
+column names the runs whose databases the views come from; `make handoff` was run on xp-16 and region-13, and on the databases of the whole run at `364e670` (xp-20f, region-24), where it built all 25 files and its GDS check passed. On the release databases (xp-20f, region-23) it did not end before its build machine was shut down.
 
 | View | Files | Made from | Used for | Run |
 |---|---|---|---|---|
-| Region layout | `router_region.gds` | the region's final database streamed by the flow, with the routed crosspoint's GDS merged into its four partition cells | chip assembly, DRC and LVS | xp-20f, region-23 (not yet built from them) |
-| Partition abstract | `crosspoint.lef` | `write_abstract_lef` on the routed crosspoint, with obstructions clipped to the outline, as the region was routed against it | reading the region's layout and netlist at the partition boundary | xp-20f, region-23 (not yet built from them) |
-| Region abstract | `router_region.lef` | `write_abstract_lef` on the routed region | placing and routing the region at chip level | xp-20f, region-23 (not yet built from them) |
-| Timing models | `crosspoint_CORNER.lib`, `router_region_CORNER.lib` for slow, fast and typical | `write_timing_model` on each routed database with its extracted parasitics, one corner a session | timing the partition, or the region, as one cell | xp-20f, region-23 (not yet built from them) |
-| Netlists | `crosspoint.v`, `router_region.v` | the flow's final netlists, the region's with the four crosspoint instances | gate-level simulation, equivalence and LVS | xp-20f, region-23 (not yet built from them) |
-| Parasitics | `crosspoint_CORNER.spef`, `router_region_CORNER.spef` for slow, fast and typical | OpenRCX with the platform's extraction rules on each final database | flat timing of both levels, the crosspoint's file read once for each instance | xp-20f, region-23 (not yet built from them) |
-| Constraints | `crosspoint_MODE.sdc` for func, func_pair and shift, `router_region_MODE.sdc` for func and shift | the level's SDC read in each sign-off mode on its final database and written out by `write_sdc` | timing each level in each mode | xp-20f, region-23 (not yet built from them) |
+| Region layout | `router_region.gds` | the region's final database streamed by the flow, with the routed crosspoint's GDS merged into its four partition cells | chip assembly, DRC and LVS | xp-20f, region-24 (`364e670` run) |
+| Partition abstract | `crosspoint.lef` | `write_abstract_lef` on the routed crosspoint, with obstructions clipped to the outline, as the region was routed against it | reading the region's layout and netlist at the partition boundary | xp-20f, region-24 (`364e670` run) |
+| Region abstract | `router_region.lef` | `write_abstract_lef` on the routed region | placing and routing the region at chip level | xp-20f, region-24 (`364e670` run) |
+| Timing models | `crosspoint_CORNER.lib`, `router_region_CORNER.lib` for slow, fast and typical | `write_timing_model` on each routed database with its extracted parasitics, one corner a session | timing the partition, or the region, as one cell | xp-20f, region-24 (`364e670` run) |
+| Netlists | `crosspoint.v`, `router_region.v` | the flow's final netlists, the region's with the four crosspoint instances | gate-level simulation, equivalence and LVS | xp-20f, region-24 (`364e670` run) |
+| Parasitics | `crosspoint_CORNER.spef`, `router_region_CORNER.spef` for slow, fast and typical | OpenRCX with the platform's extraction rules on each final database | flat timing of both levels, the crosspoint's file read once for each instance | xp-20f, region-24 (`364e670` run) |
+| Constraints | `crosspoint_MODE.sdc` for func, func_pair and shift, `router_region_MODE.sdc` for func and shift | the level's SDC read in each sign-off mode on its final database and written out by `write_sdc` | timing each level in each mode | xp-20f, region-24 (`364e670` run) |
 
 The platform has one set of extraction rules, so the three SPEF files of a
 level hold the same parasitics. Port delays that the SDC counts from the
