@@ -113,6 +113,14 @@ xp-21      crosspoint    tree         -2.4        n/a        +4.9        n/a    
 xp-21      crosspoint    global rt.   +7.4        n/a        +4.7        0          n/a    n/a
 xp-22      crosspoint    tree         -2.4        n/a        +4.9        n/a        n/a    n/a
 xp-22      crosspoint    global rt.   +7.3        n/a        +4.6        0          n/a    n/a
+xp-22      crosspoint    detail rt.   n/a         n/a        n/a         0          0      n/a
+xp-22      crosspoint    final ECO    +11.5       n/a        +4.7        n/a        n/a    n/a
+xp-22      crosspoint    sign-off     +11.4       0.0        +4.7        0          0      5,929
+region-25  region        tree         +5.9        n/a        +8.9        n/a        n/a    n/a
+region-25  region        global rt.   +3.1        n/a        +10.0       0          n/a    n/a
+region-25  region        detail rt.   n/a         n/a        n/a         0          0      n/a
+region-25  region        final        +16.6       0.0        +5.0        n/a        n/a    n/a
+region-25  region        timing only  +13.7       0.0        +8.5        n/a        n/a    n/a
 =========  ============  ===========  ==========  =========  ==========  =========  =====  ===========
 
 From xp-15 on, the crosspoint's inner link pins stand every third track
@@ -195,6 +203,9 @@ only in the extra 10 ps of hold margin on the inputs into the top's own
 run. Xp-21 and xp-22 are the crosspoint with hold delay cells in its tree
 stage's repair, xp-22 also with the pair synchronizers' extra hold margin,
 both built from xp-20f's placement (``runs/signoff_region_24.rst``).
+Region-25 is the region built on xp-22's views at commit ``3ee9227``. Its
+last row is sign-off's ``--only parasitics,slack`` run, and its whole run
+had not ended when this table was written.
 
 The stub run placed a partition of the same ports and register files with
 placeholder logic, to bring the flow up before the RTL was complete. xp-1 and

@@ -151,17 +151,59 @@ the region's repair. Three attempts followed:
   parasitics). The finished crosspoint holds 2,179 HB4 and 1,027 other
   hold buffers and is at 50.48% utilization, within the target's 3 points.
 
-6 Open
+6 Run of xp-22 and region-25
+============================
+
+One ``make signoff NUM_CORES=8`` was started on a clean checkout of commit
+``3ee9227``, on a build folder holding xp-22 and the placement stages of
+xp-20f, whose inputs have the same content. Region-25 was built on xp-22's
+views, and its flow's own final report gave setup +16.6 ps and hold +5.0 ps.
+The steps that had ended when this record was written are listed below.
+
+=============================  =======  ==================================
+Step                           Minutes  Result
+=============================  =======  ==================================
+build-crosspoint               0        PASS (xp-22, built before)
+build-region                   63       PASS (region-25)
+run-crosspoint                 66       SIGNOFF FAIL on record alone
+own-four-state                 0        PASS
+own-check-scan                 3        PASS
+own-check-final-floorplan      0        PASS
+own-check-clocks               2        PASS
+=============================  =======  ==================================
+
+The crosspoint's run passed 28 checks and failed only its record check,
+since xp-22 has less cell area than the recorded xp-20f::
+
+    fail cell_area_um2: 5929.3, recorded as 6063.1 (within 121)
+
+Its figures are setup +11.4 ps, hold +4.7 ps (FF, func_pair), port
+register skew 43.5 ps, clock slew 42.8 ps, static drop 0.75%, power at the
+workload 92.5 mW (an estimate) and utilization 50.48%, and routing, DRC
+and LVS are clean. ``runs/signoff.csv`` still holds xp-20f's figures.
+A ``signoff run --record`` of xp-22 was started beside the region's run.
+
+Flat timing was run at the fast and slow corners on xp-22's sign-off output
+and on the region's ``signoff run --only parasitics,slack`` output (setup
++13.7 ps, hold +8.5 ps). At the fast corner every clock group, latency
+stage and port budget held, with ``clk`` hold at +2.6 ps, against -0.5 ps
+in section 3, and ``FLAT TIMING PASS fast``. The slow corner passed too (``clk`` setup
++12.2 ps, hold +24.5 ps). The typical
+corner was not run, and the region's whole run and the step of
+``make signoff`` that runs flat timing had not ended.
+
+7 Open
 ======
 
-The design is not signed off by this run, because two own checks failed.
-Both are addressed at commit ``3ee9227`` (xp-22), whose whole run had not
-ended when this record was written:
+At commit ``3ee9227`` both own checks that failed in the run of section 1
+pass where they have run: ``check-final-floorplan`` in its step of the run
+of section 6, and flat timing at the fast and slow corners outside it. The
+design is not signed off, because no whole run at that commit has ended
+with both levels at SIGNOFF PASS and every own check passed. The
+crosspoint's record must be written again from a whole run, and the
+region's run reads the crosspoint's report for its levels check.
 
-- ``flat-timing``: the pair synchronizers' hold at the fast corner
-  (section 3).
-- ``check-final-floorplan``: the finished crosspoint's utilization
-  (section 5).
+A region ``signoff run --release`` on region-24, at commit ``364e670``,
+gave::
 
-A region ``signoff run --release`` was started on region-24, and it had
-not ended when this record was written.
+    SIGNOFF PASS region: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -37,16 +37,26 @@ region's clock tree in `doc/images/region_clock_tree.png`.
 **Since release 1.0**, one `make signoff NUM_CORES=8` on a clean checkout of
 commit `364e670`, into an empty build folder, gave SIGNOFF PASS at both
 levels (`runs/signoff_region_24.rst`): the crosspoint came out as xp-20f
-again (29 checks pass) and the region as run region-24 (30 checks pass).
-The returned credits now meet hold in flat timing. Two own checks still
-fail, so the design is still **not signed off**: `flat-timing` (`clk` hold
--0.5 ps at the fast corner on the east buffer's Gray pointer into its
-synchronizer inside `u_xp_nw`, in the pair placement) and
-`check-final-floorplan` (the finished crosspoint at 51.3%). Commit
-`3ee9227` and the one before it change the crosspoint's hold repair for
-both. Its crosspoint, xp-22, is routed with no violation and finished at
-50.48% utilization, and its whole run with the region built on it had not
-ended when this was written.
+again (29 checks pass) and the region as run region-24 (30 checks pass),
+and `signoff run --release` on region-24 passed as well (30 checks pass).
+The returned credits now meet hold in flat timing. Two own checks failed
+in that run: `flat-timing` (`clk` hold -0.5 ps at the fast corner on the
+east buffer's Gray pointer into its synchronizer inside `u_xp_nw`, in the
+pair placement) and `check-final-floorplan` (the finished crosspoint at
+51.3%).
+
+The current commit (`3ee9227` and the one before it) changes the
+crosspoint's hold repair for both: hold delay cells first, and 10 ps more
+hold on the row buffers' synchronizers. Its crosspoint xp-22 and region
+region-25 are routed with no violation. In the run of `make signoff` at
+that commit, `check-final-floorplan` passed (crosspoint 50.5%), and so did
+`check-clocks`, `check-scan` and `four-state`. The crosspoint's run failed
+only its record check, because its cell area is 2.2% below the recorded
+xp-20f's. Flat timing at the fast and slow corners, on the region's timing
+checks alone, passed (`clk` hold +2.6 ps at the fast corner). The region's
+whole run and the typical corner had not ended when this was written, so
+the design is **not signed off**: no whole run has yet given SIGNOFF PASS
+at both levels with every own check passed.
 
 ## Targets and measured results
 
@@ -74,7 +84,7 @@ parasitics, 5% derates and the locked uncertainty.
 | DRC (flow deck) | no marker beyond a stock block's | 0 at both levels | xp-20f, region-23 sign-off |
 | Slew and capacitance | Liberty's limits; clock pins 60 ps at the typical corner | no data pin over at either level; clock pins at most 41.3 ps in the crosspoint, 24.6 ps in the region | xp-20f, region-23 sign-off |
 | Static IR drop | 1% partition, 2% top | crosspoint 0.75% VDD, 0.52% VSS; region 1.47% VDD, 1.61% VSS (bumps 50 um apart per rail, as pads on the straps) | xp-20f, region-23 sign-off |
-| Partition utilization | 48% | 46.6% placed, 51.3% finished (xp-22: 50.48% finished) | xp-20 placement, xp-20f sign-off, xp-22 final stage |
+| Partition utilization | 48% | 46.6% placed, 51.3% finished (xp-22: 50.5% finished) | xp-20 placement, xp-20f sign-off, `make check-final-floorplan` at `3ee9227` |
 | Outline | frozen, within 1% | partition 16,666.7 um2, region 87,721.9 um2 | `goals`, xp-20f, region-23 sign-off |
 | Row channel | at most 12 um | 10.9 um | region-18 floorplan, unchanged since |
 | SLVT share | at most 32% of cells | crosspoint 5.7%, top 1.8% (finished) | `make check-final-floorplan`, release run |
@@ -95,30 +105,26 @@ stages and no logic was added to reach a size.
 
 Each row of `signoff/pending` is one of these.
 
-- `flat-timing`, fast corner: `clk` misses hold by 0.5 ps on two
-  endpoints, the east buffer's read-side Gray pointer into its write-side
-  synchronizer inside `u_xp_nw` (`read_gray[7]` and `[10]`), in the
-  `364e670` run. In the pair placement that buffer's write clock is the
-  region clock, and the top feeds the partition's `clk` and `clk_east`
-  pins through branches that share no path below its trunk, which costs
-  9.3 ps against the partition's own func_pair figure of +8.8 ps. The
-  crosspoint's repair now gives the row buffers' synchronizers 10 ps more
-  hold (`flow/crosspoint/pair_hold.tcl`, commit `3ee9227`). The returned
-  credits that missed in release 1.0 now hold, after the region's hold
-  repair gave the inputs into the top's own `clk` registers 10 ps more.
-- `check-final-floorplan`: the finished crosspoint xp-20f is at 51.3%
-  utilization against the 48% target within 3 points (46.6% placed). Of
-  the 4.7 points added after placement, 2.6 are 5,916 BUFx2 hold buffers,
-  most on the write-data registers in front of the register files. The
-  crosspoint's repair now uses the kit's hold delay cells first and BUFx2
-  for what they leave, and xp-22 finished at 50.48%. The finished region
-  passes.
-- xp-22 and the region built on it have no whole run yet, so neither
-  change above has a verdict.
-- A region `signoff run --release` on region-24 had not ended when this
-  was written. The region of release 1.0 has no `--release` verdict.
+- `flat-timing`: in the whole run at `364e670`, `clk` missed hold by
+  0.5 ps at the fast corner on two endpoints, the east buffer's read-side
+  Gray pointer into its write-side synchronizer inside `u_xp_nw`
+  (`read_gray[7]` and `[10]`). In the pair placement that buffer's write
+  clock is the region clock, and the top feeds the partition's `clk` and
+  `clk_east` pins through branches that share no path below its trunk,
+  which costs 9.3 ps against the partition's own func_pair figure of
+  +8.8 ps. The crosspoint's repair now gives the row buffers'
+  synchronizers 10 ps more hold (`flow/crosspoint/pair_hold.tcl`). On xp-22
+  and region-25, flat timing passed at the fast corner (`clk` hold
+  +2.6 ps) and at the slow one, run on the region's timing checks alone.
+  The typical corner and the step of a whole run have not run at that
+  commit, so the row stays.
+- `runs/signoff.csv` holds xp-20f's figures. Xp-22's cell area (5,929.3
+  um2) is 2.2% below, so its run fails the record check until the figures
+  are recorded again from a whole run, as a release run does.
+- The region's whole run on region-25 had not ended. Its levels check
+  reads the crosspoint's report, which failed on the record alone.
 - `make handoff` built every view from the databases of the `364e670` run
-  (xp-20f, region-24), not from those of release 1.0.
+  (xp-20f, region-24), not from xp-22 and region-25.
 - Survivors 11 and 13 of the crosspoint and 5, 7 and 90 of the region have
   written arguments in the specification's test plan.
 - Weaknesses found and not mended yet. `check-floorplan` on a placed
@@ -209,15 +215,16 @@ With `RECORD=1` both sign-off runs write their figures to
 them.
 
 The project's own checks are listed below with their result in the release
-1.0 run (xp-20f and region-23). Each was seen to fail on the bad
+1.0 run (xp-20f and region-23) and in the later runs where the table says
+so. Each was seen to fail on the bad
 input named in the table.
 
 | Target | What it checks | Result | Bad input that fails |
 |---|---|---|---|
-| `check-floorplan`, `check-final-floorplan` | utilization, macros, channels, pins, routing layers of signal and supply wires, scan, supplies, SLVT share, on the placed or the finished databases (fill cells left out) | placed crosspoint passes in CI before scan stitching (46.6%, SLVT 5.0%); finished region-23 passes; finished xp-20f fails at 51.3% utilization against 48% within 3 points | `tests/cases/floorplan_broken.tcl` (placed), `route_layers_broken.tcl` (finished, a signal and a VDD wire on M7) |
+| `check-floorplan`, `check-final-floorplan` | utilization, macros, channels, pins, routing layers of signal and supply wires, scan, supplies, SLVT share, on the placed or the finished databases (fill cells left out) | placed crosspoint passes in CI before scan stitching (46.6%, SLVT 5.0%); finished region-23 passes; finished xp-20f fails at 51.3% utilization against 48% within 3 points; at `3ee9227` finished xp-22 (50.5%) and region-25 pass | `tests/cases/floorplan_broken.tcl` (placed), `route_layers_broken.tcl` (finished, a signal and a VDD wire on M7) |
 | `check-scan`, `check-region-scan` | a pattern shifted through every chain of one or both levels (Icarus) | both pass on the final netlists (38 chains through both levels) | `tests/cases/scan_broken.tcl`, `scan_broken_region.tcl` |
 | `check-clocks` | each tree's mean insertion against its target, top registers against partition registers, at both corners | passes: the crosspoint's means are 286.3 to 291.3 ps slow and 166.4 to 169.6 ps fast; the top's `clk` registers are 0.5 ps after the partitions' at the slow corner and 5.5 ps after them at the fast one, the neighbor clocks within 6.0 ps | `tests/cases/clock_late.tcl` |
-| `flat-timing` | both levels flat with extracted parasitics, link stages, partition budgets in all four placements | fails (exit 2 in the release run). A flat run on the same inputs: slow and typical meet every clock group, link stage and budget; fast meets every budget, and `clk` misses hold by 0.5 ps on 3 returned credits (`runs/release_1_0.rst`) | `tests/cases/flat_timing_late_input.tcl` |
+| `flat-timing` | both levels flat with extracted parasitics, link stages, partition budgets in all four placements | fails (exit 2 in the release run). A flat run on the same inputs: slow and typical meet every clock group, link stage and budget; fast meets every budget, and `clk` misses hold by 0.5 ps on 3 returned credits (`runs/release_1_0.rst`). At `364e670` (region-24) it fails at the fast corner only, by 0.5 ps on 2 pair synchronizer endpoints; on xp-22 and region-25 the fast and slow corners pass, the typical corner not run (`runs/signoff_region_24.rst`) | `tests/cases/flat_timing_late_input.tcl` |
 | `four-state` | no control output unknown after reset (Icarus) | passes | the bench's no-reset case |
 
 `make model` runs the Murphi models outside CI.
