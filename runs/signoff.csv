@@ -2,19 +2,19 @@ name,figure,value
 crosspoint,bench_column_latency_cycles,9
 crosspoint,bench_port_gbps,128
 crosspoint,bench_row_latency_cycles,8
-crosspoint,cell_area_um2,6063.15
+crosspoint,cell_area_um2,5929.31
 crosspoint,core_area_um2,16515.2
 crosspoint,die_area_um2,16666.7
 crosspoint,excepted_endpoints,5516
 crosspoint,exceptions,15
-crosspoint,hold_slack_ns,0.002927
+crosspoint,hold_slack_ns,0.004654
 crosspoint,max_delays_ns,1
 crosspoint,period_ns,1
-crosspoint,power_mw,93.5826
-crosspoint,setup_slack_ns,0.009984
+crosspoint,power_mw,92.5456
+crosspoint,setup_slack_ns,0.011435
 crosspoint,synth_cells,33239
 crosspoint,timed_endpoints,54172
-crosspoint,wire_length_um,302872
+crosspoint,wire_length_um,296820
 region,bench_column_latency_cycles,9
 region,bench_port_gbps,128
 region,bench_row_latency_cycles,8
