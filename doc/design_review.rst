@@ -144,7 +144,7 @@ below. The bench runs are named by their plusargs, and the models run under
 The region's clock distribution was redesigned (Physical Design Plan,
 section 8), and the plan was read again by a reader who had only the
 requirements and the plan. The findings are listed below with their state
-at release 1.0 (runs xp-20f and region-23). A finding marked open has no
+at release 1.1 (runs xp-22 and region-25). A finding marked open has no
 fix in the plan or the flow yet, and one marked in part has a fix only for
 the part that its entry names.
 
@@ -165,10 +165,10 @@ the part that its entry names.
      - The crosspoint's write-clock trees are padded toward ``clk``
        (Physical Design Plan, section 8). The top is balanced at both
        corners to the mean register arrival beside the routed views of
-       xp-20f (section 8.1, and Integration Notes, section 3.2).
-     - ``check-clocks`` in the release 1.0 run (partition trees 286.3 to
-       291.3 ps slow, 166.4 to 169.6 ps fast, inbound stations within
-       6.0 ps)
+       xp-22 (section 8.1, and Integration Notes, section 3.2).
+     - ``check-clocks`` in the release 1.1 run (partition trees 285.0 to
+       291.2 ps slow, 166.8 to 169.1 ps fast, inbound stations within
+       6.2 ps)
    * - C2
      - No tolerance is stated for the top's arrival against the
        partitions', and the extracted taps of region-17 spread from -20.9 to
@@ -177,38 +177,39 @@ the part that its entry names.
      - In part. The Integration Notes, section 3.2 state the 10 ps that
        ``check-clocks`` allows between the top's and the partitions'
        registers. The Physical Design Plan states no tolerance, and no tap
-       spread of region-23 is reported (open).
-     - ``check-clocks`` on region-23 (``clk`` +0.5 ps slow, +5.5 ps fast),
-       region-23 sign-off (port skew 28.3 ps)
+       spread of region-25 is reported (open).
+     - ``check-clocks`` on region-25 (``clk`` +0.3 ps slow, +5.4 ps fast),
+       region-25 sign-off (port skew 14.6 ps)
    * - C3
      - No skew limit is set for port registers, and the partition's tree of
        ``clk`` has 71 to 86 ps of skew.
      - high
      - Open. The plan sets no limit of its own, so sign-off's port skew
        check (50 ps) is the only bound. The skew of ``clk`` comes from its
-       40 clock gates (Physical Design Plan, section 8).
-     - xp-20f and region-23 sign-off (port register skew 43.7 and 28.3 ps)
+       40 clock gates (Physical Design Plan, section 8), 66.9 ps in xp-22.
+     - xp-22 and region-25 sign-off (port register skew 43.5 and 14.6 ps)
    * - C4
      - The flat-timing margins come from region-13, built on the early
        views, and none exist for the new tree.
      - high
-     - In part. The margins of region-23 on xp-20f are in the Physical
-       Design Plan, section 14.2, and every budget holds in every placement
-       at both corners. The ``clk`` hold miss at the fast corner stays
-       open, and cts.mk now gives the top's ``clk`` inputs 10 ps more hold
-       margin, which has not been built or run.
-     - ``flat-timing`` on xp-20f and region-23 (``clk`` hold -0.5 ps on
-       three returned credits at the fast corner)
+     - The margins of region-25 on xp-22 are in the Physical Design Plan,
+       section 14.2, and every budget holds in every placement. The
+       returned credits get 10 ps more hold margin in the region's repair
+       (section 8.2), and the row buffers' synchronizers 10 ps more in the
+       crosspoint's (section 8.3).
+     - ``flat-timing`` in the release 1.1 run (every clock group, link
+       stage and budget met at the slow, fast and typical corners; ``clk``
+       hold +2.6 ps at the fast corner)
    * - C5
      - Hold repair on the device inputs comes out of their 70 ps top share,
        which already misses setup.
      - high
      - The device input is split 500/500 and may arrive 40 ps before the
        mean clock arrival (Physical Design Plan, sections 10 and 14.1). The
-       top's share is 120 ps, and region-23 has no hold buffer on the
+       top's share is 120 ps, and region-25 has no hold buffer on the
        device inputs (Pin and Bus Plan, section 5).
-     - ``flat-timing`` on xp-20f and region-23 (device_rx margins at least
-       29.2 ps setup, 17.5 ps hold)
+     - ``flat-timing`` in the release 1.1 run (device_rx margins at least
+       34.5 ps setup, 20.0 ps hold)
    * - C6
      - The region's insertion delays and the offset between a sender's
        ``clk`` registers and a receiver's neighbor-clock stations are not
@@ -216,8 +217,8 @@ the part that its entry names.
      - high
      - The Integration Notes, section 3.2 list each clock's insertion delay
        and the delay from a region's ``clk`` pin to its neighbor's ``clk_X``
-       pin (110.8 to 120.3 ps slow, 77.1 to 82.7 ps fast).
-     - ``check-clocks`` on region-23 (``clk`` 539.5 ps slow, 330.9 ps fast)
+       pin (110.8 to 124.7 ps slow, 76.9 to 85.8 ps fast).
+     - ``check-clocks`` on region-25 (``clk`` 541.0 ps slow, 331.8 ps fast)
    * - C7
      - Hold after extraction, the hold buffer budget and the derate without
        reconvergence credit are not stated.
@@ -225,38 +226,41 @@ the part that its entry names.
      - The Physical Design Plan, section 8.2 states the 10 ps repair
        margin, the 3,000-buffer budget with its reason, and the derate
        without reconvergence credit.
-     - region-23 sign-off (hold +4.0 ps at FF, extracted)
+     - region-25 sign-off (hold +8.5 ps, extracted)
    * - C8
      - Nothing keeps the top's clock wires off M7 over the partitions, and
        horizontal band runs are estimated on M5, a vertical layer.
      - medium
      - Open. Clock nets still route on M4 to M7, and the flow estimates
        every clock wire on M5 because the trunks run on M4 and M5.
-     - ``check-final-floorplan`` (layers only), passed on region-23
+     - ``check-final-floorplan`` (layers only), passed on region-25
    * - C9
      - ``hclk`` has no tree, while the plan speaks of five clocks.
      - medium
-     - In part. The tree builder builds a tree for ``hclk`` (cts.mk), which
-       clocks the AHB-Lite registers at 82.0 ps slow and 47.7 ps fast in
-       region-23 (Integration Notes, section 3.2). The Physical Design Plan,
-       section 8.1 still covers five clocks only (open).
-     - ``check-clocks`` on region-23, region-23 sign-off ``clocks``
+     - The Physical Design Plan, section 8.1 states that ``hclk`` has no
+       trunk and that the tree builder builds its whole tree, which clocks
+       the 149 AHB-Lite registers at 81.8 ps slow and 47.6 ps fast in
+       region-25 (Integration Notes, section 3.2).
+     - ``check-clocks`` on region-25, region-25 sign-off ``clocks``
    * - C10
      - The register files' early clock is shown only at the fast corner, and
        no run showed the write-clock aim of 9 ps below ``clk``.
      - medium
-     - In part. The routed write-clock trees of xp-20f end within 3.2 ps of
-       ``clk`` at both corners (Physical Design Plan, section 14), so the
-       aim served. The plan still shows the files' early clock at the fast
-       corner only (open).
-     - ``check-clocks`` in the release 1.0 run, xp-20f sign-off (hold
-       +2.9 ps, worst of every mode and corner)
+     - In part. The routed write-clock trees of xp-22 end within 6.2 ps of
+       ``clk`` at the slow corner and 1.3 ps at the fast one (Physical
+       Design Plan, sections 8 and 14), so the aim served. The plan still
+       shows the files' early clock at the fast corner only (open).
+     - ``check-clocks`` in the release 1.1 run, xp-22 sign-off (hold
+       +4.7 ps, worst of every mode and corner)
    * - C11
      - The trunk table counts seven pin-run cells for eight ``clk`` pins,
        and the neighbor clocks' stage counts are missing.
      - low
-     - open
-     - none
+     - The Physical Design Plan, section 8.1 lists the trunk of ``clk`` by
+       level with region-25's cells: seven pin-run cells in four runs of
+       two pins each, and 44 band-run cells in ten runs. A second table
+       gives the neighbor clocks' cells by level.
+     - region-25 final netlist, cells counted by instance name
    * - C12
      - Clock and repeater buffers stand in the row channels, which the
        architecture calls plain.
@@ -264,13 +268,14 @@ the part that its entry names.
      - Open. The plan keeps clock and scan buffers in the channels because
        no buffer can stand over a partition (Physical Design Plan, sections
        8.1 and 13.1). The row links themselves cross the channel without a
-       cell in region-23 (Pin and Bus Plan, section 5).
+       cell in region-25 (Pin and Bus Plan, section 5).
      - none
    * - C13
      - Several figures name no run (synthesis counts, grid table, chain
        lengths and others).
      - medium
-     - Open. The synthesis counts, the region grid table and the region
-       chain table of the Physical Design Plan (sections 2, 7.2 and 13.1)
-       still name no run.
-     - none
+     - In part. The synthesis count of the Physical Design Plan, section 2
+       names runs xp-3 and xp-22, and the region chain table of section 13.1
+       run region-25. The region grid table of section 7.2 still names no
+       run (open).
+     - xp-22 synthesis report, region-25 chain list

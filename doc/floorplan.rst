@@ -52,8 +52,11 @@ Total at placement                               8,007
 Core at 48%                                      16,681
 ===============================================  ===========
 
-The 8% allowance for repair and taps was measured on the flow's first
-placement. The outline keeps the plan's ratio of 1.18 (width over height) and
+The first synthesis is not one of the numbered runs. The synthesis of the
+RTL as frozen counts 33,249 cells, the ten register files among them, with
+7,939 flops that take scan and 20 reset flops that do not (run xp-3, and the
+same in run xp-22). The 8% allowance for repair and taps was measured on
+the flow's first placement. The outline keeps the plan's ratio of 1.18 (width over height) and
 is rounded to 2,598 sites by 440 rows, which gives 140.292 x 118.800 um. The
 core holds 436 of those rows, from 0.54 to 118.26 um. The check of section 12
 holds placed utilization to 48% within 3 points.
@@ -433,18 +436,19 @@ budgets count from these means, the top balances its own registers to the
 routed views, and ``make check-clocks`` holds the routed trees to
 the target at both corners.
 
-The means and skews of the routed trees (run xp-17, ``make check-clocks``
-with the flow's extracted parasitics) are listed below. The skew of ``clk``
+The means and skews of the routed trees (run xp-22, ``make check-clocks``
+in the release 1.1 run, with the flow's extracted parasitics) are listed
+below. The skew of ``clk``
 comes from its 40 clock gates, which the tree builder balances against the
 free branches only coarsely.
 
 ===========  ===================  ===================  ==================
 Clock        Slow mean (ps)       Fast mean (ps)       Slow skew (ps)
 ===========  ===================  ===================  ==================
-clk          287.7                165.5                71.9
-clk_outer    286.1                167.2                28.9
-clk_west     289.8                169.0                17.1
-clk_east     289.1                168.7                13.8
+clk          291.2                167.8                66.9
+clk_outer    285.0                166.8                24.0
+clk_west     289.2                168.5                17.0
+clk_east     290.3                169.1                11.9
 ===========  ===================  ===================  ==================
 
 The register files' clock pins are taken off the net before the tree is
@@ -458,10 +462,10 @@ read side keeps its hold because the files' clock-to-output is 218 ps.
 8.1 Region Clock Trees
 ----------------------
 
-Each of the top's five clocks is carried by a trunk of its own, built before
-the tree builder runs. A trunk is a run of BUFx12 buffers, at most 60 um
-apart, that stands only in the bands, the spine and the row channels, so no
-clock wire crosses a partition. From its port the trunk runs to a center,
+Each of the top's five clocks that reach the partitions is carried by a
+trunk of its own, built before the tree builder runs. A trunk is a run of
+BUFx12 buffers, at most 60 um apart, that stands only in the bands, the
+spine and the row channels, so no clock wire crosses a partition. From its port the trunk runs to a center,
 where it splits into a pin side and a register side. The pin side ends at
 the partitions' clock pins. The register side ends at taps, one for each
 group of registers, each at its group's centroid, and the tree builder
@@ -474,23 +478,31 @@ meet the partitions' registers at both corners at once. A trial with a
 buffer every 30 um kept the same ratio and added 90 ps of insertion delay,
 so the step stays at 60 um.
 
-The trunk of ``clk`` is listed below by level, from the port to the leaves.
+The trunk of ``clk`` is listed below by level, from the port to the leaves,
+with the cells of run region-25 (counted in its final netlist by instance
+name).
 
 ================  =======  ===================================  ==================================
 Level             Cells    Sites                                Drives
 ================  =======  ===================================  ==================================
 port              1        at the ``clk`` pin, east end of the  center run
                            spine
-center run        3        spine, about 52 um apart             pin root, register root
+center run        3        spine, about 52 um apart             pin root, balance buffers
 pin root          1        spine center                         four pin runs
-pin runs          7        spine (inner ``clk`` pins), row      two partition clock pins each
-                           channels (row clock pins)
+pin runs          7        four runs of one or two cells: the   two partition clock pins each
+                           inner ``clk`` pins of the west and
+                           of the east pair (spine), the row
+                           clock pins of the north and of the
+                           south pair (row channels)
+balance buffers   5        spine center (four BUFx4, one        register root
+                           BUFx6f)
 register root     1        spine center                         four branch roots
 branch roots      4        spine center                         north, south, west and east
                                                                 branches
-band runs         34       up the row channels or along the     one tap each
-                           spine to the band, then along the
-                           band
+band runs         44       ten runs: eight of five cells up     one tap each
+                           the row channels or along the spine
+                           to a band, then along the band, and
+                           two of two cells along the spine
 taps              10       centroids: two groups in each band,  leaves of 136 to 379 registers
                            one in each half of the spine
 leaves            2 deep   inside each group, by the tree       registers
@@ -500,7 +512,35 @@ leaves            2 deep   inside each group, by the tree       registers
 A neighbor clock's center lies in its own band, in front of its port. Its
 pin side runs along the band to the two partition pins of that edge
 (``clk_outer``, ``clk_west`` or ``clk_east``), and its register side to two
-taps, one for each station group of the band.
+taps, one for each station group of the band. Its cells in run region-25
+are listed below.
+
+================  ==============  ==============  ==============  ==============
+Level             ``clk_north``   ``clk_south``   ``clk_east``    ``clk_west``
+================  ==============  ==============  ==============  ==============
+port              1               1               1               1
+center run        1               1               1               1
+pin root          1               1               1               1
+pin runs          4 (2 runs)      4 (2 runs)      4 (2 runs)      4 (2 runs)
+balance buffers   8               8               9               9
+register root     1               1               1               1
+band runs         3 (2 runs)      3 (2 runs)      4 (2 runs)      3 (2 runs)
+taps              2               2               2               2
+================  ==============  ==============  ==============  ==============
+
+The balance buffers are BUFx4 cells, with a BUFx2 last on ``clk_north``
+and ``clk_south``. They stand between the center run and the register
+root, because the stations must be clocked as late as the partitions'
+registers, which sit behind the partition's own tree of about 285 ps.
+
+``hclk``, the sixth clock, has no trunk. Its pin stands at the west end of
+the spine beside the AHB-Lite pins, and the tree builder builds its whole
+tree from the port to its 149 registers, as it builds the leaves below the
+other clocks' taps (``CTS_CLOCK_TAPS`` in the region's tree settings). No
+partition register is on ``hclk``, so its tree is not balanced against
+anything. In run region-25 it clocks its registers at 81.8 ps at the slow
+corner and 47.6 ps at the fast one, with 4.0 and 3.6 ps of skew
+(``make check-clocks`` in the release 1.1 run).
 
 The balance counts every arrival as the mean over a group, and works in
 three steps. The taps of one clock are padded at their inputs up to the
@@ -606,8 +646,8 @@ those stations were clocked up to 185 ps after the mean arrival at the fast
 corner, against 54 ps at the slow corner at which the tree was balanced
 (run region-11).
 
-8.2 Hold Repair
----------------
+8.2 Region Hold Repair
+----------------------
 
 Hold is repaired after the tree to a margin of 10 ps with a budget of
 3,000 buffers, using the kit's HB4 hold cells. Every input port's first
@@ -622,7 +662,8 @@ cells repaired the same database with 2,352. The partitions' outputs add
 to the count, because the flow reads the fast view's output arcs about 7%
 short. On the placement of run region-18, 2,615 endpoints missed, and a
 budget of 2,000 stopped at -13.6 ps, so the budget is 3,000. Region-23 put
-in 1,351 buffers at the tree stage and 370 at global route.
+in 1,351 buffers at the tree stage and 370 at global route, and region-25
+1,388 and 360 (the flow's logs).
 
 The returned credits and the frequency-change inputs feed the top's own
 ``clk`` registers. Their minimum delay counts from the mean ``clk`` arrival,
@@ -632,6 +673,39 @@ about 8 ps earlier at the fast corner, where three returned credits missed
 hold by 0.5 ps. Hold repair therefore gives these inputs a further 10 ps,
 the bound that ``make check-clocks`` allows between the top's and the
 partitions' registers. Sign-off and the views keep a minimum delay of 0.
+
+8.3 Crosspoint Hold Repair
+--------------------------
+
+The crosspoint's hold is repaired after its tree to a margin of 10 ps at
+the fast corner, and again at global route and by threshold-voltage swaps
+on the routed database. Before repair the write-data registers into the
+register files miss hold by up to 47 ps. The repair first uses the kit's
+HB4 hold cells, which the platform's ``*xp*`` pattern bars everywhere else
+and which are freed for this repair alone, and then BUFx2 for what they
+leave: with the hold cells
+alone the repair stalled at -30.2 ps (run xp-21a). The hold cells of the
+last two routed crosspoints are listed below, counted in their final
+netlists. Other buffers are BUFx2, a few of them resized later.
+
+=======  =========  ==============  =====================
+Run      HB4 cells  Other buffers   Finished utilization
+=======  =========  ==============  =====================
+xp-20f   none       5,916           51.3%
+xp-22    2,179      1,027           50.5%
+=======  =========  ==============  =====================
+
+In the pair placement the top feeds a partition's ``clk`` pin and its row
+clock pin through branches that share no path below the top's trunk, so
+the first stages of the row buffers' synchronizers can see up to the 10 ps
+that ``make check-clocks`` allows between the two as hold in func_pair.
+The repair therefore gives the 60 stage pins of the row buffers'
+synchronizers a hold uncertainty of 18 ps in place of 8 ps, at every one
+of its three steps (``flow/crosspoint/pair_hold.tcl``). Sign-off keeps the
+specification's 8 ps. Flat timing of region-24 on xp-20f had missed hold
+there by 0.5 ps at the fast corner, where the partition's own func_pair run
+gave +8.8 ps. In the release 1.1 run, on xp-22 and region-25, flat timing
+met hold at the fast corner in every clock group, ``clk`` by 2.6 ps.
 
 9 Timing Modes
 ==============
@@ -801,7 +875,8 @@ The top's own flops form six chains, one for each clock, stitched after
 placement. Each crosspoint chain has its region pins at the end of the spine
 nearest to its partition's scan pins, which stand on the inner edge 57 um
 from the west end or 208 um from it: chains 0 to 7 and 16 to 23 at the west
-end, 8 to 15 and 24 to 31 at the east end. The top's chains are listed below.
+end, 8 to 15 and 24 to 31 at the east end. The top's chains of run
+region-25 are listed below (its chain list, written by the flow).
 
 =====  ==============  =====  ===========================  ===============================
 Chain  Clock           Flops  Pins                         Order
@@ -822,7 +897,7 @@ Within a band or a half of the spine the flops are walked in slices of
 whose path along the corridors (bands, spine and row channels) is longer
 than 70 um gets BUFx4 repeaters on that path, at most 35 um apart, so that
 no scan net crosses a partition, where only M7 is open and no repeater can
-stand. Run region-16 placed 48 of them on the top's chains.
+stand. Runs region-16 and region-25 placed 48 of them on the top's chains.
 
 14 Partition Budgets in the Four Placements
 ===========================================
@@ -834,10 +909,10 @@ partition's own registers of the port's clock, which the constraints of
 both levels take with ``at_mean_arrival``. That arrival is the partition's
 insertion delay after the clock pin, whose target is 285 ps at the slow
 corner and 165 ps at the fast one, within 10 ps (section 8). The routed
-trees of run xp-20f reach 289.4 ps (``clk``), 286.3 ps (``clk_outer``) and
-289.8 to 291.3 ps (row clocks) at the slow corner, and 166.4 ps, 167.3 ps
-and 168.7 to 169.6 ps at the fast one (``make check-clocks`` in the
-release 1.0 run). The top must deliver each clock to
+trees of run xp-22 reach 291.2 ps (``clk``), 285.0 ps (``clk_outer``) and
+289.2 to 290.3 ps (row clocks) at the slow corner, and 167.8 ps, 166.8 ps
+and 168.5 to 169.1 ps at the fast one (``make check-clocks`` in the
+release 1.1 run). The top must deliver each clock to
 the partition pins so that these registers are clocked together with the
 top's own registers of the same clock.
 
@@ -895,9 +970,9 @@ xp-17 and region-18 had the top's part up to 44.7 ps over a 450 ps share.
 ------------
 
 Flat timing measures each group against its budget in each placement, on
-the routed region of run region-23 with four copies of the routed crosspoint
-of run xp-20f and the sign-off parasitics of both levels, both from the
-release 1.0 run (``make flat-timing``, ``scripts/flat_timing.tcl``). A
+the routed region of run region-25 with four copies of the routed crosspoint
+of run xp-22 and the sign-off parasitics of both levels, both from the
+release 1.1 run (``make flat-timing``, ``scripts/flat_timing.tcl``). A
 margin is what the top leaves of its share. For an input it is the budget
 line (mean arrival plus the outside share of section 14.1, less the
 uncertainty) less the latest arrival at the first cells inside, and for an
@@ -912,10 +987,10 @@ count, is listed below for the slow corner, in ps.
 =========  =====  =========  =========  ========  ========
 Partition  clk    clk_north  clk_south  clk_west  clk_east
 =========  =====  =========  =========  ========  ========
-u_xp_nw    536.8  430.7      -          431.4     -
-u_xp_ne    550.3  427.0      -          -         434.8
-u_xp_sw    536.7  -          424.2      422.8     -
-u_xp_se    550.2  -          423.6      -         422.7
+u_xp_nw    541.0  428.5      -          429.3     -
+u_xp_ne    546.8  421.9      -          -         432.3
+u_xp_sw    540.8  -          422.7      419.7     -
+u_xp_se    546.6  -          423.6      -         422.6
 =========  =====  =========  =========  ========  ========
 
 The same arrivals at the fast corner are listed below, in ps.
@@ -923,10 +998,10 @@ The same arrivals at the fast corner are listed below, in ps.
 =========  =====  =========  =========  ========  ========
 Partition  clk    clk_north  clk_south  clk_west  clk_east
 =========  =====  =========  =========  ========  ========
-u_xp_nw    321.6  255.6      -          256.5     -
-u_xp_ne    331.6  252.8      -          -         259.0
-u_xp_sw    321.5  -          251.2      249.4     -
-u_xp_se    331.5  -          250.6      -         249.7
+u_xp_nw    324.5  254.7      -          255.5     -
+u_xp_ne    328.4  249.9      -          -         257.6
+u_xp_sw    324.3  -          250.6      247.7     -
+u_xp_se    328.2  -          251.0      -         250.0
 =========  =====  =========  =========  ========  ========
 
 The margins at the slow corner are listed below, setup and then hold, in ps.
@@ -934,20 +1009,20 @@ The margins at the slow corner are listed below, setup and then hold, in ps.
 =============  =========  ================  ====================  ====================  ====================  ====================
 Ports          Direction  Outside / inside  u_xp_nw setup / hold  u_xp_ne setup / hold  u_xp_sw setup / hold  u_xp_se setup / hold
 =============  =========  ================  ====================  ====================  ====================  ====================
-outer_rx       in         450 / 550         271.7 / 44.1          277.6 / 36.8          249.9 / 45.6          274.2 / 38.6
-outer_credit   out        750 / 250         637.3 / 52.1          632.2 / 56.5          642.1 / 47.4          659.2 / 54.8
-west_rx        in         450 / 550         269.6 / 33.1          198.2 / 69.3          244.3 / 48.5          196.2 / 70.3
-west_credit    out        750 / 250         624.8 / 61.6          426.0 / 149.2         639.8 / 43.5          423.9 / 151.0
-east_rx        in         450 / 550         161.2 / 97.8          222.4 / 52.4          163.5 / 97.3          233.6 / 55.2
-east_credit    out        750 / 250         447.1 / 135.6         628.9 / 54.1          447.8 / 134.5         654.4 / 54.7
-inner_rx       in         450 / 550         214.1 / 22.7          228.7 / 27.6          229.0 / 30.2          232.9 / 27.5
-inner_credit   out        750 / 250         686.2 / 50.4          662.5 / 47.4          683.4 / 43.4          636.4 / 59.7
-device_rx      in         500 / 500         29.8 / 30.4           42.7 / 17.7           29.2 / 30.7           42.7 / 17.5
-device_credit  out        750 / 250         373.5 / 103.3         360.8 / 116.0         373.7 / 103.1         359.3 / 117.3
-tx             out        750 / 250         253.8 / 4.5           244.6 / 18.0          211.9 / 9.5           245.1 / 18.1
-tx_credit      in         600 / 400         134.2 / 35.4          147.9 / 22.5          134.0 / 36.7          147.8 / 22.7
-ctrl_in        in         450 / 550         174.4 / 58.7          121.7 / 70.2          172.7 / 55.6          123.4 / 70.6
-ctrl_out       out        750 / 250         554.3 / 90.1          210.6 / 392.9         553.3 / 85.3          258.3 / 365.7
+outer_rx       in         450 / 550         270.4 / 43.8          270.8 / 36.4          238.7 / 46.5          277.4 / 34.9
+outer_credit   out        750 / 250         635.2 / 54.4          632.8 / 55.2          641.2 / 47.3          657.4 / 56.4
+west_rx        in         450 / 550         247.9 / 38.7          187.4 / 75.4          210.7 / 50.2          188.7 / 76.7
+west_credit    out        750 / 250         651.3 / 61.7          418.9 / 205.1         637.3 / 45.0          417.5 / 207.8
+east_rx        in         450 / 550         172.8 / 88.4          233.1 / 51.7          172.7 / 86.8          214.8 / 54.2
+east_credit    out        750 / 250         448.3 / 197.9         636.2 / 46.6          447.4 / 198.6         662.2 / 52.1
+inner_rx       in         450 / 550         216.3 / 24.7          236.7 / 30.5          240.7 / 24.7          241.5 / 26.5
+inner_credit   out        750 / 250         682.5 / 48.0          664.8 / 45.0          688.1 / 44.6          648.8 / 45.8
+device_rx      in         500 / 500         34.5 / 26.1           41.7 / 20.0           35.3 / 26.6           40.6 / 20.2
+device_credit  out        750 / 250         369.7 / 105.4         364.1 / 111.5         370.3 / 104.8         364.8 / 110.1
+tx             out        750 / 250         237.6 / 3.1           255.5 / 11.5          208.5 / 16.7          257.1 / 15.0
+tx_credit      in         600 / 400         108.0 / 42.8          113.4 / 36.7          108.6 / 43.1          113.7 / 36.7
+ctrl_in        in         450 / 550         176.7 / 63.0          113.0 / 89.1          178.6 / 60.6          114.3 / 88.4
+ctrl_out       out        750 / 250         549.9 / 56.4          220.8 / 370.7         550.3 / 51.0          270.3 / 332.9
 =============  =========  ================  ====================  ====================  ====================  ====================
 
 The margins at the fast corner are listed below in the same form.
@@ -955,28 +1030,30 @@ The margins at the fast corner are listed below in the same form.
 =============  =========  ================  ====================  ====================  ====================  ====================
 Ports          Direction  Outside / inside  u_xp_nw setup / hold  u_xp_ne setup / hold  u_xp_sw setup / hold  u_xp_se setup / hold
 =============  =========  ================  ====================  ====================  ====================  ====================
-outer_rx       in         450 / 550         343.6 / 17.9          351.9 / 10.5          332.9 / 19.2          350.2 / 11.8
-outer_credit   out        750 / 250         675.9 / 41.5          684.7 / 48.2          680.0 / 38.2          685.9 / 47.0
-west_rx        in         450 / 550         347.6 / 9.6           307.0 / 29.5          326.4 / 17.7          306.4 / 29.6
-west_credit    out        750 / 250         667.2 / 50.2          566.3 / 99.8          681.1 / 32.8          564.9 / 101.1
-east_rx        in         450 / 550         280.2 / 52.4          321.1 / 21.8          279.7 / 52.3          327.9 / 22.5
-east_credit    out        750 / 250         580.3 / 92.6          669.8 / 45.3          581.0 / 91.8          683.8 / 46.3
-inner_rx       in         450 / 550         317.8 / 8.5           321.4 / 9.7           318.7 / 13.1          323.5 / 9.6
-inner_credit   out        750 / 250         707.1 / 37.9          692.3 / 38.3          706.1 / 33.8          682.1 / 44.6
-device_rx      in         500 / 500         67.7 / 30.8           77.6 / 21.1           67.5 / 31.0           76.9 / 21.1
-device_credit  out        750 / 250         375.3 / 74.9          365.4 / 84.5          375.4 / 74.8          365.0 / 85.2
-tx             out        750 / 250         371.1 / 6.9           361.6 / 16.9          371.5 / 10.3          361.7 / 22.3
-tx_credit      in         600 / 400         170.4 / 15.4          180.5 / 16.1          170.5 / 19.2          180.6 / 18.5
-ctrl_in        in         450 / 550         293.0 / 27.0          234.5 / 40.6          291.2 / 24.3          236.0 / 41.0
-ctrl_out       out        750 / 250         641.4 / 58.3          453.8 / 220.6         640.9 / 55.0          488.1 / 207.1
+outer_rx       in         450 / 550         343.4 / 17.0          349.8 / 9.9           329.2 / 20.3          352.2 / 9.9
+outer_credit   out        750 / 250         673.8 / 43.8          685.1 / 47.8          679.0 / 38.8          684.1 / 48.7
+west_rx        in         450 / 550         337.6 / 12.3          299.0 / 34.5          318.9 / 20.1          298.3 / 35.5
+west_credit    out        750 / 250         682.1 / 50.1          563.8 / 134.8         679.4 / 34.5          562.8 / 136.5
+east_rx        in         450 / 550         286.6 / 41.7          327.8 / 21.6          285.9 / 40.9          318.5 / 22.4
+east_credit    out        750 / 250         581.4 / 125.2         674.6 / 40.6          582.4 / 125.8         688.4 / 44.9
+inner_rx       in         450 / 550         319.5 / 9.8           325.2 / 12.2          326.6 / 10.1          326.8 / 8.8
+inner_credit   out        750 / 250         705.9 / 36.6          694.5 / 35.8          709.1 / 34.8          688.6 / 35.9
+device_rx      in         500 / 500         69.8 / 26.0           74.3 / 21.9           69.7 / 26.4           73.5 / 22.1
+device_credit  out        750 / 250         374.4 / 78.8          370.3 / 82.8          374.8 / 78.4          370.8 / 82.1
+tx             out        750 / 250         369.1 / 5.5           365.5 / 11.3          369.6 / 18.0          365.3 / 14.4
+tx_credit      in         600 / 400         153.9 / 26.2          157.4 / 23.6          154.7 / 20.9          158.4 / 28.4
+ctrl_in        in         450 / 550         265.7 / 27.8          209.4 / 56.4          267.4 / 25.6          210.6 / 55.8
+ctrl_out       out        750 / 250         636.7 / 46.2          471.4 / 208.7         637.5 / 42.3          494.9 / 190.0
 =============  =========  ================  ====================  ====================  ====================  ====================
 
-Every group holds its budget in every placement at both corners. The
-tightest margins are the device input's setup (29.2 ps at the slow corner),
-the partition outputs into the top's stations for hold (4.5 ps on tx of
-``u_xp_nw`` at the slow corner, 6.9 ps at the fast one) and the inner and
-row inputs for hold at the fast corner (8.5 to 9.7 ps). The two copies on
-one side of the spine agree within a few ps, so no margin comes from a
-placement as such. The east copies' ``clk`` registers are clocked 10 to
-14 ps later than the west copies' at both corners, which gives the east
-copies more setup on the device input and more hold on their tx outputs.
+Every group holds its budget in every placement at both corners, and at
+the typical corner too (the flat timing report of that corner). The
+tightest margins are the device input's setup (34.5 ps at the slow
+corner), the partition outputs into the top's stations for hold (3.1 ps
+on tx of ``u_xp_nw`` at the slow corner, 5.5 ps at the fast one) and the
+inner and outer inputs for hold at the fast corner (8.8 to 12.2 ps and
+9.9 to 20.3 ps). The two copies on one side of the spine agree within a
+few ps on most groups, so no margin comes from a placement as such. The
+east copies' ``clk`` registers are clocked 4 to 6 ps later than the west
+copies' at both corners, which gives the east copies 5 to 7 ps more setup
+on the device input.
