@@ -912,9 +912,19 @@ corner and 165 ps at the fast one, within 10 ps (section 8). The routed
 trees of run xp-22 reach 291.2 ps (``clk``), 285.0 ps (``clk_outer``) and
 289.2 to 290.3 ps (row clocks) at the slow corner, and 167.8 ps, 166.8 ps
 and 168.5 to 169.1 ps at the fast one (``make check-clocks`` in the
-release 1.1 run). The top must deliver each clock to
-the partition pins so that these registers are clocked together with the
-top's own registers of the same clock.
+release 1.1 run). These figures count the partition's clock pins as
+driven by the BUFx4 driving cell of the partition's constraints. The timing
+views and the insertion files beside them are written without a driving
+cell, since the top drives those pins from its BUFx12 trunk cells, and
+they give 258.6 ps (``clk``) and 279.2 to 280.4 ps (the other clocks) at
+the slow corner and 156.8 and 164.1 to 164.9 ps at the fast one (xp-22's
+views). The top balances its registers to the pins' arrival plus these
+insertion files, and flat timing of the release 1.1 run found the copies'
+``clk`` registers within 4.6 ps of the top's own at the slow corner and
+within 8.2 ps at the fast one (its reports; the copies' arrivals are
+listed in section 14.2). The top must deliver each clock to the partition pins so that these
+registers are clocked together with the top's own registers of the same
+clock.
 
 14.1 Port groups
 ----------------

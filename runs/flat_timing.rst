@@ -271,3 +271,39 @@ buffers' synchronizers with 10 ps more hold uncertainty at the tree, at
 global route and in the final hold swaps (``pair_hold.tcl``). This
 change, and the use of hold delay cells in the crosspoint's hold repair,
 are built as xp-22, described below.
+
+Release 1.1 (xp-22 and region-25)
+---------------------------------
+
+Flat timing ran as the last step of the release 1.1 run, one ``make
+signoff NUM_CORES=8 RECORD=1`` at commit ``74d1d2d``
+(``runs/release_1_1.rst``), on the whole sign-off runs of xp-22 and
+region-25, one corner a session on four threads (40 minutes with the
+late-input case). Every corner passed, with every clock group, every row
+and column latency stage and all 56 port budgets (14 groups in each of
+four placements) met. The clock groups' worst slacks are listed below, in
+ps.
+
+=======  ================  ===============  ================  ===============
+Corner   ``clk`` setup     ``clk`` hold     other setup       other hold
+=======  ================  ===============  ================  ===============
+slow     +12.2             +24.5            +91.1             +29.1
+fast     +202.8            +2.6             +348.2            +4.9
+typical  +141.2            +12.7            +281.7            +15.1
+=======  ================  ===============  ================  ===============
+
+Other is the worst of ``clk_north``, ``clk_south``, ``clk_east``,
+``clk_west`` and ``hclk``. At the fast corner ``clk`` holds by 2.6 ps,
+where region-24 on xp-20f missed by 0.5 ps. The tightest budget margins
+are in the Physical Design Plan, section 14.2.
+
+The late-input case of ``make flat-timing``, with 400 ps put on one wire
+of the pair link into ``u_xp_ne``, failed as it must: the budgets of
+``u_xp_ne``'s ``west_rx`` by 214.1 ps and of ``u_xp_nw``'s ``tx`` by
+137.7 ps, and the ``clk`` group's setup by 104.6 ps.
+For the failing group the report now lists its ten worst endpoints with
+their start points, which this run showed for the first time::
+
+    FAIL setup clk WNS -104.6 ps
+          -104.6  u_xp_nw/g_output[3].u_output.tx_valid$_SDFF_PN0_/QN > u_xp_ne/g_buffer[2].u_buffer.u_read.g_vc[0].u_slots.g_slot[1].u_slot_gate.u_icg/ENA
+          -104.2  u_xp_nw/g_output[3].u_output.tx_valid$_SDFF_PN0_/QN > u_xp_ne/g_buffer[2].u_buffer.u_read.g_vc[0].u_slots.g_slot[0].stored[99]$_DFF_P_/D

@@ -121,6 +121,7 @@ region-25  region        global rt.   +3.1        n/a        +10.0       0      
 region-25  region        detail rt.   n/a         n/a        n/a         0          0      n/a
 region-25  region        final        +16.6       0.0        +5.0        n/a        n/a    n/a
 region-25  region        timing only  +13.7       0.0        +8.5        n/a        n/a    n/a
+region-25  region        sign-off     +13.7       0.0        +8.5        0          0      1,958
 =========  ============  ===========  ==========  =========  ==========  =========  =====  ===========
 
 From xp-15 on, the crosspoint's inner link pins stand every third track
@@ -204,8 +205,12 @@ run. Xp-21 and xp-22 are the crosspoint with hold delay cells in its tree
 stage's repair, xp-22 also with the pair synchronizers' extra hold margin,
 both built from xp-20f's placement (``runs/signoff_region_24.rst``).
 Region-25 is the region built on xp-22's views at commit ``3ee9227``. Its
-last row is sign-off's ``--only parasitics,slack`` run, and its whole run
-had not ended when this table was written.
+timing-only row is sign-off's ``--only parasitics,slack`` run. Xp-22 and
+region-25 are the release 1.1 run, one ``make signoff NUM_CORES=8
+RECORD=1`` on a clean checkout of ``74d1d2d`` that reused their stages by
+content hash (``runs/release_1_1.rst``). Region-25's sign-off row is its
+whole run there, and xp-22's whole run there gave the figures of its
+sign-off row again.
 
 The stub run placed a partition of the same ports and register files with
 placeholder logic, to bring the flow up before the RTL was complete. xp-1 and
@@ -235,6 +240,14 @@ The runs that decided something have a record of their own:
 - Region timing (region-1 to region-3): report excerpts. In region-1
   ``scan_en`` fed 2,980 flops across the top and missed by 488 ps when timed
   at 1 GHz. It is timed only in shift mode now, at 100 MHz.
+- Release 1.0 run (xp-20f, region-23): steps, figures, own checks, flat
+  timing and the ``--release`` runs (``runs/release_1_0.rst``).
+- Whole run at ``364e670`` from an empty build folder (xp-20f, region-24)
+  and the crosspoint hold repair with hold cells (xp-21a, xp-21, xp-22,
+  region-25) (``runs/signoff_region_24.rst``).
+- Release 1.1 run (xp-22, region-25): steps, figures, own checks, flat
+  timing at three corners and the ``--release`` runs
+  (``runs/release_1_1.rst``).
 
 3 RTL After the Runs
 ====================
