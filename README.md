@@ -11,88 +11,70 @@ AHB-Lite registers on the fabric clock and the region controller, which
 drains the region for a frequency change and reloads the credit windows
 afterwards.
 
-<img src="doc/images/region_route.png" alt="Routed region with its four partitions (run region-23)" width="360">
+<img src="doc/images/region_route.png" alt="Routed region with its four partitions (run region-25)" width="360">
 
 The design is built at two levels: the `crosspoint` partition (one netlist,
 placed four times, 10 SRAMs each) and the `router_region` top.
 
-**Release 1.0** is commit `cbab84f`, made by one `make signoff NUM_CORES=8
-RECORD=1` on a clean checkout (`runs/release_1_0.rst`). Its crosspoint is
-run xp-20f and its region run region-23. The crosspoint's whole sign-off
-run gave SIGNOFF PASS (28 checks pass), and `signoff run --release` on it
-passed too (29 checks pass, record 18 of 18). The region's whole run passed
-every check but one: its levels check failed only because the pending row
-`region:levels` was still listed although the check itself passed (the
-crosspoint's run said PASS). The verdict line was SIGNOFF FAIL. The row has
-been removed at commit `9a6a567`. A region `signoff run --release` at that
-commit was stopped by the shutdown of its build machine after its LVS
-check, so it has no verdict (`runs/release_1_0.rst`). Two own checks fail, so the design is
-**not signed off**: `flat-timing` (`clk` hold -0.5 ps on three returned
-credits at the fast corner) and `check-final-floorplan` (the finished
-crosspoint at 51.3% utilization against 48% within 3 points). Both are
-listed in `signoff/pending` and under "Open items" below. The routed
-crosspoint is pictured in `doc/images/crosspoint_route.png`, and the
-region's clock tree in `doc/images/region_clock_tree.png`.
+**Release 1.1** is commit `74d1d2d`, made by one `make signoff NUM_CORES=8
+RECORD=1` on a clean checkout (`runs/release_1_1.rst`). Its crosspoint is
+run xp-22 and its region run region-25, whose stages `make` reused by
+content hash from their build at commit `3ee9227`, since the flow's inputs
+are the same at both commits. Both levels gave SIGNOFF PASS (crosspoint 28
+checks pass, region 29), and every own check passed, flat timing among
+them at the slow, fast and typical corners, so the run ended in
+`make signoff: signed off`. With the run's figures recorded in
+`runs/signoff.csv`, `signoff run --release` then gave SIGNOFF PASS at both
+levels (crosspoint 29 checks pass, region 30, record 18 of 18 at each).
+The design is **signed off** at that commit, and `signoff/pending` is
+empty.
 
-**Since release 1.0**, one `make signoff NUM_CORES=8` on a clean checkout of
-commit `364e670`, into an empty build folder, gave SIGNOFF PASS at both
-levels (`runs/signoff_region_24.rst`): the crosspoint came out as xp-20f
-again (29 checks pass) and the region as run region-24 (30 checks pass),
-and `signoff run --release` on region-24 passed as well (30 checks pass).
-The returned credits now meet hold in flat timing. Two own checks failed
-in that run: `flat-timing` (`clk` hold -0.5 ps at the fast corner on the
-east buffer's Gray pointer into its synchronizer inside `u_xp_nw`, in the
-pair placement) and `check-final-floorplan` (the finished crosspoint at
-51.3%).
-
-The current commit (`3ee9227` and the one before it) changes the
-crosspoint's hold repair for both: hold delay cells first, and 10 ps more
-hold on the row buffers' synchronizers. Its crosspoint xp-22 and region
-region-25 are routed with no violation. In the run of `make signoff` at
-that commit, `check-final-floorplan` passed (crosspoint 50.5%), and so did
-`check-clocks`, `check-scan` and `four-state`. The crosspoint's run failed
-only its record check, because its cell area is 2.2% below the recorded
-xp-20f's. Flat timing at the fast and slow corners, on the region's timing
-checks alone, passed (`clk` hold +2.6 ps at the fast corner). The region's
-whole run and the typical corner had not ended when this was written, so
-the design is **not signed off**: no whole run has yet given SIGNOFF PASS
-at both levels with every own check passed.
+Release 1.0 (commit `cbab84f`, `runs/release_1_0.rst`) was not signed off:
+flat timing missed hold by 0.5 ps at the fast corner on three returned
+credits, the finished crosspoint stood at 51.3% utilization against 48%
+within 3 points, and the region's run failed its levels check on a pending
+row left listed. A whole run from an empty build folder at commit `364e670`
+(`runs/signoff_region_24.rst`) gave SIGNOFF PASS at both levels and met
+hold on the credits, but flat timing still missed hold by 0.5 ps on a pair
+synchronizer and the finished crosspoint stayed at 51.3%. The crosspoint's
+hold repair with the kit's hold cells and an extra margin on the row
+buffers' synchronizers (run xp-22) closed both. The routed crosspoint is pictured in `doc/images/crosspoint_route.png`,
+and the region's clock tree in `doc/images/region_clock_tree.png`.
 
 ## Targets and measured results
 
 The table gives each target of the specification against the figure
-measured in the release 1.0 run at commit `cbab84f`, or in the whole run at
-commit `364e670` where its Run column says so. That run's crosspoint equals
-the release's. Sign-off figures are
+measured in the release 1.1 run at commit `74d1d2d` (runs xp-22 and
+region-25), unless its Run column names another run. Sign-off figures are
 the worst over every mode and corner of the whole run, with extracted
 parasitics, 5% derates and the locked uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Port throughput | 128 Gb/s per direction | 128 Gb/s on the lowest of 12 ports | `test=workload`, xp-20f and region-23 sign-off |
-| Row latency from E0 | at most 8 cycles | 8 | `test=row_latency`, xp-20f sign-off |
-| Column latency from E0 | at most 9 cycles | 9 | `test=column_latency`, xp-20f sign-off |
-| Crosspoint cells | about 23,000 (`NUM_VCS` 2 to 4) | 33,239 synthesised, 30,444 logic cells, at `NUM_VCS` = 2 | xp-20f sign-off |
-| Top's own cells | about 14,000 | 7,141 synthesised, 6,948 logic cells | region-23 sign-off |
-| Crosspoint setup and hold | >= 0 in every mode | setup +10.0 ps (SS, func), hold +2.9 ps (FF, func_pair) | xp-20f sign-off |
-| Region setup and hold | >= 0 in every mode | setup +13.2 ps (SS), hold +7.9 ps (FF) | region-24 sign-off, `364e670` run |
-| Crosspoint clock insertion | 285 ps slow, 165 ps fast, within 10 ps | 286.3 to 291.3 ps slow, 166.4 to 169.6 ps fast | `make check-clocks`, release run |
-| Top against partition registers | within 10 ps at both corners | `clk` +0.5 ps slow, +5.5 ps fast; neighbor clocks within 6.0 ps | `make check-clocks`, release run |
-| Port register skew | at most 50 ps | crosspoint 43.7 ps, region 29.2 ps | xp-20f, region-24 sign-off, `364e670` run |
-| Detailed routing | no violation | crosspoint 0 (11th iteration), region 0 (22nd iteration); sign-off's checker 0 at both levels | xp-20, region-23, sign-off |
-| LVS (traced metal) | no short or open | 0 at both levels | xp-20f, region-23 sign-off |
-| DRC (flow deck) | no marker beyond a stock block's | 0 at both levels | xp-20f, region-23 sign-off |
-| Slew and capacitance | Liberty's limits; clock pins 60 ps at the typical corner | no data pin over at either level; clock pins at most 41.3 ps in the crosspoint, 24.6 ps in the region | xp-20f, region-23 sign-off |
-| Static IR drop | 1% partition, 2% top | crosspoint 0.75% VDD, 0.52% VSS; region 1.47% VDD, 1.61% VSS (bumps 50 um apart per rail, as pads on the straps) | xp-20f, region-23 sign-off |
-| Partition utilization | 48% | 46.6% placed, 51.3% finished (xp-22: 50.5% finished) | xp-20 placement, xp-20f sign-off, `make check-final-floorplan` at `3ee9227` |
-| Outline | frozen, within 1% | partition 16,666.7 um2, region 87,721.9 um2 | `goals`, xp-20f, region-23 sign-off |
+| Port throughput | 128 Gb/s per direction | 128 Gb/s on the lowest of 12 ports | `test=workload`, xp-22 and region-25 sign-off |
+| Row latency from E0 | at most 8 cycles | 8 | `test=row_latency`, xp-22 and region-25 sign-off |
+| Column latency from E0 | at most 9 cycles | 9 | `test=column_latency`, xp-22 and region-25 sign-off |
+| Crosspoint cells | about 23,000 (`NUM_VCS` 2 to 4) | 33,239 synthesised, 30,444 logic cells, at `NUM_VCS` = 2 | xp-22 sign-off |
+| Top's own cells | about 14,000 | 7,141 synthesised, 6,948 logic cells | region-25 sign-off |
+| Crosspoint setup and hold | >= 0 in every mode | setup +11.4 ps (SS, func_pair), hold +4.7 ps (FF, func_pair) | xp-22 sign-off |
+| Region setup and hold | >= 0 in every mode | setup +13.7 ps (SS), hold +8.5 ps (FF) | region-25 sign-off |
+| Crosspoint clock insertion | 285 ps slow, 165 ps fast, within 10 ps | 285.0 to 291.2 ps slow, 166.8 to 169.1 ps fast | `make check-clocks` |
+| Top against partition registers | within 10 ps at both corners | `clk` +0.3 ps slow, +5.4 ps fast; neighbor clocks within 6.2 ps | `make check-clocks` |
+| Port register skew | at most 50 ps | crosspoint 43.5 ps, region 14.6 ps | xp-22, region-25 sign-off |
+| Detailed routing | no violation | crosspoint 0 (16th iteration), region 0 (25th iteration); sign-off's checker 0 at both levels | xp-22, region-25 flow and sign-off |
+| LVS (traced metal) | no short or open | 0 at both levels | xp-22, region-25 sign-off |
+| DRC (flow deck) | no marker beyond a stock block's | 0 at both levels | xp-22, region-25 sign-off |
+| Slew and capacitance | Liberty's limits; clock pins 60 ps at the typical corner | no data pin over at either level; clock pins at most 42.8 ps in the crosspoint, 32.4 ps in the region | xp-22, region-25 sign-off |
+| Static IR drop | 1% partition, 2% top | crosspoint 0.75% VDD, 0.52% VSS; region 1.39% VDD, 1.66% VSS (bumps 50 um apart per rail, as pads on the straps) | xp-22, region-25 sign-off |
+| Partition utilization | 48% | 46.6% placed, 50.5% finished | xp-20 placement (xp-22's own), `make check-final-floorplan` |
+| Outline | frozen, within 1% | partition 16,666.7 um2, region 87,721.9 um2 | `goals`, xp-22, region-25 sign-off |
 | Row channel | at most 12 um | 10.9 um | region-18 floorplan, unchanged since |
-| SLVT share | at most 32% of cells | crosspoint 5.7%, top 1.8% (finished) | `make check-final-floorplan`, release run |
-| Coverage | 90% lines and branches | crosspoint 99.6% / 99.4%, region 99.0% / 98.8% | xp-20f, region-23 sign-off |
-| Mutants | 85% of 30, 70% of 20 control | crosspoint 93.3% and 100%, region 93.3% and 95.0% | xp-20f, region-23 sign-off |
-| Gate-level simulation | every run on both netlists | 24 of 24 at each level | xp-20f, region-23 sign-off |
-| Power at the workload | none set | crosspoint 93.6 mW, top's own 14.4 mW, whole region 388.7 mW (estimates, typical-only register file view) | xp-20f, region-23 sign-off |
-| Flat timing with parasitics | met at both levels, budgets in all four placements | slow and typical: every clock group, latency stage and budget met (`clk` +5.6 ps setup, +20.5 ps hold at slow); fast: every budget met, `clk` hold -0.5 ps on 2 endpoints inside `u_xp_nw` | `make flat-timing` in the `364e670` run (xp-20f, region-24) |
+| SLVT share | at most 32% of cells | crosspoint 5.9%, top 1.8% (finished) | `make check-final-floorplan` |
+| Coverage | 90% lines and branches | crosspoint 99.6% / 99.4%, region 99.0% / 98.8% | xp-22, region-25 sign-off |
+| Mutants | 85% of 30, 70% of 20 control | crosspoint 93.3% and 100%, region 93.3% and 95.0% | xp-22, region-25 sign-off |
+| Gate-level simulation | every run on both netlists | 24 of 24 at each level | xp-22, region-25 sign-off |
+| Power at the workload | none set | crosspoint 92.5 mW, top's own 14.5 mW, whole region 384.6 mW (estimates, typical-only register file view) | xp-22, region-25 sign-off |
+| Flat timing with parasitics | met at both levels, budgets in all four placements | every clock group, row and column latency stage and port budget met at the slow, fast and typical corners; `clk` +12.2 ps setup at slow, +2.6 ps hold at fast | `make flat-timing` |
 
 The crosspoint is 1.45 times its planned size although `NUM_VCS` is at its
 smallest accepted value. Its 7,959 flops are mostly flit storage: three
@@ -103,30 +85,14 @@ stages and no logic was added to reach a size.
 
 ## Open items
 
-Each row of `signoff/pending` is one of these.
+`signoff/pending` is empty. No sign-off check and no own check failed in
+the release 1.1 run. The following stay open:
 
-- `flat-timing`: in the whole run at `364e670`, `clk` missed hold by
-  0.5 ps at the fast corner on two endpoints, the east buffer's read-side
-  Gray pointer into its write-side synchronizer inside `u_xp_nw`
-  (`read_gray[7]` and `[10]`). In the pair placement that buffer's write
-  clock is the region clock, and the top feeds the partition's `clk` and
-  `clk_east` pins through branches that share no path below its trunk,
-  which costs 9.3 ps against the partition's own func_pair figure of
-  +8.8 ps. The crosspoint's repair now gives the row buffers'
-  synchronizers 10 ps more hold (`flow/crosspoint/pair_hold.tcl`). On xp-22
-  and region-25, flat timing passed at the fast corner (`clk` hold
-  +2.6 ps) and at the slow one, run on the region's timing checks alone.
-  The typical corner and the step of a whole run have not run at that
-  commit, so the row stays.
-- `runs/signoff.csv` holds xp-20f's figures. Xp-22's cell area (5,929.3
-  um2) is 2.2% below, so its run fails the record check until the figures
-  are recorded again from a whole run, as a release run does.
-- The region's whole run on region-25 had not ended. Its levels check
-  reads the crosspoint's report, which failed on the record alone.
-- `make handoff` built every view from the databases of the `364e670` run
-  (xp-20f, region-24), not from xp-22 and region-25.
 - Survivors 11 and 13 of the crosspoint and 5, 7 and 90 of the region have
   written arguments in the specification's test plan.
+- The register file has a typical view only, so the slow and fast timing
+  models of both levels, every power figure and the drop figures are
+  estimates. Power was measured at the typical corner at 1.0 GHz alone.
 - Weaknesses found and not mended yet. `check-floorplan` on a placed
   crosspoint after scan stitching fails on the scan port buffers, whose
   supplies are joined only at the tree stage (CI runs it before stitching,
@@ -134,10 +100,14 @@ Each row of `signoff/pending` is one of these.
   whole detailed route and failed on xp-19 (DRT-1231, then DRT-0206 after
   83 minutes), so far leaf buffers are moved at the tree stage instead and
   the routed-database stage is a fallback that has not completed on any
-  run. `flat-timing` now lists up to ten failing endpoints of a failed clock
-  group, with their start points, and writes its worst path in full; this
-  listing has not yet run on a group that fails. The thirteen findings of the clock plan's review (design
-  review, section 2) are open where marked.
+  run. The crosspoint's own checks count its clock pins as driven by the
+  BUFx4 driving cell of its constraints (`clk` 291.2 ps at the slow
+  corner), while its timing views and insertion files, to which the top
+  balances, are written without it (258.6 ps), so the partition's 285 ps
+  target is judged with a driver that the top does not use (Physical
+  Design Plan, section 14).
+- Findings of the clock plan's review (design review, section 2) stay open
+  where marked: C3, C8 and C12 open, C2, C10 and C13 in part.
 
 ## RTL freeze
 
@@ -215,16 +185,17 @@ With `RECORD=1` both sign-off runs write their figures to
 them.
 
 The project's own checks are listed below with their result in the release
-1.0 run (xp-20f and region-23) and in the later runs where the table says
-so. Each was seen to fail on the bad
-input named in the table.
+1.1 run (xp-22 and region-25). Each was seen to fail on the bad input named
+in the table, and `make signoff` runs each bad input of `check-clocks`,
+`check-scan`, `check-region-scan`, `check-final-floorplan`, `flat-timing`
+and `four-state` again and fails unless it fails.
 
 | Target | What it checks | Result | Bad input that fails |
 |---|---|---|---|
-| `check-floorplan`, `check-final-floorplan` | utilization, macros, channels, pins, routing layers of signal and supply wires, scan, supplies, SLVT share, on the placed or the finished databases (fill cells left out) | placed crosspoint passes in CI before scan stitching (46.6%, SLVT 5.0%); finished region-23 passes; finished xp-20f fails at 51.3% utilization against 48% within 3 points; at `3ee9227` finished xp-22 (50.5%) and region-25 pass | `tests/cases/floorplan_broken.tcl` (placed), `route_layers_broken.tcl` (finished, a signal and a VDD wire on M7) |
+| `check-floorplan`, `check-final-floorplan` | utilization, macros, channels, pins, routing layers of signal and supply wires, scan, supplies, SLVT share, on the placed or the finished databases (fill cells left out) | placed crosspoint passes in CI before scan stitching (46.6%, SLVT 5.0%); finished xp-22 (50.5%, SLVT 5.9%) and region-25 (SLVT 1.8%) pass | `tests/cases/floorplan_broken.tcl` (placed), `route_layers_broken.tcl` (finished, a signal and a VDD wire on M7) |
 | `check-scan`, `check-region-scan` | a pattern shifted through every chain of one or both levels (Icarus) | both pass on the final netlists (38 chains through both levels) | `tests/cases/scan_broken.tcl`, `scan_broken_region.tcl` |
-| `check-clocks` | each tree's mean insertion against its target, top registers against partition registers, at both corners | passes: the crosspoint's means are 286.3 to 291.3 ps slow and 166.4 to 169.6 ps fast; the top's `clk` registers are 0.5 ps after the partitions' at the slow corner and 5.5 ps after them at the fast one, the neighbor clocks within 6.0 ps | `tests/cases/clock_late.tcl` |
-| `flat-timing` | both levels flat with extracted parasitics, link stages, partition budgets in all four placements | fails (exit 2 in the release run). A flat run on the same inputs: slow and typical meet every clock group, link stage and budget; fast meets every budget, and `clk` misses hold by 0.5 ps on 3 returned credits (`runs/release_1_0.rst`). At `364e670` (region-24) it fails at the fast corner only, by 0.5 ps on 2 pair synchronizer endpoints; on xp-22 and region-25 the fast and slow corners pass, the typical corner not run (`runs/signoff_region_24.rst`) | `tests/cases/flat_timing_late_input.tcl` |
+| `check-clocks` | each tree's mean insertion against its target, top registers against partition registers, at both corners | passes: the crosspoint's means are 285.0 to 291.2 ps slow and 166.8 to 169.1 ps fast; the top's `clk` registers are 0.3 ps after the partitions' at the slow corner and 5.4 ps after them at the fast one, the neighbor clocks within 6.2 ps | `tests/cases/clock_late.tcl` |
+| `flat-timing` | both levels flat with extracted parasitics, link stages, partition budgets in all four placements | passes at the slow, fast and typical corners: every clock group, link stage and budget in all four placements (`clk` setup +12.2 ps slow, hold +2.6 ps fast); its late-input case fails its budget and its `clk` group, and lists that group's ten worst endpoints | `tests/cases/flat_timing_late_input.tcl` |
 | `four-state` | no control output unknown after reset (Icarus) | passes | the bench's no-reset case |
 
 `make model` runs the Murphi models outside CI.
@@ -236,17 +207,21 @@ final databases of both levels into `build/handoff/`, which is made afresh
 each time and never committed. It fails when a view is missing or empty, or
 when the region GDS does not hold four placements of a crosspoint cell with
 its own layout. The table lists each view with its source and use. Its Run
-column names the runs whose databases the views come from; `make handoff` was run on xp-16 and region-13, and on the databases of the whole run at `364e670` (xp-20f, region-24), where it built all 25 files and its GDS check passed. On the release databases (xp-20f, region-23) it did not end before its build machine was shut down.
+column names the runs whose databases the views come from. On the
+databases of the release 1.1 run (xp-22, region-25) `make handoff` built
+all 25 files and its GDS check found four copies of the crosspoint cell,
+with 442,053 shapes of its own in each.
 
 | View | Files | Made from | Used for | Run |
 |---|---|---|---|---|
-| Region layout | `router_region.gds` | the region's final database streamed by the flow, with the routed crosspoint's GDS merged into its four partition cells | chip assembly, DRC and LVS | xp-20f, region-24 (`364e670` run) |
-| Partition abstract | `crosspoint.lef` | `write_abstract_lef` on the routed crosspoint, with obstructions clipped to the outline, as the region was routed against it | reading the region's layout and netlist at the partition boundary | xp-20f, region-24 (`364e670` run) |
-| Region abstract | `router_region.lef` | `write_abstract_lef` on the routed region | placing and routing the region at chip level | xp-20f, region-24 (`364e670` run) |
-| Timing models | `crosspoint_CORNER.lib`, `router_region_CORNER.lib` for slow, fast and typical | `write_timing_model` on each routed database with its extracted parasitics, one corner a session | timing the partition, or the region, as one cell | xp-20f, region-24 (`364e670` run) |
-| Netlists | `crosspoint.v`, `router_region.v` | the flow's final netlists, the region's with the four crosspoint instances | gate-level simulation, equivalence and LVS | xp-20f, region-24 (`364e670` run) |
-| Parasitics | `crosspoint_CORNER.spef`, `router_region_CORNER.spef` for slow, fast and typical | OpenRCX with the platform's extraction rules on each final database | flat timing of both levels, the crosspoint's file read once for each instance | xp-20f, region-24 (`364e670` run) |
-| Constraints | `crosspoint_MODE.sdc` for func, func_pair and shift, `router_region_MODE.sdc` for func and shift | the level's SDC read in each sign-off mode on its final database and written out by `write_sdc` | timing each level in each mode | xp-20f, region-24 (`364e670` run) |
+| Region layout | `router_region.gds` | the region's final database streamed by the flow, with the routed crosspoint's GDS merged into its four partition cells | chip assembly, DRC and LVS | xp-22, region-25 (release 1.1 run) |
+| Partition abstract | `crosspoint.lef` | `write_abstract_lef` on the routed crosspoint, with obstructions clipped to the outline, as the region was routed against it | reading the region's layout and netlist at the partition boundary | xp-22, region-25 (release 1.1 run) |
+| Region abstract | `router_region.lef` | `write_abstract_lef` on the routed region | placing and routing the region at chip level | xp-22, region-25 (release 1.1 run) |
+| Timing models | `crosspoint_CORNER.lib`, `router_region_CORNER.lib` for slow, fast and typical | `write_timing_model` on each routed database with its extracted parasitics, one corner a session | timing the partition, or the region, as one cell | xp-22, region-25 (release 1.1 run) |
+| Partition insertion delays | `crosspoint_CORNER.insertion` for slow, fast and typical | the mean clock arrival at the routed crosspoint's registers by clock pin, written beside each timing view | balancing a top's registers to the partition's (Physical Design Plan, section 8.1) | xp-22, region-25 (release 1.1 run) |
+| Netlists | `crosspoint.v`, `router_region.v` | the flow's final netlists, the region's with the four crosspoint instances | gate-level simulation, equivalence and LVS | xp-22, region-25 (release 1.1 run) |
+| Parasitics | `crosspoint_CORNER.spef`, `router_region_CORNER.spef` for slow, fast and typical | OpenRCX with the platform's extraction rules on each final database | flat timing of both levels, the crosspoint's file read once for each instance | xp-22, region-25 (release 1.1 run) |
+| Constraints | `crosspoint_MODE.sdc` for func, func_pair and shift, `router_region_MODE.sdc` for func and shift | the level's SDC read in each sign-off mode on its final database and written out by `write_sdc` | timing each level in each mode | xp-22, region-25 (release 1.1 run) |
 
 The platform has one set of extraction rules, so the three SPEF files of a
 level hold the same parasitics. Port delays that the SDC counts from the
