@@ -174,12 +174,15 @@ the part that its entry names.
        partitions', and the extracted taps of region-17 spread from -20.9 to
        +16.3 ps at the slow corner.
      - high
-     - In part. The Integration Notes, section 3.2 state the 10 ps that
-       ``check-clocks`` allows between the top's and the partitions'
-       registers. The Physical Design Plan states no tolerance, and no tap
-       spread of region-25 is reported (open).
+     - The Physical Design Plan, section 8.1 and the Integration Notes,
+       section 3.2 state the 10 ps that ``check-clocks`` allows between the
+       mean of the top's and the partitions' registers of each clock. The
+       plan lists the taps of region-25, which spread from -7.8 to +14.8 ps
+       at the slow corner and from -2.1 to +17.5 ps at the fast one. A
+       single tap has no bound of its own beyond sign-off's port skew.
      - ``check-clocks`` on region-25 (``clk`` +0.3 ps slow, +5.4 ps fast),
-       region-25 sign-off (port skew 14.6 ps)
+       ``scripts/tap_spread.tcl`` on region-25, region-25 sign-off (port
+       skew 14.6 ps)
    * - C3
      - No skew limit is set for port registers, and the partition's tree of
        ``clk`` has 71 to 86 ps of skew.

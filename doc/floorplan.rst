@@ -625,6 +625,34 @@ partitions' registers (-20.9 to +16.3 ps at the slow corner). The M5
 estimate makes the long band runs slower than they route, so the band taps
 come out early against the spine taps, whose balance buffers carry no wire.
 
+The balance holds the mean of the top's registers of each clock within
+10 ps of the partitions' registers at both corners, which ``make
+check-clocks`` checks on the final database. A single tap has no bound of
+its own, and the port skew check of sign-off (50 ps) bounds the registers.
+The taps of ``clk`` in run region-25 are listed below in ps from the
+partitions' registers (540.7 ps slow and 326.4 ps fast, ``make
+check-clocks`` in the release 1.1 run), each as the mean arrival of the
+registers below it (``scripts/tap_spread.tcl`` on the final database with
+the flow's extracted parasitics).
+
+=================  ========  ==========  ==========
+Tap of ``clk``     Flops     Slow        Fast
+=================  ========  ==========  ==========
+north band, west   136       +14.8       +17.5
+north band, east   137       +4.0        +9.7
+south band, west   136       -1.4        +6.2
+south band, east   137       +1.1        +7.3
+west band, north   137       -5.6        +2.5
+west band, south   136       -7.8        +1.8
+east band, north   137       +14.1       +17.4
+east band, south   137       +11.2       +14.8
+spine, west half   381       -6.8        -2.1
+spine, east half   275       +4.1        +3.5
+=================  ========  ==========  ==========
+
+The taps spread over 22.6 ps at the slow corner and 19.6 ps at the fast
+one, against 37.2 ps and 21.1 ps in region-17.
+
 .. figure:: images/region_clock_tree.png
    :width: 100%
 

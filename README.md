@@ -107,7 +107,7 @@ the release 1.1 run. The following stay open:
   target is judged with a driver that the top does not use (Physical
   Design Plan, section 14).
 - Findings of the clock plan's review (design review, section 2) stay open
-  where marked: C3, C8 and C12 open, C2, C10 and C13 in part.
+  where marked: C3, C8 and C12 open, C10 and C13 in part.
 
 ## RTL freeze
 
