@@ -126,7 +126,7 @@ message.
 | `model/` | Murphi models of the credit, drain, window and reset protocol |
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | OpenROAD-flow-scripts configurations and the project's hooks |
-| `scripts/` | the project's own checks (floorplan targets) |
+| `scripts/` | the project's own checks and the scripts that generate report tables |
 | `signoff/` | sign-off configurations and the specification's locked limits |
 | `designs/` | design descriptions of both levels for the sign-off command |
 | `doc/` | specification, interface, integration notes, physical design plan, review table |
