@@ -249,11 +249,17 @@ the part that its entry names.
      - The register files' early clock is shown only at the fast corner, and
        no run showed the write-clock aim of 9 ps below ``clk``.
      - medium
-     - In part. The routed write-clock trees of xp-22 end within 6.2 ps of
-       ``clk`` at the slow corner and 1.3 ps at the fast one (Physical
-       Design Plan, sections 8 and 14), so the aim served. The plan still
-       shows the files' early clock at the fast corner only (open).
-     - ``check-clocks`` in the release 1.1 run, xp-22 sign-off (hold
+     - The Physical Design Plan, section 8 lists the files' clock arrival
+       and its lead on the registers of the same clock at both corners from
+       xp-22. The files on ``clk`` lead by 33.5 to 41.7 ps at the slow
+       corner and 24.7 to 30.7 ps at the fast one, and the files on the
+       write clocks trail by 15.9 to 18.9 ps and 2.1 to 5.4 ps, so the
+       files' write hold is held by hold cells (section 8.4). With the
+       driving cell, as the flow balances them, the write-clock trees of
+       xp-22 end within 6.2 ps of ``clk`` at the slow corner and 1.3 ps at
+       the fast one, so the aim served.
+     - ``check-clocks`` on xp-22 (register file lines),
+       ``scripts/hold_buffers.tcl`` on xp-22, xp-22 sign-off (hold
        +4.7 ps, worst of every mode and corner)
    * - C11
      - The trunk table counts seven pin-run cells for eight ``clk`` pins,
@@ -277,8 +283,11 @@ the part that its entry names.
      - Several figures name no run (synthesis counts, grid table, chain
        lengths and others).
      - medium
-     - In part. The synthesis count of the Physical Design Plan, section 2
-       names runs xp-3 and xp-22, and the region chain table of section 13.1
-       run region-25. The region grid table of section 7.2 still names no
-       run (open).
-     - xp-22 synthesis report, region-25 chain list
+     - The synthesis count of the Physical Design Plan, section 2 names runs
+       xp-3 and xp-22, and the region chain table of section 13.1 run
+       region-25. The region grid table of section 7.2 did not match the
+       floorplan of region-25 and is regenerated on it by
+       ``scripts/grid_drop.tcl``, with the bumps both at strap crossings and
+       as pads (chosen grid 1.35% VDD and 1.68% VSS with pads).
+     - xp-22 synthesis report, region-25 chain list,
+       ``scripts/grid_drop.tcl`` on region-25's floorplan

@@ -381,29 +381,36 @@ it. M7 carries the current down into each partition's M6 straps and is at
 most 0.544 um wide, so its strap pairs stand every 5.4 um, at the
 partition's M6 pitch.
 
-The drop of each grid was estimated on the region's floorplan with the
-solver of the flow (``analyze_power_grid``) and sign-off's resistances, with
-the partitions drawing 93.3 mW each at their supply pins and the top's 16 mW
-spread over its tap cells. The worst drop at the partitions' pins is listed
-below for each grid that was tried. These are estimates; sign-off's own drop
-check counts the top's cells alone.
+The drop of each grid that was tried is estimated below on the floorplan
+of run region-25, before its grid was built, with the flow's solver
+(``analyze_power_grid``) and sign-off's resistances
+(``scripts/grid_drop.tcl``, which builds the region's grid script with the
+M7 pitch and the M8 and M9 straps of each row). The partitions draw
+93.3 mW each at their supply pins and the top's 16 mW is spread over its
+tap cells. Each bump is modelled either as one strap-width square at the
+nearest crossing of its rail's M8 and M9 straps, or as its pad on every M9
+strap of its rail that lies wholly beneath it, as sign-off's sources model
+it. The worst drop at the partitions' pins is listed below, VDD and then
+VSS. These are estimates, and sign-off's own drop check counts the top's
+cells alone.
 
-=========  ==================  ===================  =====================
-Grid       M7 pitch (um)       M8, M9 straps (um)   Worst drop at the
-                                                    partition pins
-=========  ==================  ===================  =====================
-first      10.8                1.6 wide, 25 apart   4.56%
-1          5.4                 1.6 wide, 25 apart   3.62%
-2          10.8                2.0 wide, 10 apart   2.62%
-3          5.4                 2.0 wide, 10 apart   2.02%
-chosen     5.4                 2.0 wide, 6 apart    1.37%
-=========  ==================  ===================  =====================
+=========  ========  ===================  ==============  ==============
+Grid       M7 pitch  M8, M9 straps (um)   Bumps at        Bumps as pads
+           (um)                           crossings (%)   (%)
+=========  ========  ===================  ==============  ==============
+first      10.8      1.6 wide, 25 apart   4.78 / 7.69     none / 7.48
+1          5.4       1.6 wide, 25 apart   3.66 / 5.81     none / 5.68
+2          10.8      2.0 wide, 10 apart   2.81 / 4.24     1.97 / 3.10
+3          5.4       2.0 wide, 10 apart   2.45 / 3.05     1.69 / 2.12
+chosen     5.4       2.0 wide, 6 apart    2.25 / 2.44     1.35 / 1.68
+=========  ========  ===================  ==============  ==============
 
-The first four rows place each bump on a strap crossing of its rail. The
-chosen grid gives 1.28% that way and 1.37% with the bumps where the package
-puts them, the figure listed. M7's power straps take a third of its tracks,
-and the top's signals used 0.07% of what remains (run region-16 global
-route).
+With straps 25 um apart no VDD pad covers a VDD strap of its own, so that
+rail has no source at all. A pad that covers two or three straps feeds the
+grid better than a single crossing, and only the chosen grid keeps both
+rails within the top's 2.0% with the pads. M7's power straps take a third
+of its tracks, and the top's signals used 0.07% of what remains (run
+region-16 global route).
 
 Sign-off of run region-18 found the worst drop in the top's own rows, not
 at the partitions. The first rail outside a partition's halo had no via to
@@ -421,10 +428,10 @@ database with both changes in its grid, gave 1.50% (VDD) and 1.73% (VSS).
 =============
 
 Inside a partition the trees of ``clk``, ``clk_outer``, ``clk_west`` and
-``clk_east`` have one insertion-delay target, counted as the mean clock
-arrival at the registers after routing: 285 ps at the slow corner and 165 ps
-at the fast one, each within 10 ps. The target is what the tree of ``clk``
-needs for its 6,800 flops with BUFx12 buffers. The trees are built on
+``clk_east`` are held to insertion-delay targets, counted as the mean clock
+arrival at their registers after routing. The tree of ``clk`` needs about
+285 ps at the slow corner and 165 ps at the fast one for its 6,800 flops
+with BUFx12 buffers, as the flow builds it. The trees are built on
 placement parasitics with clock wires on M5, which read about 15 ps longer
 than the routed trees (300 ps built, 281 to 290 ps routed in run xp-16). The
 write-clock trees, of 389 flops each, come out 90 to 130 ps shorter than the
@@ -432,32 +439,86 @@ tree of ``clk``, so BUFx4 buffers are added at their roots, one at a time,
 while the shortfall exceeds half of a buffer's step (about 23 ps). Their aim
 is 9 ps below the tree of ``clk``, because routing shortened them by about
 10 ps and the tree of ``clk`` by 19 ps (run xp-16). The partition's
-budgets count from these means, the top balances its own registers to the
-routed views, and ``make check-clocks`` holds the routed trees to
-the target at both corners.
+budgets count from these means, and the top balances its own registers to
+the routed views.
 
-The means and skews of the routed trees (run xp-22, ``make check-clocks``
-in the release 1.1 run, with the flow's extracted parasitics) are listed
-below. The skew of ``clk``
-comes from its 40 clock gates, which the tree builder balances against the
-free branches only coarsely.
+The flow builds and pads the trees with the BUFx4 driving cell of the
+partition's constraints on every clock port. The top drives each clock pin
+from a BUFx12 trunk cell and counts that cell in the pin's own arrival, so
+the insertion delay that it balances to is counted from a pin without a
+driving cell, as the timing views and the insertion files beside them give
+it. The targets are stated on that basis. The driving cell's share of the
+insertion depends on what the port drives. The ``clk`` pin drives two BUFx12
+inputs (the root of its tree and a delay buffer of the tree builder), and
+each write-clock pin drives only the first of its balance buffers. Each
+target is the flow's 285 or 165 ps less the share of its clock, which is the
+difference between the routed means with and without the driving cell in
+run xp-22 (``scripts/clock_report.tcl`` on xp-22 both ways). The shares and
+targets are listed below, in ps.
+
+===========  ========================  ====================
+Clock        Driving cell's share      Target
+             (slow / fast)             (slow / fast)
+===========  ========================  ====================
+clk          32.6 / 11.0               252 / 154
+clk_outer    5.3 / 2.4                 280 / 163
+clk_west     10.0 / 4.4                275 / 161
+clk_east     9.9 / 4.2                 275 / 161
+===========  ========================  ====================
+
+``make check-clocks`` holds every routed tree within 10 ps of its target at
+both corners. The shares stay valid only while the clock ports drive the
+same cells, so they must be measured again when a tree's root changes.
+Counted from the pin, the write-clock trees end about 21 ps later than the
+tree of ``clk`` at the slow corner and 8 ps later at the fast one, because
+their padding counted the larger share on ``clk``. The top pads each
+partition pin with that pin's own insertion delay (section 8.1), so a
+pair's row clock registers are still clocked with its ``clk`` registers.
+
+The means and skews of the routed trees of run xp-22, counted from the pins
+(``make check-clocks`` on xp-22, with the flow's extracted parasitics), are
+listed below. They equal the insertion files of xp-22's views. The skew of
+``clk`` comes from its 40 clock gates, which the tree builder balances
+against the free branches only coarsely.
 
 ===========  ===================  ===================  ==================
 Clock        Slow mean (ps)       Fast mean (ps)       Slow skew (ps)
 ===========  ===================  ===================  ==================
-clk          291.2                167.8                66.9
-clk_outer    285.0                166.8                24.0
-clk_west     289.2                168.5                17.0
-clk_east     290.3                169.1                11.9
+clk          258.6                156.8                65.4
+clk_outer    279.7                164.4                24.0
+clk_west     279.2                164.1                17.0
+clk_east     280.4                164.9                11.9
 ===========  ===================  ===================  ==================
 
 The register files' clock pins are taken off the net before the tree is
 built, so that the builder puts them on no macro tree. Afterwards each
 pair's write clock and read clock get a BUFx4 of their own, fed from the
-root of the register tree. The files are then clocked about 100 ps ahead
-of their registers at the fast corner, which covers their 50 ps hold. The
-early clock costs no budget, because no file pin ends a port path, and the
-read side keeps its hold because the files' clock-to-output is 218 ps.
+root of the ungated register tree, which stands behind the delay buffers
+with which the tree builder levels that tree with the gated branches. The
+mean arrival at the files' clock pins of run xp-22 is listed below with its
+lead on the mean arrival at the registers of the same clock, in ps
+(``make check-clocks`` on xp-22, counted from the pins). A negative lead is
+a file clocked after those registers.
+
+=================  =====  ====================  ====================
+File clock pins    Pins   Slow mean / lead      Fast mean / lead
+=================  =====  ====================  ====================
+rclk on clk        10     225.1 / +33.5         132.1 / +24.7
+wclk on clk        4      216.9 / +41.7         126.1 / +30.7
+wclk on clk_outer  2      295.7 / -15.9         166.5 / -2.1
+wclk on clk_west   2      297.9 / -18.7         169.2 / -5.0
+wclk on clk_east   2      299.4 / -18.9         170.3 / -5.4
+=================  =====  ====================  ====================
+
+The registers that write a file stand behind its buffer's data clock gate,
+17.1 ps before the mean of ``clk`` and within 9 ps of the mean of each
+write clock at the fast corner (``scripts/hold_buffers.tcl`` on xp-22).
+The files on ``clk`` therefore lead the registers that write them by about
+14 ps, and the files on the write clocks trail them by 2 to 11 ps. Neither
+covers the files' 50 ps write hold with the 8 ps uncertainty, so the write
+data is held by hold cells on the file pins (section 8.4). The read side
+keeps its hold because the files' clock-to-output is 218 ps. No file pin
+ends a port path, so the files' clock costs no budget.
 
 8.1 Region Clock Trees
 ----------------------
@@ -531,7 +592,8 @@ taps              2               2               2               2
 The balance buffers are BUFx4 cells, with a BUFx2 last on ``clk_north``
 and ``clk_south``. They stand between the center run and the register
 root, because the stations must be clocked as late as the partitions'
-registers, which sit behind the partition's own tree of about 285 ps.
+registers, which sit behind the partition's own tree of 259 to 280 ps
+at the slow corner (section 8).
 
 ``hclk``, the sixth clock, has no trunk. Its pin stands at the west end of
 the spine beside the AHB-Lite pins, and the tree builder builds its whole
@@ -735,6 +797,103 @@ there by 0.5 ps at the fast corner, where the partition's own func_pair run
 gave +8.8 ps. In the release 1.1 run, on xp-22 and region-25, flat timing
 met hold at the fast corner in every clock group, ``clk`` by 2.6 ps.
 
+8.4 Hold Buffers
+----------------
+
+The hold buffers of the routed crosspoint are listed below by the endpoints
+that they serve, each buffer counted for the end of the worst hold path
+through it, with the delay that the buffers add to each endpoint at the
+fast corner (``scripts/hold_buffers.tcl`` on xp-22, fast corner, in the
+flow's merged mode). The fast corner binds every group. At the slow corner
+each group keeps at least 48.4 ps of hold slack.
+
+====================================  =========  =====  ======  ==================
+Endpoints                             Endpoints  HB4    Other   Delay added, mean
+                                                                / max (ps)
+====================================  =========  =====  ======  ==================
+register file data, address and       643        849    0       57.9 / 108.9
+mask pins
+first registers of the input ports    746        731    68      40.8 / 119.3
+(VC slots 429, write-data 263)
+flit outputs (tx data)                449        0      900     27.0 / 53.5
+switch registers from the VC slots    217        352    4       60.4 / 118.3
+scan links                            255        201    54      33.3 / 66.3
+synchronizer first stages             46         46     1       39.0 / 48.5
+total                                 2,356      2,179  1,027
+====================================  =========  =====  ======  ==================
+
+The 3,206 buffers are 7.8% of the 41,145 cells of the finished xp-22. Each
+group, and what the clock plan would have to change for it to need fewer,
+is described below. None of these changes is made in the frozen flow.
+
+- Register file pins. A file holds its inputs 50 ps after its write clock,
+  and the repair adds the 8 ps uncertainty and its 10 ps margin, against
+  30 to 34 ps of clock-to-output of the write register. With the leads of
+  section 8, each file pin carries 38 to 76 ps of hold delay on average,
+  by clock. A tap taken ahead of the tree builder's delay buffers would
+  clock the files about 35 ps earlier on ``clk`` and ``clk_outer`` and
+  17 ps earlier on the row clocks (those buffers' delay at the fast corner
+  in xp-22's timing reports), and a BUFx12 tap in place of the BUFx4,
+  which drives 52 to 58 fF in 40 to 48 ps, would add to that. Either costs
+  the same amount of setup on the file pins.
+- Input ports. An input's minimum delay counts from the mean clock
+  arrival, and the 5% derates act on the whole insertion delay of both the
+  reference register and the capturing one without reconvergence credit,
+  about 17 ps at the fast corner, on top of the uncertainty and the repair
+  margin. The capturing registers stand within 10 ps of the mean. Fewer
+  buffers would need these registers clocked ahead of the mean by the delay
+  now added, which costs as much setup out of the inputs' 550 ps, or a
+  later minimum input delay from the top, which moves the buffers to the
+  top.
+- Flit outputs. An output must hold until 50 ps after the mean arrival
+  (section 14.1), and the output registers are clocked within 15 ps of the
+  mean. The device outputs, whose registers are 14.7 ps early, take 41.5 ps
+  of buffers, the other ports 14 to 25 ps. The 50 ps came from a late tap
+  of the top with its derate (flat timing of xp-19 and region-20). The taps
+  of region-25 lie within 17.5 ps of the partitions' registers at the fast
+  corner (section 8.1), so a bound on a single tap would let the rule, and
+  most of these buffers, shrink.
+- Switch registers. The switch registers of the read side are clocked on
+  average 22 ps after the slot registers that feed them, which stand behind
+  the slot clock gates. The buffers stand on the slot multiplexers, which
+  several paths share, and every endpoint of the group keeps at least
+  29.8 ps of hold slack at the fast corner against the repair's 10 ps.
+  Gated branches balanced against the free ones (review finding C3) would
+  remove the skew that these paths need.
+- Scan links and synchronizers. A scan link runs from one flop's ``QN``
+  straight to the next flop's ``SI``, and both are clocked within 2 ps of
+  the mean, so its buffers cover the uncertainty, the derates and the
+  margin of a short path, which no change of the tree removes. The
+  synchronizers' first stages are clocked about 8 ps after the registers
+  that launch into them, which a tree that clocked both ends together
+  would save.
+
+The top's hold buffers are listed below in the same way
+(``scripts/hold_buffers.tcl`` on region-25, fast corner). They are the
+1,748 buffers that its tree stage and global route put in (section 8.2).
+
+====================================  =========  =====  ======  ==================
+Endpoints                             Endpoints  HB4    Other   Delay added, mean
+                                                                / max (ps)
+====================================  =========  =====  ======  ==================
+station registers from the region's   1,096      1,329  86      44.2 / 83.0
+input pins (flits, returned credits)
+outbound station registers from the   273        11     262     13.4 / 44.4
+partitions' outputs
+scan links                            60         48     12      32.6 / 41.1
+total                                 1,429      1,388  360
+====================================  =========  =====  ======  ==================
+
+Nearly all of the top's buffers serve the station registers behind its
+input pins, which count their minimum delay from the mean clock arrival as
+the partition's inputs do, and which stand within 6 ps of the mean. The
+inbound station of the west edge's south half takes the most, 69.5 ps on
+each of its 128 flit bits, and four of the eight inbound stations take 35
+to 36 ps. The outbound stations take small BUFx2 cells, because the fast
+view reads the partition's output arcs short (section 8.2). The top would need
+fewer buffers only with these registers clocked ahead of the mean, which
+costs the same setup out of the input budgets.
+
 9 Timing Modes
 ==============
 
@@ -935,18 +1094,12 @@ and the top as derived in section 10, and the same budget serves all four
 placements. Each budget counts from the mean clock arrival at the
 partition's own registers of the port's clock, which the constraints of
 both levels take with ``at_mean_arrival``. That arrival is the partition's
-insertion delay after the clock pin, whose target is 285 ps at the slow
-corner and 165 ps at the fast one, within 10 ps (section 8). The routed
-trees of run xp-22 reach 291.2 ps (``clk``), 285.0 ps (``clk_outer``) and
-289.2 to 290.3 ps (row clocks) at the slow corner, and 167.8 ps, 166.8 ps
-and 168.5 to 169.1 ps at the fast one (``make check-clocks`` in the
-release 1.1 run). These figures count the partition's clock pins as
-driven by the BUFx4 driving cell of the partition's constraints. The timing
-views and the insertion files beside them are written without a driving
-cell, since the top drives those pins from its BUFx12 trunk cells, and
-they give 258.6 ps (``clk``) and 279.2 to 280.4 ps (the other clocks) at
-the slow corner and 156.8 and 164.1 to 164.9 ps at the fast one (xp-22's
-views). The top balances its registers to the pins' arrival plus these
+insertion delay after the clock pin, counted without a driving cell as the
+timing views give it, and its targets are derived in section 8. The routed
+trees of run xp-22 reach 258.6 ps (``clk``) and 279.2 to 280.4 ps (the
+other clocks) at the slow corner, and 156.8 ps and 164.1 to 164.9 ps at
+the fast one (``make check-clocks`` on xp-22), as xp-22's insertion files
+give them. The top balances its registers to the pins' arrival plus these
 insertion files, and flat timing of the release 1.1 run found the copies'
 ``clk`` registers within 4.6 ps of the top's own at the slow corner and
 within 8.2 ps at the fast one (its reports; the copies' arrivals are

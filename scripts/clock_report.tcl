@@ -6,13 +6,17 @@
 # placement parasitics and clock wires on M5, as the tree was built, where no
 # SPEF is given. CLOCK_SDC names the level's constraints, and CLOCK_EDIT may
 # name a script that alters the timing first, to prove that a miss fails.
+# With TIMING_VIEW set the constraints give the clock ports no driving cell,
+# as in the timing views.
 #
 # At each corner every tree's mean must lie within CLOCK_TOLERANCE of that
-# corner's target (CLOCK_TARGET_SLOW or CLOCK_TARGET_FAST, ps). At the top, a
-# partition's registers count at their clock pin's arrival plus the insertion
-# delay that its view of the same corner gives for that pin (the mean register
-# arrival beside a routed view, else its latest register), and the mean of
-# the top's own registers must lie within CLOCK_TOLERANCE of theirs.
+# corner's target (CLOCK_TARGET_SLOW or CLOCK_TARGET_FAST, ps), one figure for
+# every clock or a list of clocks and figures. At the top, a partition's
+# registers count at their clock pin's arrival plus the insertion delay that
+# its view of the same corner gives for that pin (the mean register arrival
+# beside a routed view, else its latest register), and the mean of the top's
+# own registers must lie within CLOCK_TOLERANCE of theirs. Register files are
+# listed with their lead on the registers of the same clock, and not judged.
 set corner $::env(CLOCK_CORNER)
 define_corners $corner
 foreach library $::env([string toupper $corner]_LIB_FILES) {
@@ -112,6 +116,19 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
+# all_registers gives one clock pin of a register file, so both are taken
+# from the cell.
+set file_arrivals [dict create]
+foreach cell [get_cells -quiet -filter "ref_name =~ fakeregfile*" *] {
+  foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+    set arrival [mid_arrival $pin]
+    if {$arrival eq ""} continue
+    foreach clock [get_property $pin clocks] {
+      dict lappend file_arrivals [get_name $clock] [get_property $pin lib_pin_name] $arrival
+    }
+  }
+}
+
 set partition_pins 0
 set partition_arrivals [dict create]
 foreach cell [get_cells -quiet -filter "ref_name == crosspoint" *] {
@@ -131,10 +148,15 @@ foreach cell [get_cells -quiet -filter "ref_name == crosspoint" *] {
 # Report
 # ------------------------------------------------------------------------------
 
-set target    $::env(CLOCK_TARGET_[string toupper $corner])
+set targets   $::env(CLOCK_TARGET_[string toupper $corner])
 set tolerance $::env(CLOCK_TOLERANCE)
 set failures 0
 set report [open $::env(CLOCK_REPORT) w]
+if {[info exists ::env(TIMING_VIEW)]} {
+  puts $report "clock ports: no driving cell, as in the timing views"
+} else {
+  puts $report "clock ports: driving cell of the constraints"
+}
 puts $report "partition clock pins counted: $partition_pins"
 puts $report [format "%-10s %-8s %7s %9s %9s %9s %9s" clock corner sinks "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
 if {![dict size $arrivals]} {
@@ -151,15 +173,35 @@ proc summary {times} {
 dict for {clock times} $arrivals {
   lassign [summary $times] count minimum mean maximum skew
   puts $report [format "%-10s %-8s %7d %9.1f %9.1f %9.1f %9.1f" $clock $corner $count $minimum $mean $maximum $skew]
+  set file_pins [dict create]
+  if {[dict exists $file_arrivals $clock]} {
+    foreach {name arrival} [dict get $file_arrivals $clock] {
+      dict lappend file_pins $name $arrival
+    }
+  }
+  dict for {name times} $file_pins {
+    lassign [summary $times] count minimum file_mean maximum skew
+    set lead [expr {$mean - $file_mean}]
+    puts $report [format "%-10s %-8s %7d %9.1f %9.1f %9.1f %9.1f  (register files %s, %.1f ps %s the registers)" \
+      $clock $corner $count $minimum $file_mean $maximum $skew $name [expr {abs($lead)}] \
+      [expr {$lead >= 0 ? "before" : "after"}]]
+  }
   if {$clock ni $::env(CLOCK_JUDGED)} continue
   if {[dict exists $partition_arrivals $clock]} {
     lassign [summary [dict get $partition_arrivals $clock]] count minimum reference maximum skew
     puts $report [format "%-10s %-8s %7d %9.1f %9.1f %9.1f %9.1f  (partition registers)" \
       $clock $corner $count $minimum $reference $maximum $skew]
     set what "the partitions' registers"
-  } else {
-    set reference $target
+  } elseif {[llength $targets] == 1} {
+    set reference $targets
     set what "the target"
+  } elseif {[dict exists $targets $clock]} {
+    set reference [dict get $targets $clock]
+    set what "its target"
+  } else {
+    puts $report "FAIL $clock has no target at the $corner corner"
+    incr failures
+    continue
   }
   if {abs($mean - $reference) > $tolerance} {
     puts $report [format "FAIL %s mean %.1f ps is off %s (%.1f ps) by more than %.1f ps" \
