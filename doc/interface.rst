@@ -314,7 +314,8 @@ The registers are listed below. Unused bits read 0.
 =========  ==============  ======  ===========  =================================================
 Offset     Name            Access  Reset        Fields
 =========  ==============  ======  ===========  =================================================
-0x000      ID              RO      0x5254_01NN  [7:0] NUM_VCS (0x5254_0102 at 2 VCs)
+0x000      ID              RO      0x5254_02NN  [31:16] 0x5254, [15:8] revision 0x02,
+                                                [7:0] NUM_VCS (0x5254_0202 at 2 VCs)
 0x004      STEP            RO      0            [1:0] step of the windows last loaded
 0x008      STATE           RO      0            [1:0] 0 RUN, 1 DRAIN, 2 ACK, 3 FETCH or LOAD
 0x00C      LINK_RESET      RO      inputs       [0] ``north_rst_n``, [1] ``south_rst_n``,
@@ -347,9 +348,11 @@ Step   Clock     Boundary (class 0)       Internal (class 1)       Device (class
 =====  ========  =======================  =======================  =======================
 
 A WINDOW write whose whole ``hwdata`` value is above ``QUEUE_DEPTH`` stores
-``QUEUE_DEPTH`` and sets ERROR[2]. A written 0 is stored as 0 and is loaded
-into the buffers as 1. A write changes only the table. The buffers take the
-new value at the next load, which follows a frequency change or ``rst_n``.
+``QUEUE_DEPTH`` and sets ERROR[2]. A write whose whole ``hwdata`` value is 0
+stores 1 and sets no ERROR bit, because the buffers load a window of at
+least 1. Every WINDOW register therefore reads the window that the buffers
+will load. A write changes only the table. The buffers take the new value at
+the next load, which follows a frequency change or ``rst_n``.
 
 6 Concurrent Requests
 =====================
@@ -408,9 +411,9 @@ reads "not tested" has no run that forces it.
      - The read returns the old or the new value, and the order is free.
      - ``test=freq_change``
    * - An AHB read directly after a write to the same register
-     - The read returns the value stored by the write, saturated for
-       WINDOW.
-     - ``test=registers``
+     - The read returns the value stored by the write. For WINDOW that is
+       ``QUEUE_DEPTH`` for a value above it and 1 for a written 0.
+     - ``test=registers``, ``test=window_one,written=0``
    * - A W1C write to ERROR in the cycle in which a new event of the same
        bit arrives
      - The set wins and the bit stays 1. Other written bits are cleared.

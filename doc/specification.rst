@@ -404,9 +404,11 @@ value unless the table is rewritten.
 
 A buffer's read side holds its window and takes the value of its class when
 the controller pulses ``ctrl_load``. The value is saturated to 1 to
-``QUEUE_DEPTH`` as it is loaded, so a 0 becomes 1. At 2 VCs no default is
-clipped, and at 3 or 4 VCs the boundary window of step 0 becomes 16. A
-two-clock buffer passes the window to its write side by four-phase request
+``QUEUE_DEPTH`` as it is loaded. The register table holds only values in
+that range, because it stores a written 0 as 1 and a larger value or default
+as ``QUEUE_DEPTH`` (Interface, section 5.2). At 2 VCs no default is clipped,
+and at 3 or 4 VCs the boundary window of step 0 becomes 16. A two-clock
+buffer passes the window to its write side by four-phase request
 and acknowledge, and a same-clock buffer loads it directly.
 
 When a window shrinks, the write side returns no credit until
@@ -634,7 +636,8 @@ Run                        Contents
                            frequency changes, a flit in the first cycle after it ends
 ``test=reset_registers``   ``hresetn`` alone during traffic, an access in the first cycle
                            after it ends
-``test=registers``         every register, an oversized window, W1C against a new error
+``test=registers``         every register, an oversized window, a window written with 0,
+                           W1C against a new error
 ``test=random``            random traffic, packet lengths and credit returns
 ``test=sequence``          after one bring-up, the read order after ``rst_n``, then at step 0
                            the device bypass and the row paths from ``nw_west`` and from
@@ -675,7 +678,18 @@ Run                                 Contents
                                     time on an idle region. Each takes the bypass, so its own
                                     device takes it 4 cycles after the edge that sent it, and
                                     a receiver behind the outbound edge station 5 cycles after
+``test=window_one,written=0``       every WINDOW register written with 0 must read 1 with
+                                    ERROR clear. ``rst_n`` loads the table at step 0 and a
+                                    change loads each other step. After each load the
+                                    senders must hold one credit a VC, and traffic must move.
+                                    At steps 0 and 3 a stalled row path must take the flits
+                                    of section 6.1 for windows of 1 (52 at 2 VCs)
+``test=window_one,written=1``       the same with every register written with 1
 ==================================  =========================================================
+
+The two ``test=window_one`` runs are listed only in the sign-off
+configuration of the region after its ECO, because they need the testbench
+of release 1.2 (section 11).
 
 Each of these runs fails on a patch in the tests folder that breaks what it
 checks, applied to a copy of the RTL. The patches are a read arbiter that
@@ -862,3 +876,31 @@ power grid's bottom VSS rail at both levels, the region's clock branches to
 the north and south stations (hold at the fast corner), five routing
 violations at the crosspoint's inner register file pair, and one
 gate-level run of the neighbor reset test.
+
+11 Changes in Release 1.2
+=========================
+
+Release 1.2 is a functional ECO of the region top, made on the routed
+database of release 1.1. Only the AHB-Lite register block changes, and the
+crosspoint is the same netlist as before. The changes are listed below.
+
+====================================  ==============================  ==============================
+Item                                  Release 1.1                     Release 1.2
+====================================  ==============================  ==============================
+WINDOW written with ``hwdata`` = 0    stores and reads 0, loads 1     stores, reads and loads 1
+ID[15:8], revision                    0x01                            0x02
+ID at 2 VCs                           0x5254_0102                     0x5254_0202
+====================================  ==============================  ==============================
+
+A WINDOW write of 0 sets no ERROR bit in either release. Oversized writes,
+reset values, every other register and every port behave as in release
+1.1. The RTL and testbench changes are patches applied to a copy of the
+frozen sources, and the region after its ECO has its own sign-off
+configuration with the region's limits.
+
+The changes are checked by ``test=registers``, which reads ID and a window
+written with 0, and by the two ``test=window_one`` runs of section 9.1. The
+sign-off configuration of the ECO plants each change undone in the patched
+RTL as a fault, and ``test=registers`` must fail on each. On the RTL of
+release 1.1, ``test=window_one,written=0`` fails on the readback and on
+ID, and ``test=window_one,written=1`` fails on ID alone.

@@ -394,8 +394,13 @@ $(STAMPS)/region-views.$(REGION_VIEWS_HASH): $(STAMPS)/region-final.$(REGION_FIN
 
 # Every view is taken from the final databases of both levels. The region's
 # views are made by a second make, because the crosspoint views that the
-# region reads are chosen when make starts.
+# region reads are chosen when make starts. The REGION_HANDOFF settings name
+# the region's final database and views, which an ECO replaces.
 HANDOFF          ?= $(PROJECT_ROOT)/build/handoff
+REGION_HANDOFF_STAGE   ?= region-views
+REGION_HANDOFF_RESULTS ?= $(REGION_RESULTS)
+REGION_HANDOFF_VIEWS   ?= $(REGION_VIEWS)
+ORFS_REGION_HANDOFF    ?= $(ORFS_REGION_BACKEND)
 CROSSPOINT_MODES  = func func_pair shift
 REGION_MODES      = func shift
 VIEW_CORNERS      = slow fast typical
@@ -410,7 +415,7 @@ HANDOFF_VIEWS = router_region.gds crosspoint.lef router_region.lef crosspoint.v 
 .PHONY: handoff handoff-views
 handoff:
 	$(MAKE) --no-print-directory crosspoint-views
-	$(MAKE) --no-print-directory region-views
+	$(MAKE) --no-print-directory $(REGION_HANDOFF_STAGE)
 	$(MAKE) --no-print-directory handoff-views
 
 # The crosspoint's LEF is the region's copy, with which the region was routed
@@ -418,13 +423,13 @@ handoff:
 handoff-views:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(REGION_RESULTS)/6_final.gds $(HANDOFF)/router_region.gds
-	cp $(REGION_PARTITION_VIEWS)/crosspoint.lef $(REGION_VIEWS)/router_region.lef $(HANDOFF)/
+	cp $(REGION_HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/router_region.gds
+	cp $(REGION_PARTITION_VIEWS)/crosspoint.lef $(REGION_HANDOFF_VIEWS)/router_region.lef $(HANDOFF)/
 	cp $(foreach corner,$(VIEW_CORNERS),$(CROSSPOINT_VIEWS)/crosspoint_$(corner).lib) $(HANDOFF)/
 	cp $(foreach corner,$(VIEW_CORNERS),$(CROSSPOINT_VIEWS)/crosspoint_$(corner).insertion) $(HANDOFF)/
-	cp $(foreach corner,$(VIEW_CORNERS),$(REGION_VIEWS)/router_region_$(corner).lib) $(HANDOFF)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(REGION_HANDOFF_VIEWS)/router_region_$(corner).lib) $(HANDOFF)/
 	cp $(CROSSPOINT_RESULTS)/6_final.v $(HANDOFF)/crosspoint.v
-	cp $(REGION_RESULTS)/6_final.v $(HANDOFF)/router_region.v
+	cp $(REGION_HANDOFF_RESULTS)/6_final.v $(HANDOFF)/router_region.v
 
 	$(ORFS_CROSSPOINT_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/handoff_spef.tcl \
 	  HANDOFF_DIR=$(HANDOFF) HANDOFF_NAME=crosspoint RUN_LOG_NAME_STEM=7_1_handoff_spef
@@ -433,10 +438,10 @@ handoff-views:
 	    HANDOFF_DIR=$(HANDOFF) HANDOFF_NAME=crosspoint HANDOFF_MODE=$$mode \
 	    RUN_LOG_NAME_STEM=7_2_handoff_sdc_$$mode || exit 1; \
 	done
-	$(ORFS_REGION_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/handoff_spef.tcl \
+	$(ORFS_REGION_HANDOFF) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/handoff_spef.tcl \
 	  HANDOFF_DIR=$(HANDOFF) HANDOFF_NAME=router_region RUN_LOG_NAME_STEM=7_1_handoff_spef
 	for mode in $(REGION_MODES); do \
-	  $(ORFS_REGION_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/handoff_sdc.tcl REGION_MODE=$$mode \
+	  $(ORFS_REGION_HANDOFF) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/handoff_sdc.tcl REGION_MODE=$$mode \
 	    HANDOFF_DIR=$(HANDOFF) HANDOFF_NAME=router_region HANDOFF_MODE=$$mode \
 	    RUN_LOG_NAME_STEM=7_2_handoff_sdc_$$mode || exit 1; \
 	done
@@ -520,12 +525,16 @@ check-region-floorplan: region-place
 
 # The same targets on the finished databases of both levels. Both levels are
 # checked before the result is given, and a crosspoint with one signal and one
-# supply wire on M7 must fail.
+# supply wire on M7 must fail. The checks of the finished region read the
+# database that REGION_CHECKED_RESULTS names, the ECO's among them.
+REGION_CHECKED_RESULTS ?= $(REGION_RESULTS)
+REGION_CHECKED_FINAL    = $(REGION_CHECKED_RESULTS)/6_final.odb
+
 .PHONY: check-final-floorplan
 check-final-floorplan: crosspoint-final region-final
 	@status=0; \
 	$(call check_floorplan,$(CROSSPOINT_FINAL),flow/crosspoint/targets.tcl) || status=1; \
-	$(call check_floorplan,$(REGION_FINAL),flow/region/targets.tcl) || status=1; \
+	$(call check_floorplan,$(REGION_CHECKED_FINAL),flow/region/targets.tcl) || status=1; \
 	if $(call check_floorplan,$(CROSSPOINT_FINAL),flow/crosspoint/targets.tcl,tests/cases/route_layers_broken.tcl) \
 	  > $(FLOW_BUILD)/check_final_floorplan_broken.log; then \
 	  echo "check_floorplan passed wires above the top layers"; status=1; \
@@ -554,9 +563,9 @@ check-scan: crosspoint-final
 # two chains crossed, which must fail.
 .PHONY: check-region-scan
 check-region-scan: region-final crosspoint-final
-	scripts/scan_shift_region.sh $(REGION_FINAL) $(REGION_RESULTS)/scan_chains.txt \
+	scripts/scan_shift_region.sh $(REGION_CHECKED_FINAL) $(REGION_RESULTS)/scan_chains.txt \
 	  $(CROSSPOINT_FINAL) $(CROSSPOINT_RESULTS)/scan_chains.txt $(FLOW_BUILD)/scan_shift_region
-	if scripts/scan_shift_region.sh $(REGION_FINAL) $(REGION_RESULTS)/scan_chains.txt \
+	if scripts/scan_shift_region.sh $(REGION_CHECKED_FINAL) $(REGION_RESULTS)/scan_chains.txt \
 	  $(CROSSPOINT_FINAL) $(CROSSPOINT_RESULTS)/scan_chains.txt $(FLOW_BUILD)/scan_shift_region_broken \
 	  tests/cases/scan_broken_region.tcl > $(FLOW_BUILD)/scan_shift_region_broken.log; then \
 	  echo "region scan shift passed crossed chains"; exit 1; \
@@ -567,15 +576,19 @@ check-region-scan: region-final crosspoint-final
 # run. The crosspoint's trees are held to their targets (Physical Design
 # Plan), and the top's registers to the partitions' registers, within 10 ps
 # at both corners. A clock made 40 ps late must fail.
-CLOCK_CHECK = CLOCK_TARGET_SLOW=285 CLOCK_TARGET_FAST=165 CLOCK_TOLERANCE=10
+CLOCK_CHECK = CLOCK_TARGET_SLOW='clk 252 clk_outer 280 clk_west 275 clk_east 275' \
+              CLOCK_TARGET_FAST='clk 154 clk_outer 163 clk_west 161 clk_east 161' CLOCK_TOLERANCE=10
 
+# The crosspoint is timed with TIMING_VIEW set, so that its clock ports have
+# no driving cell, as in the views and insertion files that the top balances
+# to. The constraints' BUFx4 would add 32.6 ps to clk at the slow corner (xp-22).
 crosspoint_clocks = $(ORFS_CROSSPOINT_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/clock_report.tcl $(CLOCK_CHECK) \
-  CLOCK_SDC=$(PROJECT_ROOT)/constraints/crosspoint.sdc CLOCK_JUDGED='clk clk_outer clk_west clk_east' \
+  CLOCK_SDC=$(PROJECT_ROOT)/constraints/crosspoint.sdc CLOCK_JUDGED='clk clk_outer clk_west clk_east' TIMING_VIEW=1 \
   CLOCK_DATABASE=$(CROSSPOINT_FINAL) CLOCK_SPEF=$(CROSSPOINT_RESULTS)/6_final.spef
 region_clocks = $(ORFS_REGION_BACKEND) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/clock_report.tcl $(CLOCK_CHECK) \
   CLOCK_SDC=$(PROJECT_ROOT)/constraints/region.sdc CLOCK_JUDGED='clk clk_north clk_south clk_east clk_west' \
   CLOCK_PARTITION_LIB=$(REGION_PARTITION_VIEWS)/crosspoint_$$corner.lib \
-  CLOCK_DATABASE=$(REGION_FINAL) CLOCK_SPEF=$(REGION_RESULTS)/6_final.spef
+  CLOCK_DATABASE=$(REGION_CHECKED_FINAL) CLOCK_SPEF=$(REGION_CHECKED_RESULTS)/6_final.spef
 
 check-clocks: crosspoint-final region-final
 	status=0; \

@@ -5,7 +5,8 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$root/build/four_state
+design=${FOUR_STATE_DESIGN:-designs/region.json}
+work=$root/build/four_state/$(basename "$design" .json)
 mkdir -p "$work"
 cd "$root"
 
@@ -14,7 +15,8 @@ cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc
 [ -f "$cells" ] || { echo "FAIL $cells is missing"; exit 1; }
 
 # Design files
-files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/region.json"))["files"]))')
+[ -f "$design" ] || { echo "FAIL $design is missing"; exit 1; }
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 
 iverilog -g2012 -o "$work/sim" -s four_state_tb $files macros/fakeregfile_64x64.sv \
   "$cells" tests/four_state_tb.sv 2> "$work/compile.log" || { cat "$work/compile.log"; echo "FAIL compile"; exit 1; }
