@@ -122,7 +122,16 @@ region-25  region        detail rt.   n/a         n/a        n/a         0      
 region-25  region        final        +16.6       0.0        +5.0        n/a        n/a    n/a
 region-25  region        timing only  +13.7       0.0        +8.5        n/a        n/a    n/a
 region-25  region        sign-off     +13.7       0.0        +8.5        0          0      1,958
+eco-1      region ECO    detail rt.   n/a         n/a        n/a         n/a        0      n/a
+eco-1      region ECO    final        +16.6       0.0        +5.0        n/a        n/a    n/a
+eco-1      region ECO    timing only  +13.7       0.0        +8.5        n/a        n/a    n/a
+eco-1      region ECO    sign-off     +13.7       0.0        +8.5        n/a        n/a    n/a
 =========  ============  ===========  ==========  =========  ==========  =========  =====  ===========
+
+The eco-1 rows are the region after its ECO: its detailed route of the
+changed nets alone, the stock final report, the stage's own sessions at
+every corner and mode (``eco_record.txt``), and the ``region_eco``
+timing checks run with ``--only logic,timing``.
 
 From xp-15 on, the crosspoint's inner link pins stand every third track
 and its M6 straps sit mid-period. Xp-15's detailed routing was stopped in
@@ -245,6 +254,9 @@ The runs that decided something have a record of their own:
 - Whole run at ``364e670`` from an empty build folder (xp-20f, region-24)
   and the crosspoint hold repair with hold cells (xp-21a, xp-21, xp-22,
   region-25) (``runs/signoff_region_24.rst``).
+- Region ECO eco-1 on region-25 (``runs/region_eco_1.rst``): the frozen
+  design rebuilt from an empty build folder, the ECO stage's routing of the
+  changed nets alone, its changes and slack, the ``frozen`` check.
 - Release 1.1 run (xp-22, region-25): steps, figures, own checks, flat
   timing at three corners and the ``--release`` runs
   (``runs/release_1_1.rst``).

@@ -29,6 +29,22 @@ levels (crosspoint 29 checks pass, region 30, record 18 of 18 at each).
 The design is **signed off** at that commit, and `signoff/pending` is
 empty.
 
+**Release 1.2** is a functional ECO of the routed region of release 1.1,
+and it is **not signed off yet**. A WINDOW register written with 0 now
+stores and reads 1, the window that the buffers load, and ID reads
+revision 0x02 (0x5254_0202 at 2 VCs); the crosspoint is untouched. The
+change is made by `eco/region_eco.tcl` on a copy of region-25's final
+database: twelve new cells placed in fill beside their pins, the drivers
+of `hrdata[8]` and `hrdata[9]` swapped, and only the 47 changed nets
+routed again (run eco-1, `runs/region_eco_1.rst`). On that database the
+`region_eco` configuration's logic, timing, layout and deck groups were
+run (equivalence with the resynthesised patched RTL passes, `frozen` shows
+no cell moved or removed, 12 cells added and 47 nets rerouted against the
+117 and 351 that the netlist comparison predicts), but no whole
+`make signoff` of release 1.2 from an empty build folder and no
+`signoff run --release` on the three configurations has run, so the
+items of `signoff/pending` stay open.
+
 Release 1.0 (commit `cbab84f`, `runs/release_1_0.rst`) was not signed off:
 flat timing missed hold by 0.5 ps at the fast corner on three returned
 credits, the finished crosspoint stood at 51.3% utilization against 48%
@@ -58,7 +74,7 @@ parasitics, 5% derates and the locked uncertainty.
 | Top's own cells | about 14,000 | 7,141 synthesised, 6,948 logic cells | region-25 sign-off |
 | Crosspoint setup and hold | >= 0 in every mode | setup +11.4 ps (SS, func_pair), hold +4.7 ps (FF, func_pair) | xp-22 sign-off |
 | Region setup and hold | >= 0 in every mode | setup +13.7 ps (SS), hold +8.5 ps (FF) | region-25 sign-off |
-| Crosspoint clock insertion | 285 ps slow, 165 ps fast, within 10 ps | 285.0 to 291.2 ps slow, 166.8 to 169.1 ps fast | `make check-clocks` |
+| Crosspoint clock insertion, from the pin | 252 to 280 ps slow, 154 to 163 ps fast by clock, within 10 ps | 258.6 to 280.4 ps slow, 156.8 to 164.9 ps fast | `make check-clocks` on xp-22 |
 | Top against partition registers | within 10 ps at both corners | `clk` +0.3 ps slow, +5.4 ps fast; neighbor clocks within 6.2 ps | `make check-clocks` |
 | Port register skew | at most 50 ps | crosspoint 43.5 ps, region 14.6 ps | xp-22, region-25 sign-off |
 | Detailed routing | no violation | crosspoint 0 (16th iteration), region 0 (25th iteration); sign-off's checker 0 at both levels | xp-22, region-25 flow and sign-off |
@@ -85,8 +101,14 @@ stages and no logic was added to reach a size.
 
 ## Open items
 
-`signoff/pending` is empty. No sign-off check and no own check failed in
-the release 1.1 run. The following stay open:
+`signoff/pending` lists what release 1.2 still lacks: its whole
+`make signoff` run from an empty build folder, with the `region_eco`
+sign-off run and the own checks on the changed region, and
+`signoff run --release` on the three configurations. No sign-off check and
+no own check failed in the release 1.1 run, and a whole run of the frozen
+design from an empty build folder at commit `cdf98d2` ended in
+`make signoff: signed off` again (`runs/region_eco_1.rst`, section 1). The
+following stay open:
 
 - Survivors 11 and 13 of the crosspoint and 5, 7 and 90 of the region have
   written arguments in the specification's test plan.
@@ -100,14 +122,15 @@ the release 1.1 run. The following stay open:
   whole detailed route and failed on xp-19 (DRT-1231, then DRT-0206 after
   83 minutes), so far leaf buffers are moved at the tree stage instead and
   the routed-database stage is a fallback that has not completed on any
-  run. The crosspoint's own checks count its clock pins as driven by the
-  BUFx4 driving cell of its constraints (`clk` 291.2 ps at the slow
-  corner), while its timing views and insertion files, to which the top
-  balances, are written without it (258.6 ps), so the partition's 285 ps
-  target is judged with a driver that the top does not use (Physical
-  Design Plan, section 14).
+  run.
 - Findings of the clock plan's review (design review, section 2) stay open
-  where marked: C3, C8 and C12 open, C10 and C13 in part.
+  where marked: C3, C8 and C12 open.
+- The ECO's second routing round, which gives a held net named by a
+  violation back to the router, has not run to its end (its first form
+  stopped with DRT-0218), and the ECO never needed it once new cells were
+  kept from under held M1 and M2 wires. The router's faults that the stage
+  works round (it reroutes every regular net, and destroys the wiring of
+  special nets) are recorded in `runs/region_eco_1.rst`.
 
 ## RTL freeze
 
@@ -132,6 +155,7 @@ message.
 | `doc/` | specification, interface, integration notes, physical design plan, review table |
 | `runs/` | table and records of the runs |
 | `tests/cases/` | test inputs written by the project |
+| `eco/` | the region ECO of release 1.2: RTL and testbench patches, the netlist comparison, the stage script and its record |
 
 ## Tools
 
@@ -148,7 +172,8 @@ The test command, which CI runs, is
     make test
 
 It runs `signoff run` with lock, design, bench, coverage and mutants on
-both levels. The goals, which include the outline's area, need a layout and
+both levels and on the region after its ECO, whose patched sources it
+makes first. The goals, which include the outline's area, need a layout and
 are judged by the whole sign-off runs. `.ci/run` runs `make test`,
 `make four-state`, the crosspoint flow through placement, `make early` (the
 sign-off command's early checks on the placed crosspoint and the
@@ -161,14 +186,19 @@ its inputs changes:
 |---|---|
 | crosspoint | `crosspoint-synth`, `-floorplan`, `-place`, `-scan`, `-cts`, `-route`, `-eco` (reroute around the router's last violations, not in the chain), `-final` (moves of far clock leaf buffers with a reroute where any remain, setup and hold ECO by threshold-voltage swap, fill, GDS), `-views` (LEF and Liberty per corner); `crosspoint-tree-views` writes early views from the tree database |
 | region | `region-synth`, `-floorplan`, `-place`, `-scan`, `-cts`, `-route`, `-final`, `-views` |
+| region ECO | `eco-sources` (patched copy of `rtl/` and `tb/` in `build/eco/source`), `eco-synth` (synthesis of the patched RTL and `eco/compare_netlists.py` against the frozen synthesis), `eco-layout` (`eco/region_eco.tcl` on the frozen final database, final report, GDS, slack of both databases at three corners and two modes, `eco/eco_record.sh`), `eco-views` |
 
 The region reads the routed crosspoint's views once they exist, its tree
 views before that, and its placed abstract before either.
 
-`make signoff` builds both levels to GDS, each in a make of its own, runs
-the whole `signoff run` of each level into `build/signoff/crosspoint/` and
-`build/signoff/region/`, and runs every own check in the table below, with
-a limit of two hours each. The steps run side by side as soon as their
+`make signoff` builds both levels to GDS, each in a make of its own, then
+the region ECO, runs the whole `signoff run` of the crosspoint, the region
+and the region after its ECO into `build/signoff/crosspoint/`,
+`build/signoff/region/` and `build/signoff/region_eco/`, and runs every own
+check in the table below, with a limit of two hours each. The own checks
+that read the region (`check-final-floorplan`, `check-region-scan`,
+`check-clocks`, `flat-timing`) read the region after its ECO, and
+`four-state` simulates its patched RTL. The steps run side by side as soon as their
 inputs exist: the crosspoint's run beside the region's build, the region's
 run after both (its levels check reads the crosspoint's report), and flat
 timing after both runs. A step whose build failed is not run and counts as
@@ -194,7 +224,7 @@ and `four-state` again and fails unless it fails.
 |---|---|---|---|
 | `check-floorplan`, `check-final-floorplan` | utilization, macros, channels, pins, routing layers of signal and supply wires, scan, supplies, SLVT share, on the placed or the finished databases (fill cells left out) | placed crosspoint passes in CI before scan stitching (46.6%, SLVT 5.0%); finished xp-22 (50.5%, SLVT 5.9%) and region-25 (SLVT 1.8%) pass | `tests/cases/floorplan_broken.tcl` (placed), `route_layers_broken.tcl` (finished, a signal and a VDD wire on M7) |
 | `check-scan`, `check-region-scan` | a pattern shifted through every chain of one or both levels (Icarus) | both pass on the final netlists (38 chains through both levels) | `tests/cases/scan_broken.tcl`, `scan_broken_region.tcl` |
-| `check-clocks` | each tree's mean insertion against its target, top registers against partition registers, at both corners | passes: the crosspoint's means are 285.0 to 291.2 ps slow and 166.8 to 169.1 ps fast; the top's `clk` registers are 0.3 ps after the partitions' at the slow corner and 5.4 ps after them at the fast one, the neighbor clocks within 6.2 ps | `tests/cases/clock_late.tcl` |
+| `check-clocks` | each tree's mean insertion from its pin against its target, top registers against partition registers, at both corners, and the register files' lead on their registers | passes: the crosspoint's means were 285.0 to 291.2 ps slow and 166.8 to 169.1 ps fast with the driving cell, and are 258.6 to 280.4 ps slow and 156.8 to 164.9 ps fast from the pin (the check as now written, run on xp-22); the top's `clk` registers are 0.3 ps after the partitions' at the slow corner and 5.4 ps after them at the fast one, the neighbor clocks within 6.2 ps | `tests/cases/clock_late.tcl` |
 | `flat-timing` | both levels flat with extracted parasitics, link stages, partition budgets in all four placements | passes at the slow, fast and typical corners: every clock group, link stage and budget in all four placements (`clk` setup +12.2 ps slow, hold +2.6 ps fast); its late-input case fails its budget and its `clk` group, and lists that group's ten worst endpoints | `tests/cases/flat_timing_late_input.tcl` |
 | `four-state` | no control output unknown after reset (Icarus) | passes | the bench's no-reset case |
 
@@ -207,21 +237,23 @@ final databases of both levels into `build/handoff/`, which is made afresh
 each time and never committed. It fails when a view is missing or empty, or
 when the region GDS does not hold four placements of a crosspoint cell with
 its own layout. The table lists each view with its source and use. Its Run
-column names the runs whose databases the views come from. On the
-databases of the release 1.1 run (xp-22, region-25) `make handoff` built
-all 25 files and its GDS check found four copies of the crosspoint cell,
-with 442,053 shapes of its own in each.
+column names the runs whose databases the views come from. The region's
+views come from the database of the region ECO (`eco-views`, the final
+database of `eco-layout`). On xp-22 and the region of run eco-1
+(region-25 after its ECO) `make handoff` built all 25 files and its GDS
+check found four copies of the crosspoint cell, with 442,053 shapes of its
+own in each.
 
 | View | Files | Made from | Used for | Run |
 |---|---|---|---|---|
-| Region layout | `router_region.gds` | the region's final database streamed by the flow, with the routed crosspoint's GDS merged into its four partition cells | chip assembly, DRC and LVS | xp-22, region-25 (release 1.1 run) |
-| Partition abstract | `crosspoint.lef` | `write_abstract_lef` on the routed crosspoint, with obstructions clipped to the outline, as the region was routed against it | reading the region's layout and netlist at the partition boundary | xp-22, region-25 (release 1.1 run) |
-| Region abstract | `router_region.lef` | `write_abstract_lef` on the routed region | placing and routing the region at chip level | xp-22, region-25 (release 1.1 run) |
-| Timing models | `crosspoint_CORNER.lib`, `router_region_CORNER.lib` for slow, fast and typical | `write_timing_model` on each routed database with its extracted parasitics, one corner a session | timing the partition, or the region, as one cell | xp-22, region-25 (release 1.1 run) |
-| Partition insertion delays | `crosspoint_CORNER.insertion` for slow, fast and typical | the mean clock arrival at the routed crosspoint's registers by clock pin, written beside each timing view | balancing a top's registers to the partition's (Physical Design Plan, section 8.1) | xp-22, region-25 (release 1.1 run) |
-| Netlists | `crosspoint.v`, `router_region.v` | the flow's final netlists, the region's with the four crosspoint instances | gate-level simulation, equivalence and LVS | xp-22, region-25 (release 1.1 run) |
-| Parasitics | `crosspoint_CORNER.spef`, `router_region_CORNER.spef` for slow, fast and typical | OpenRCX with the platform's extraction rules on each final database | flat timing of both levels, the crosspoint's file read once for each instance | xp-22, region-25 (release 1.1 run) |
-| Constraints | `crosspoint_MODE.sdc` for func, func_pair and shift, `router_region_MODE.sdc` for func and shift | the level's SDC read in each sign-off mode on its final database and written out by `write_sdc` | timing each level in each mode | xp-22, region-25 (release 1.1 run) |
+| Region layout | `router_region.gds` | the region's final database streamed by the flow, with the routed crosspoint's GDS merged into its four partition cells | chip assembly, DRC and LVS | xp-22, eco-1 |
+| Partition abstract | `crosspoint.lef` | `write_abstract_lef` on the routed crosspoint, with obstructions clipped to the outline, as the region was routed against it | reading the region's layout and netlist at the partition boundary | xp-22, eco-1 |
+| Region abstract | `router_region.lef` | `write_abstract_lef` on the routed region | placing and routing the region at chip level | xp-22, eco-1 |
+| Timing models | `crosspoint_CORNER.lib`, `router_region_CORNER.lib` for slow, fast and typical | `write_timing_model` on each routed database with its extracted parasitics, one corner a session | timing the partition, or the region, as one cell | xp-22, eco-1 |
+| Partition insertion delays | `crosspoint_CORNER.insertion` for slow, fast and typical | the mean clock arrival at the routed crosspoint's registers by clock pin, written beside each timing view | balancing a top's registers to the partition's (Physical Design Plan, section 8.1) | xp-22, eco-1 |
+| Netlists | `crosspoint.v`, `router_region.v` | the flow's final netlists, the region's with the four crosspoint instances | gate-level simulation, equivalence and LVS | xp-22, eco-1 |
+| Parasitics | `crosspoint_CORNER.spef`, `router_region_CORNER.spef` for slow, fast and typical | OpenRCX with the platform's extraction rules on each final database | flat timing of both levels, the crosspoint's file read once for each instance | xp-22, eco-1 |
+| Constraints | `crosspoint_MODE.sdc` for func, func_pair and shift, `router_region_MODE.sdc` for func and shift | the level's SDC read in each sign-off mode on its final database and written out by `write_sdc` | timing each level in each mode | xp-22, eco-1 |
 
 The platform has one set of extraction rules, so the three SPEF files of a
 level hold the same parasitics. Port delays that the SDC counts from the
