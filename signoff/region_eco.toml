@@ -25,10 +25,8 @@ gds   = "build/eco/layout/results/asap7/region/base/6_final.gds"
 [frozen]
 start  = "build/flow/region/results/asap7/region/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_499_265", "FILLER_509_207", "FILLER_509_217", "FILLER_510_252", "FILLER_514_20",
-          "FILLER_514_86", "FILLER_514_108", "FILLER_514_130", "FILLER_514_136", "FILLER_519_23",
-          "FILLER_520_26", "FILLER_521_16", "FILLER_522_11", "FILLER_523_2", "FILLER_524_2"]
-reason = "the change removes no cell of the region; these fill and decap cells stood where its twelve new cells are placed, as eco/region_eco.tcl records them"
+except = []
+reason = "the change removes no cell of the region, and the check leaves fill out: the 15 fill and decap cells that the twelve new cells replace, which eco/region_eco.tcl records, matched no change when listed"
 
 # No cell of the frozen region moves. The change may add no more cells and
 # route no more nets than a copy of the patched synthesis's changed logic
