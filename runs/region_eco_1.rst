@@ -101,6 +101,21 @@ because it does not count fill::
 
 With an empty list it passed, with every kept item unchanged.
 
+The ``routing`` check of ``region_eco`` then found four corner-spacing
+violations that the router's own report did not show::
+
+    fail rules/Corner_Spacing/M2: 3 ... _0237_ and _3854_ at 16.549 136.143 um, _3350_ and net120
+    at 10.578 138.681 um, net121 and net3857 at 22.674 138.609 um
+    fail rules/Corner_Spacing/M3: 1 ... _0237_ and _3854_ at 16.551 136.141 um
+
+Each pairs a rerouted net with a held one. The router read the held
+wiring as special wires, which it does not hold to corner spacing. The
+held nets beside the changed nets must be routed again with them, which
+the stage does not do yet. The other checks of the layout, logic, timing
+and deck groups that ended passed: placement, grid, macros, power, ir,
+lvs, size, structure, equiv, rtl, crossings, parasitics, electrical,
+slack, corners and sdc.
+
 4 Not Run
 =========
 

@@ -38,9 +38,12 @@ database: twelve new cells placed in fill beside their pins, the drivers
 of `hrdata[8]` and `hrdata[9]` swapped, and only the 47 changed nets
 routed again (run eco-1, `runs/region_eco_1.rst`). On that database the
 `region_eco` configuration's logic, timing, layout and deck groups were
-run (equivalence with the resynthesised patched RTL passes, `frozen` shows
-no cell moved or removed, 12 cells added and 47 nets rerouted against the
-117 and 351 that the netlist comparison predicts), but no whole
+run as separate runs. Equivalence with the resynthesised patched RTL
+passes, `frozen` shows no cell moved or removed, 12 cells added and 47
+nets rerouted against the 117 and 351 that the netlist comparison
+predicts, and slack is unchanged (setup +13.7 ps, hold +8.5 ps). The
+`routing` check fails on four corner-spacing violations between rerouted
+and held nets, which the stage must still mend. No whole
 `make signoff` of release 1.2 from an empty build folder and no
 `signoff run --release` on the three configurations has run, so the
 items of `signoff/pending` stay open.
