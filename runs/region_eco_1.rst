@@ -116,10 +116,20 @@ and deck groups that ended passed: placement, grid, macros, power, ir,
 lvs, size, structure, equiv, rtl, crossings, parasitics, electrical,
 slack, corners and sdc.
 
+On the changed region the own checks ``check-final-floorplan``,
+``check-clocks`` (the top's ``clk`` registers 0.3 ps after the partitions'
+at the slow corner, as before) and ``check-region-scan`` passed, each with
+its bad input failing, and ``four-state`` passed on the patched RTL.
+``make handoff`` built all 25 views from the changed database, and its GDS
+check found four copies of the crosspoint cell.
+
 4 Not Run
 =========
 
 A whole ``make signoff`` with the ECO steps, the full ``region_eco``
-sign-off run and ``signoff run --release`` have not run. The logic,
+sign-off run, flat timing on the changed region and ``signoff run
+--release`` have not run. The bench and gate-level simulation of
+``region_eco`` on the changed netlist were still running at the end of this
+record. The logic,
 timing, layout and deck groups of ``region_eco`` were started on this
 database and are recorded in ``runs/runs.rst`` as far as they ended.
