@@ -128,8 +128,8 @@ check found four copies of the crosspoint cell.
 
 A whole ``make signoff`` with the ECO steps, the full ``region_eco``
 sign-off run, flat timing on the changed region and ``signoff run
---release`` have not run. The bench and gate-level simulation of
-``region_eco`` on the changed netlist were still running at the end of this
-record. The logic,
+--release`` have not run. In a separate ``--only`` run, ``region_eco``'s bench (20 of 20 runs),
+gate-level simulation on the synthesized and changed netlists (24 of 24)
+and levels check passed. The logic,
 timing, layout and deck groups of ``region_eco`` were started on this
 database and are recorded in ``runs/runs.rst`` as far as they ended.
