@@ -128,6 +128,12 @@ following stay open:
   run.
 - Findings of the clock plan's review (design review, section 2) stay open
   where marked: C3, C8 and C12 open.
+- The ECO's `test=window_one` runs stand under `[[extra_bench]]`, since the
+  design's bench holds twelve runs, so at a release and at gate level the
+  change is checked by `test=registers` alone (ID, a readback of 0 and an
+  oversized write). The ECO's faults assume `make eco-sources` has run. The
+  specification's status section still describes release 1.1, and the
+  `tests/cases/bench_*.patch` inputs are wired into no fault or target.
 - The ECO's second routing round, which gives a held net named by a
   violation back to the router, has not run to its end (its first form
   stopped with DRT-0218), and the ECO never needed it once new cells were
