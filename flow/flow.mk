@@ -11,8 +11,11 @@ NUM_CORES    ?= 8
 # Sources
 # ------------------------------------------------------------------------------
 
-CROSSPOINT_SOURCES ?= $(PROJECT_ROOT)/rtl/router_pkg.sv \
-                      $(filter-out %/router_pkg.sv %/router_region.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+# The crosspoint reads only the files of its own design, so that a change to
+# the top's RTL leaves its stages alone.
+CROSSPOINT_SOURCES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
+                        'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                        $(PROJECT_ROOT)/designs/crosspoint.json))
 
 # The region reads the crosspoint as its abstract's Liberty cell. Its RTL is
 # left out, because slang gives the black box parameters that its view lacks.
@@ -395,7 +398,7 @@ $(STAMPS)/region-views.$(REGION_VIEWS_HASH): $(STAMPS)/region-final.$(REGION_FIN
 # Every view is taken from the final databases of both levels. The region's
 # views are made by a second make, because the crosspoint views that the
 # region reads are chosen when make starts. The REGION_HANDOFF settings name
-# the region's final database and views, which an ECO replaces.
+# the region's final database and views.
 HANDOFF          ?= $(PROJECT_ROOT)/build/handoff
 REGION_HANDOFF_STAGE   ?= region-views
 REGION_HANDOFF_RESULTS ?= $(REGION_RESULTS)
@@ -526,7 +529,7 @@ check-region-floorplan: region-place
 # The same targets on the finished databases of both levels. Both levels are
 # checked before the result is given, and a crosspoint with one signal and one
 # supply wire on M7 must fail. The checks of the finished region read the
-# database that REGION_CHECKED_RESULTS names, the ECO's among them.
+# database that REGION_CHECKED_RESULTS names.
 REGION_CHECKED_RESULTS ?= $(REGION_RESULTS)
 REGION_CHECKED_FINAL    = $(REGION_CHECKED_RESULTS)/6_final.odb
 
