@@ -129,10 +129,26 @@ module region_controller
   end
 
   // ==========================================================================
+  // Request seen during a reload
+  // ==========================================================================
+  logic request_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != FETCH) begin
+      request_seen <= 1'b0;
+    end else if (request_sampled) begin
+      request_seen <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
   // State machine
   // ==========================================================================
-  // A fall of freq_req in the cycle that completes the drain count wins, so
-  // freq_ack is never raised for a withdrawn request.
+  // ACK is entered only at an edge that samples freq_req high, so the drain
+  // reads the port itself there. The registered copy is one edge late, and a
+  // fall at the edge that completes the drain would raise freq_ack for a
+  // withdrawn request. A request seen during a reload is drained once the
+  // reload has loaded, and if it is gone by then the drain withdraws it.
   always_comb begin
     state_next = state;
     case (state)
@@ -140,7 +156,11 @@ module region_controller
         if (fetch_issued && answer_valid) state_next = LOAD;
       end
       LOAD: begin
-        state_next = RUN;
+        if (request_seen || request_sampled) begin
+          state_next = DRAIN;
+        end else begin
+          state_next = RUN;
+        end
       end
       RUN: begin
         if (request_sampled) state_next = DRAIN;
@@ -148,7 +168,7 @@ module region_controller
       DRAIN: begin
         if (!request_sampled) begin
           state_next = FETCH;
-        end else if (drain_done) begin
+        end else if (drain_done && freq_req) begin
           state_next = ACK;
         end
       end

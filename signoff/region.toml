@@ -35,7 +35,7 @@ vars = { REGION_MODE = "shift" }
 # The design's bench holds twelve runs at most. These run the same bench for
 # each reset alone with an access in its first cycle, rst_n across the window
 # handshake, the read order after rst_n, the concurrent requests of the
-# interface and the device bypass.
+# interface, the device bypass and windows of one credit.
 [[extra_bench]]
 top      = "region_tb"
 files    = ["tb/router_model.sv",
@@ -46,7 +46,28 @@ files    = ["tb/router_model.sv",
            "tb/region_tb.sv"]
 plusargs = ["+test=reset_alone +reset=rst_n", "+test=reset_alone +reset=north", "+test=reset_alone +reset=south",
             "+test=reset_alone +reset=east", "+test=reset_alone +reset=west", "+test=window_reset",
-            "+test=read_order", "+test=concurrent", "+test=device_latency"]
+            "+test=read_order", "+test=concurrent", "+test=device_latency",
+            "+test=window_one +written=0", "+test=window_one +written=1"]
+
+# ============================================================================
+# Faults
+# ============================================================================
+# Each puts back a fault of release 1.1 that the bench must find.
+[[fault]]
+patch = "tests/cases/window_zero_stored.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/cases/id_revision.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/cases/ack_at_drain_end.patch"
+fails = "bench:run/test=freq_change"
+
+[[fault]]
+patch = "tests/cases/reload_request_lost.patch"
+fails = "bench:run/test=freq_change"
 
 # ============================================================================
 # Macros

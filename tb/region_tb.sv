@@ -276,6 +276,22 @@ module region_tb;
     if (rst_edges > 4 && freq_ack) error("freq_ack high while rst_n is asserted");
   end
 
+  // freq_ack may rise only at an edge that samples freq_req high. The bench
+  // drives freq_req at falling edges, where the edge's result is settled.
+  logic request_at_edge     = 1'b0;
+  logic acknowledged_before = 1'b0;
+
+  always @(posedge clk) begin
+    request_at_edge <= freq_req;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && freq_ack === 1'b1 && acknowledged_before === 1'b0 && request_at_edge === 1'b0) begin
+      error("freq_ack rose at an edge that sampled freq_req low");
+    end
+    acknowledged_before = freq_ack;
+  end
+
   // ==========================================================================
   // Helpers
   // ==========================================================================
@@ -386,7 +402,7 @@ module region_tb;
 
   task automatic write_window(int step, int window_class, int value);
     u_ahb.write_register(window_address(step, window_class), 32'(value));
-    window_table[step][window_class] = (value > queue_depth()) ? queue_depth() : value;
+    window_table[step][window_class] = stored_window(32'(value));
   endtask
 
   // ==========================================================================
@@ -948,6 +964,110 @@ module region_tb;
     stop_traffic();
     wait_quiet(6000, "frequency change");
     check_windows("after the frequency changes");
+
+    // Withdrawals against the drain and the reloads, on an idle region
+    withdraw_sweep();
+    change_frequency(3, 4.0, 1'b0);
+    reload_sweep(1'b0);
+    reload_sweep(1'b1);
+    check_windows("after the withdrawals");
+  endtask
+
+  // A request withdrawn at each cycle of the drain, up to the cycle that
+  // completes it and one past it. The fall is sampled at the edge given by
+  // the offset, counted from the first edge that samples freq_req high. A
+  // request whose freq_ack rose earlier is a change and is released.
+  task automatic withdraw_sweep();
+    int target;
+    int withdrawn;
+    int acknowledged;
+    bit was_acknowledged;
+
+    withdrawn    = 0;
+    acknowledged = 0;
+    for (int offset = 2; offset <= 40 && acknowledged < 2; offset++) begin
+      target = (current_step + 1) % 4;
+      @(negedge clk);
+      freq_target = 2'(target);
+      freq_req    = 1'b1;
+      repeat (offset - 1) @(negedge clk);
+
+      was_acknowledged = freq_ack;
+      if (was_acknowledged) begin
+        acknowledged++;
+        current_step = target;
+      end else begin
+        withdrawn++;
+      end
+      expect_window_load(current_step);
+      release_pending = 1'b1;
+      freq_target     = 2'(current_step);
+      freq_req        = 1'b0;
+      run_cycles(60);
+      if (freq_ack) error($sformatf("freq_ack high 60 cycles after a fall at offset %0d", offset));
+      release_pending = 1'b0;
+      u_ahb.expect_register(ADDRESS_STATE, STATE_RUN, $sformatf("STATE after a fall at offset %0d", offset));
+      u_ahb.expect_register(ADDRESS_STEP, 32'(current_step), $sformatf("STEP after a fall at offset %0d", offset));
+    end
+    $display("withdrawal sweep: %0d offsets withdrawn, %0d acknowledged", withdrawn, acknowledged);
+    if (acknowledged == 0) error("withdrawal sweep never reached the end of the drain");
+    tighten_window_limits();
+  endtask
+
+  // A request R1 is withdrawn, or rst_n released, and a reload of step s
+  // starts. A WINDOW write of step s then completes during the reload, and a
+  // request R2 of 1 to 3 cycles rises and is withdrawn at each offset from
+  // the write. R2 must be followed by a reload that takes the new value.
+  task automatic reload_sweep(bit after_reset);
+    int          step;
+    int          value;
+    int          met_reload;
+    logic [31:0] state;
+
+    step       = current_step;
+    value      = window_table[step][CLASS_DEVICE];
+    met_reload = 0;
+    for (int offset = 0; offset < 10; offset++) begin
+      for (int length = 1; length <= 3; length++) begin
+        value = (value == 11) ? 10 : 11;
+
+        // Reload of step s
+        if (after_reset) begin
+          pulse_region_reset(4);
+        end else begin
+          @(negedge clk);
+          freq_target = 2'((step + 1) % 4);
+          freq_req    = 1'b1;
+          repeat (2) @(negedge clk);
+          release_pending = 1'b1;
+          freq_target     = 2'(step);
+          freq_req        = 1'b0;
+        end
+        #(20.0);
+        write_window(step, CLASS_DEVICE, value);
+        expect_window_load(step);
+
+        // R2
+        repeat (offset) @(negedge clk);
+        u_ahb.read_register(ADDRESS_STATE, state);
+        if (state == STATE_RELOAD) met_reload++;
+        @(negedge clk);
+        freq_target     = 2'((step + 2) % 4);
+        freq_req        = 1'b1;
+        release_pending = 1'b1;
+        repeat (length) @(negedge clk);
+        freq_target = 2'(step);
+        freq_req    = 1'b0;
+
+        run_cycles(60);
+        release_pending = 1'b0;
+        check_windows($sformatf("R2 of %0d cycles at offset %0d%s", length, offset,
+                                after_reset ? " after rst_n" : ""));
+      end
+    end
+    $display("reload sweep%s: %0d of 30 requests rose during a reload", after_reset ? " after rst_n" : "", met_reload);
+    if (met_reload == 0) error("reload sweep: no request rose during a reload");
+    tighten_window_limits();
   endtask
 
   task automatic test_reset_region();
@@ -1149,7 +1269,7 @@ module region_tb;
     depth = queue_depth();
 
     // Identification, status and defaults
-    u_ahb.expect_register(ADDRESS_ID, 32'h5254_0100 | 32'(NUM_VCS), "ID");
+    u_ahb.expect_register(ADDRESS_ID, ID_VALUE, "ID");
     u_ahb.expect_register(ADDRESS_STEP, 0, "STEP");
     u_ahb.expect_register(ADDRESS_STATE, STATE_RUN, "STATE");
     u_ahb.expect_register(ADDRESS_LINK_RESET, 0, "LINK_RESET");
@@ -1167,7 +1287,7 @@ module region_tb;
     u_ahb.write_register(ADDRESS_STATE, 32'h3);
     u_ahb.write_register(ADDRESS_LINK_RESET, 32'h1F);
     u_ahb.write_register(32'h020, 32'hFFFF_FFFF);
-    u_ahb.expect_register(ADDRESS_ID, 32'h5254_0100 | 32'(NUM_VCS), "ID after a write");
+    u_ahb.expect_register(ADDRESS_ID, ID_VALUE, "ID after a write");
     u_ahb.expect_register(ADDRESS_STEP, 0, "STEP after a write");
     u_ahb.expect_register(ADDRESS_STATE, STATE_RUN, "STATE after a write");
     u_ahb.expect_register(ADDRESS_LINK_RESET, 0, "LINK_RESET after a write");
@@ -1204,6 +1324,10 @@ module region_tb;
     u_ahb.expect_register(window_address(3, CLASS_DEVICE), depth, "window written with high bits");
     u_ahb.expect_register(ADDRESS_ERROR, ERROR_WINDOW, "ERROR after a window with high bits");
     u_ahb.write_register(ADDRESS_ERROR, ERROR_WINDOW);
+    u_ahb.write_register(window_address(3, CLASS_DEVICE), 32'h0000_0040);
+    u_ahb.expect_register(window_address(3, CLASS_DEVICE), depth, "window written with 0x40");
+    u_ahb.expect_register(ADDRESS_ERROR, ERROR_WINDOW, "ERROR after a window written with 0x40");
+    u_ahb.write_register(ADDRESS_ERROR, ERROR_WINDOW);
     write_window(3, CLASS_DEVICE, depth);
     u_ahb.expect_register(window_address(3, CLASS_DEVICE), depth, "window of exactly the depth");
     u_ahb.expect_register(ADDRESS_ERROR, 0, "ERROR after a window of exactly the depth");
@@ -1224,8 +1348,10 @@ module region_tb;
     u_ahb.expect_register(window_address(1, CLASS_BOUNDARY), DEFAULT_WINDOW[1][CLASS_BOUNDARY],
                           "window after rejected writes");
 
-    // Table entries reach the buffers: 0 loads as 1, above the depth as the depth
+    // Table entries reach the buffers: 0 is stored as 1, above the depth as the depth
     write_window(1, CLASS_BOUNDARY, 0);
+    u_ahb.expect_register(window_address(1, CLASS_BOUNDARY), 1, "window written with 0");
+    u_ahb.expect_register(ADDRESS_ERROR, 0, "ERROR after a window written with 0");
     write_window(1, CLASS_DEVICE, 63);
     u_ahb.write_register(ADDRESS_ERROR, ERROR_WINDOW);
     change_frequency(1, 1.5, 1'b1);
@@ -1323,6 +1449,56 @@ module region_tb;
     wait_quiet(8000, "random");
     for (int link = 0; link < NUM_LINKS; link++) sink[link].window = 18;
     check_windows("after random traffic");
+  endtask
+
+  // ==========================================================================
+  // Windows of one credit
+  // ==========================================================================
+  // Every WINDOW register written with 0 or 1 holds 1. The table is loaded
+  // by rst_n at step 0 and by a change to each other step, and traffic must
+  // move on windows of one credit after each load. The stalled row paths
+  // show the internal class, which no sender sees.
+  task automatic test_window_one(int written);
+    bring_up(1, 1);
+    u_ahb.expect_register(ADDRESS_ID, ID_VALUE, "ID");
+
+    // Every register written
+    for (int step = 0; step < 4; step++) begin
+      for (int window_class = 0; window_class < 3; window_class++) begin
+        write_window(step, window_class, written);
+        u_ahb.expect_register(window_address(step, window_class), 1, $sformatf("window written with %0d", written));
+      end
+    end
+    u_ahb.expect_register(ADDRESS_ERROR, 0, $sformatf("ERROR after windows written with %0d", written));
+    check_windows("after the WINDOW writes, before a load");
+
+    // Load after rst_n
+    pulse_region_reset(12);
+    for (int link = 0; link < NUM_LINKS; link++) random_traffic(link, 12, 1, 6, 0);
+    wait_quiet(8000, "windows of one credit after rst_n");
+    check_windows("windows of one credit after rst_n");
+    stalled_path(NW_WEST, NE_EAST);
+
+    // Load after each frequency change
+    change_frequency(1, 1.5, 1'b1);
+    for (int link = 0; link < NUM_LINKS; link++) random_traffic(link, 12, 1, 6, 0);
+    wait_quiet(8000, "windows of one credit at step 1");
+    check_windows("windows of one credit at step 1");
+    change_frequency(2, 2.0, 1'b0);
+    for (int link = 0; link < NUM_LINKS; link++) random_traffic(link, 12, 1, 6, 0);
+    wait_quiet(8000, "windows of one credit at step 2");
+    check_windows("windows of one credit at step 2");
+    change_frequency(3, 4.0, 1'b0);
+    for (int link = 0; link < NUM_LINKS; link++) random_traffic(link, 12, 1, 6, 0);
+    wait_quiet(8000, "windows of one credit at step 3");
+    check_windows("windows of one credit at step 3");
+    stalled_path(NE_EAST, NW_WEST);
+
+    for (int step = 0; step < 4; step++) begin
+      for (int window_class = 0; window_class < 3; window_class++) begin
+        u_ahb.expect_register(window_address(step, window_class), 1, "window after the loads");
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -1985,11 +2161,13 @@ module region_tb;
     string test;
     string reset_name;
     int    seed;
+    int    written;
     real   period;
 
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("reset=%s", reset_name)) reset_name = "rst_n";
+    if (!$value$plusargs("written=%d", written)) written = 0;
     if ($value$plusargs("period_ns=%f", period)) clk_period = period;
     create_models(word_t'(seed));
     random = new(word_t'(seed) + 1000);
@@ -2005,7 +2183,7 @@ module region_tb;
       "row_latency":     watchdog_ns = 5000.0;
       "column_latency":  watchdog_ns = 5000.0;
       "contention":      watchdog_ns = 5000.0;
-      "freq_change":     watchdog_ns = 25000.0;
+      "freq_change":     watchdog_ns = 60000.0;
       "reset_region":    watchdog_ns = 10000.0;
       "reset_neighbor":  watchdog_ns = 20000.0;
       "reset_registers": watchdog_ns = 10000.0;
@@ -2016,6 +2194,7 @@ module region_tb;
       "read_order":      watchdog_ns = 20000.0;
       "concurrent":      watchdog_ns = 30000.0;
       "device_latency":  watchdog_ns = 5000.0;
+      "window_one":      watchdog_ns = 35000.0;
       "sequence":        watchdog_ns = 80000.0;
       default:           watchdog_ns = 1000.0;
     endcase
@@ -2036,6 +2215,7 @@ module region_tb;
       "read_order":      test_read_order();
       "concurrent":      test_concurrent();
       "device_latency":  test_device_latency();
+      "window_one":      test_window_one(written);
       "sequence":        test_sequence();
       default:           error($sformatf("unknown run %s", test));
     endcase
