@@ -5,7 +5,7 @@
 SHELL     := /bin/bash
 SIGNOFF   ?= signoff
 CORES     ?= 8
-LEVELS    := crosspoint region region_eco
+LEVELS    := crosspoint region
 
 .PHONY: all test mutants model early ci clean signoff
 
@@ -16,13 +16,13 @@ all: crosspoint-place region-place
 # ============================================================================
 # The goals include the outline's area, which only a layout gives, so they
 # are judged by the whole sign-off runs.
-test: eco-sources
+test:
 	@status=0; for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(CORES) \
 	    --out build/signoff/$$level.test || status=1; \
 	done; exit $$status
 
-mutants: eco-sources
+mutants:
 	@status=0; for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only mutants -j $(CORES) \
 	    --out build/signoff/$$level.mutants || status=1; \
@@ -58,7 +58,7 @@ SIGNOFF_OUT     = build/signoff
 SIGNOFF_RESULTS = $(SIGNOFF_OUT)/results
 OWN_CHECKS      = check-final-floorplan check-scan check-region-scan check-clocks four-state flat-timing
 OWN_CHECK_LIMIT ?= 7200
-SIGNOFF_STEPS   = build-crosspoint build-region build-eco run-crosspoint run-region run-region-eco \
+SIGNOFF_STEPS   = build-crosspoint build-region run-crosspoint run-region \
                   $(addprefix own-,$(OWN_CHECKS))
 
 # Sign-off checks run side by side within each run: the crosspoint's beside
@@ -132,36 +132,20 @@ signoff-run-region: signoff-build-region signoff-run-crosspoint
 	$(call signoff_step,run-region,$(call signoff_run,region,$(REGION_SIGNOFF_JOBS)),$(SIGNOFF_OUT)/region.log); \
 	$(call signoff_verdict,region,run-region)
 
-# The ECO is built on the frozen region's final database, and its own run
-# reads the crosspoint's report for its levels check, as the region's does.
-signoff-build-eco: signoff-build-region
-	@$(call signoff_needs,build-eco,build-region); \
-	$(call signoff_step,build-eco,$(SUBMAKE) eco-layout,$(SIGNOFF_OUT)/build-eco.log)
-
-signoff-run-region-eco: signoff-build-eco signoff-run-crosspoint
-	@$(call signoff_needs,run-region-eco,build-eco); \
-	$(call signoff_step,run-region-eco,$(call signoff_run,region_eco,$(REGION_SIGNOFF_JOBS)),$(SIGNOFF_OUT)/region_eco.log); \
-	$(call signoff_verdict,region_eco,run-region-eco)
-
-# The own checks that read the region judge the region after its ECO, and
-# the four-state run simulates its patched RTL.
-ECO_CHECKED = REGION_CHECKED_RESULTS=$(ECO_LAYOUT_RESULTS)
-
 signoff-own-four-state:
-	@$(call signoff_step,own-four-state,$(SUBMAKE) eco-sources && \
-	  timeout $(OWN_CHECK_LIMIT) $(SUBMAKE) four-state FOUR_STATE_DESIGN=designs/region_eco.json,$(SIGNOFF_OUT)/own/four-state.log)
+	@$(call signoff_step,own-four-state,timeout $(OWN_CHECK_LIMIT) $(SUBMAKE) four-state,$(SIGNOFF_OUT)/own/four-state.log)
 
 signoff-own-check-scan: signoff-build-crosspoint
 	@$(call signoff_needs,own-check-scan,build-crosspoint); \
 	$(call signoff_step,own-check-scan,timeout $(OWN_CHECK_LIMIT) $(SUBMAKE) check-scan,$(SIGNOFF_OUT)/own/check-scan.log)
 
-signoff-own-check-final-floorplan signoff-own-check-region-scan signoff-own-check-clocks: signoff-own-%: signoff-build-eco
-	@$(call signoff_needs,own-$*,build-crosspoint build-region build-eco); \
-	$(call signoff_step,own-$*,timeout $(OWN_CHECK_LIMIT) $(SUBMAKE) $* $(ECO_CHECKED),$(SIGNOFF_OUT)/own/$*.log)
+signoff-own-check-final-floorplan signoff-own-check-region-scan signoff-own-check-clocks: signoff-own-%: signoff-build-region
+	@$(call signoff_needs,own-$*,build-crosspoint build-region); \
+	$(call signoff_step,own-$*,timeout $(OWN_CHECK_LIMIT) $(SUBMAKE) $*,$(SIGNOFF_OUT)/own/$*.log)
 
-signoff-own-flat-timing: signoff-run-crosspoint signoff-run-region-eco
-	@$(call signoff_needs,own-flat-timing,build-crosspoint build-region build-eco); \
-	$(call signoff_step,own-flat-timing,timeout $(OWN_CHECK_LIMIT) $(SUBMAKE) flat-timing FLAT_REGION=region_eco,$(SIGNOFF_OUT)/own/flat-timing.log)
+signoff-own-flat-timing: signoff-run-crosspoint signoff-run-region
+	@$(call signoff_needs,own-flat-timing,build-crosspoint build-region); \
+	$(call signoff_step,own-flat-timing,timeout $(OWN_CHECK_LIMIT) $(SUBMAKE) flat-timing,$(SIGNOFF_OUT)/own/flat-timing.log)
 
 # ============================================================================
 # Continuous integration
@@ -172,7 +156,6 @@ clean:
 	rm -rf build/flow build/signoff
 
 include flow/flow.mk
-include eco/eco.mk
 
 # ============================================================================
 # Own checks
