@@ -348,8 +348,9 @@ corner, nor at the lower steps.
 ``make handoff`` builds the views below from the final databases of both
 levels into ``build/handoff/``, and fails on a view that is missing or
 empty. The pin and bus plan is the Pin and Bus Plan, and the partition
-budgets are in the Physical Design Plan, section 14. No view has been built
-from the final runs yet.
+budgets are in the Physical Design Plan, section 14. The runs that the views
+of each release are built from, and its sign-off status, are kept in the
+README.
 
 =============  ================================================================
 View           Contents

@@ -227,7 +227,7 @@ the sender plus the flits it stores reach the VC's window.
 
 The region's own tx side follows the same rule. Its output credit counters
 start at 0 after ``rst_n``, and it sends nothing until the receiver returns
-credits.
+credits. A receiver may give the region's tx side at most 63 credits per VC.
 
 3.3 Packets and errors
 ----------------------
@@ -250,12 +250,14 @@ nothing and keeps its credits. A flit that arrives within the synchronizer's
 window around a reset is not stored and counts as a spent credit. The
 windows at the region's ports are given below.
 
-=================================================  ====================================
-Event                                              Window
-=================================================  ====================================
-region sends after a neighbor reset asserts        at most 8 ``clk`` edges
-credits leave an rx port after ``rst_n`` asserts   at most 4 edges of the sender clock
-=================================================  ====================================
+==========================================================  ==========================================
+Event                                                       Window
+==========================================================  ==========================================
+region sends after a neighbor reset asserts                 at most 8 ``clk`` edges
+credits leave an rx port after ``rst_n`` asserts            at most 4 edges of the sender clock
+a device's credit pulses count after ``rst_n`` is released  from the third ``clk`` edge (a device must
+                                                            return none sampled earlier)
+==========================================================  ==========================================
 
 While the driving logic of a port is in reset, its ``valid`` and ``credit`` outputs are
 low. The effect of each reset alone on traffic is given in the Router Region
@@ -275,8 +277,9 @@ The rules of the handshake are listed below.
 
 - ``freq_target`` is held while ``freq_req`` is high and equals the step in
   force while ``freq_req`` is low.
-- ``freq_ack`` rises only while ``freq_req`` is high and falls only after
-  ``freq_req`` has fallen, in the cycle in which the windows are loaded.
+- ``freq_ack`` rises only at a ``clk`` edge that samples ``freq_req`` high,
+  and falls only after ``freq_req`` has fallen, in the cycle in which the
+  windows are loaded.
 - If ``freq_req`` falls before ``freq_ack`` rises, the request is withdrawn.
   ``freq_target`` returns to the step in force in the same cycle, ``clk``
   must not change, ``freq_ack`` stays low and the step in force is reloaded.
@@ -329,10 +332,11 @@ Offset     Name            Access  Reset        Fields
 
 STEP and STATE cross from ``clk`` continuously and follow the controller
 with a lag of a few cycles of each clock, so a testbench polls them. They
-read 0 while ``rst_n`` is asserted. A LINK_RESET bit sets as soon as its
-reset is asserted and clears two ``hclk`` edges after it is released. ERROR
-bits are sticky and are set by an event in any of the 20 buffers or by a
-WINDOW write.
+read 0 while ``rst_n`` is asserted. A LINK_RESET read whose address phase is
+sampled at the first ``hclk`` edge after a reset is asserted reads the bit
+set. One sampled at the first or second edge after the release reads it set,
+and one sampled from the third edge on reads 0. ERROR bits are sticky and
+are set by an event in any of the 20 buffers or by a WINDOW write.
 
 The WINDOW registers and their reset values at 2 VCs are given below. At 3
 or 4 VCs a reset value above ``QUEUE_DEPTH`` is stored as ``QUEUE_DEPTH``.
@@ -420,8 +424,7 @@ reads "not tested" has no run that forces it.
      - ``test=registers``
    * - An AHB access in the first ``hclk`` cycle after a reset ends
      - After ``hresetn`` the transfer gets one wait state and completes. A
-       LINK_RESET bit still reads set in the first two ``hclk`` cycles after
-       its reset ends, and reads 0 from the third.
+       LINK_RESET read follows the edge rule of section 5.2.
      - ``test=reset_registers``, each ``test=reset_alone`` run
    * - ``freq_req`` high while ``rst_n`` is asserted
      - Nothing happens until the region leaves reset and has loaded the
@@ -442,16 +445,21 @@ reads "not tested" has no run that forces it.
      - not tested
    * - ``freq_req`` while a neighbor reset is asserted
      - The buffers whose write side is in reset count as closed and empty,
-       and the drain proceeds.
-     - ``test=reset_neighbor``
+       and the drain proceeds. Flits bound for that neighbor hold the drain
+       until it leaves reset.
+     - ``test=reset_neighbor`` (with no flit bound for that neighbor)
    * - ``freq_req`` falls before ``freq_ack`` rises
      - The request is withdrawn as in section 4, and the windows of the step
-       in force are reloaded.
+       in force are reloaded. This includes a fall sampled at the edge that
+       completes the drain.
      - ``test=freq_change``, ``test=random``
-   * - ``freq_req`` rises again while the reload of a withdrawn request runs
-     - The controller finishes the fetch and the load, returns to RUN and
-       then drains for the new request.
-     - ``test=concurrent``
+   * - ``freq_req`` rises again while the reload of a withdrawn request runs,
+       or the reload after ``rst_n``
+     - The controller finishes the fetch and the load and then drains for
+       the new request. A request that has fallen again by then is
+       withdrawn, and the step in force is reloaded with the table as it
+       stands.
+     - ``test=concurrent``, ``test=freq_change``
    * - A window load during traffic
      - Stored flits and credits already given stay valid. In the cycle in
        which the load reaches a write side, either window may be used, and
@@ -483,3 +491,8 @@ reads "not tested" has no run that forces it.
      - The flit is stored and forwarded, because the write side sees the
        release before the flit passes the inbound station.
      - ``test=reset_alone,reset=rst_n``
+   * - A device returns a credit in the first or second ``clk`` cycle after
+       ``rst_n`` ends
+     - The pulse is not counted, because device credits count only from the
+       third ``clk`` edge after the release (section 3.4).
+     - not tested

@@ -323,9 +323,10 @@ write side returns one credit a cycle on VC v while ``credits_held`` +
 ``stored`` is below the VC's window, and only after a window has been loaded
 since its own last reset. The window therefore bounds the flits that a VC can
 have in its queue, and it sets the rate of a single VC through the round
-trip. Once a write side has returned the first credit after a load, it
-returns one in every cycle until ``credits_held`` + ``stored`` reaches the
-window, so a window reaches an empty sender as one unbroken run of pulses.
+trip. Once a write side has returned the first credit after a window has
+reached it, it returns one in every cycle until ``credits_held`` + ``stored``
+reaches the window. A window reaches an empty sender as one unbroken run
+of pulses from the cycle in which it reaches the write side.
 
 The slots lie beyond the window, because a flit leaves the count of
 ``stored`` when it is read from the SRAM or takes the bypass. Behind a
@@ -416,6 +417,11 @@ When a window shrinks, the write side returns no credit until
 extra credits as the sender spends them. When it grows, the write side
 returns the difference at one credit a cycle.
 
+After a change a two-clock write side sees the end of withholding before the
+new window, so it first returns credits up to its old window. A sender can
+therefore get a larger new window in two runs, or keep the credits of a
+larger old one until it spends them.
+
 The classes are assigned as follows. Outer inputs, and west or east inputs
 on the region's edge, are boundary. Inner inputs and pair inputs are
 internal. Device inputs are device.
@@ -434,11 +440,13 @@ partition returns one registered drained bit. The states are listed below.
 State    STATE  ``ctrl_withhold``  ``freq_ack``  Next state
 =======  =====  =================  ============  ==================================================
 RUN      0      0                  0             DRAIN when ``freq_req`` is high
-DRAIN    1      1                  0             ACK when the region has been empty for 8 cycles,
-                                                 FETCH when ``freq_req`` is low
+DRAIN    1      1                  0             ACK when the region has been empty for 8 cycles
+                                                 and the edge samples ``freq_req`` high, FETCH
+                                                 when ``freq_req`` is low
 ACK      2      1                  1             FETCH when ``freq_req`` is low
 FETCH    3      held               held          LOAD when the windows of the step have arrived
-LOAD     3      0                  0             RUN after one cycle
+LOAD     3      0                  0             DRAIN if ``freq_req`` was high during FETCH or
+                                                 LOAD, else RUN, after one cycle
 =======  =====  =================  ============  ==================================================
 
 FETCH asks the AHB-Lite register block for the three class windows of the
@@ -452,7 +460,9 @@ On ``freq_req`` the controller starts withholding on every boundary and
 device input. Internal inputs are not withheld and drain on their own. A VC
 with no open packet is closed and gets no credit. A VC in mid-packet gets
 one credit at a time while its sender holds none, until its tail arrives, and
-is then closed. Withholding by packet keeps open packets moving, so that a
+is then closed. A head that arrives on a closed VC, on credits granted before
+withholding, opens it again, and the VC then gets one credit at a time until
+its tail. Withholding by packet keeps open packets moving, so that a
 packet that holds an output VC can always finish.
 
 A partition reports drained when every withheld VC is closed and its
@@ -461,12 +471,13 @@ controller raises ``freq_ack`` when every partition reports drained and every
 outbound edge station and spine station is empty for 8 consecutive cycles.
 The inbound edge stations run on the neighbor clocks and are left out,
 because they can carry flits on credits granted before withholding began.
-Those flits are stored after the acknowledge like any later arrival. The status bits reach the
-controller through different numbers of registers, and the 8-cycle rule
-keeps a flit that moves between a station and a partition from being missed.
-A buffer whose write side is in reset stores nothing and returns no credit,
-and it counts as closed and empty, so a neighbor held in reset does not stop
-the drain.
+Those flits are stored after the acknowledge like any later arrival. The
+status bits reach the controller through different numbers of registers, and
+the 8-cycle rule keeps a flit that moves between a station and a partition
+from being missed. A buffer whose write side is in reset stores nothing and
+returns no credit, and it counts as closed and empty, so a neighbor held in
+reset does not stop the drain through its own buffers. Flits bound for it
+hold the drain until it leaves reset.
 
 Flits that arrive after ``freq_ack`` on credits granted earlier are stored and
 forwarded as usual, because the clock is switched without a glitch and the
@@ -481,9 +492,13 @@ then fetches the windows of that step, which is now the step in force, and
 loads them. If
 ``freq_req`` falls before ``freq_ack`` has risen, the controller also goes to
 FETCH and LOAD and never raises ``freq_ack``, and the step in force is
-reloaded. After ``rst_n`` the controller starts in FETCH and loads the
-windows of the step on ``freq_target`` during the reset, before it samples
-``freq_req``.
+reloaded. This holds for a fall at the edge that completes the drain,
+because ACK is entered only at an edge that samples ``freq_req`` high. A
+request that rises during FETCH or LOAD, the reload after ``rst_n``
+included, is drained once LOAD has passed. If it has fallen by then, the
+drain ends at once and the step in force is reloaded again with the table
+as it stands. After ``rst_n`` the controller starts in FETCH and loads the
+windows of the step on ``freq_target`` during the reset.
 
 7.4 One region at a time
 ------------------------
@@ -629,7 +644,13 @@ Run                        Contents
 ``test=contention``        several inputs for one output and one output VC, multi-flit
                            packets queued through the SRAM, a credit stall in mid-stream
 ``test=freq_change``       changes to every step, taken in mid-packet on every VC, and a
-                           request withdrawn before ``freq_ack``
+                           request withdrawn before ``freq_ack``. On an idle region, a
+                           request withdrawn at each edge of the drain up to the one past
+                           its end, and at 250 MHz a request of 1 to 3 cycles raised and
+                           withdrawn at 10 offsets into the reload of a withdrawn request
+                           and into the reload after ``rst_n``, after a WINDOW write that
+                           the next load must take. ``freq_ack`` must rise only at an
+                           edge that samples ``freq_req`` high
 ``test=reset_region``      ``rst_n`` alone in mid-traffic, a flit offered in the first cycle
                            after it ends
 ``test=reset_neighbor``    each neighbor reset alone in mid-packet, one of them after two
@@ -686,10 +707,6 @@ Run                                 Contents
                                     of section 6.1 for windows of 1 (52 at 2 VCs)
 ``test=window_one,written=1``       the same with every register written with 1
 ==================================  =========================================================
-
-The two ``test=window_one`` runs are listed only in the sign-off
-configuration of the region after its ECO, because they need the testbench
-of release 1.2 (section 11).
 
 Each of these runs fails on a patch in the tests folder that breaks what it
 checks, applied to a copy of the RTL. The patches are a read arbiter that
@@ -868,21 +885,15 @@ at a release, catch every mutant that the extra runs catch.
 10 Status
 =========
 
-The RTL is frozen at commit b01c27c. Both levels are routed and streamed to
-GDS (runs xp-16 and region-13), and the whole sign-off run has been made at
-both levels in every mode. Nothing is signed off. The open items are listed
-with their figures in the sign-off pending list, and the largest are the
-power grid's bottom VSS rail at both levels, the region's clock branches to
-the north and south stations (hold at the fast corner), five routing
-violations at the crosspoint's inner register file pair, and one
-gate-level run of the neighbor reset test.
+The sign-off status of each release, with the runs that its figures come
+from, is kept in the README and the sign-off pending list.
 
 11 Changes in Release 1.2
 =========================
 
-Release 1.2 is a functional ECO of the region top, made on the routed
-database of release 1.1. Only the AHB-Lite register block changes, and the
-crosspoint is the same netlist as before. The changes are listed below.
+Release 1.2 is a new layout of the region top. The AHB-Lite register block
+and the region controller change, and the crosspoint is the same netlist as
+before. The changes are listed below.
 
 ====================================  ==============================  ==============================
 Item                                  Release 1.1                     Release 1.2
@@ -890,17 +901,19 @@ Item                                  Release 1.1                     Release 1.
 WINDOW written with ``hwdata`` = 0    stores and reads 0, loads 1     stores, reads and loads 1
 ID[15:8], revision                    0x01                            0x02
 ID at 2 VCs                           0x5254_0102                     0x5254_0202
+``freq_req`` falling at the edge      ``freq_ack`` rises for about    ``freq_ack`` stays low, the
+that completes the drain              10 cycles, then the step in     step in force is reloaded
+                                      force is reloaded
+``freq_req`` raised and withdrawn     not seen, no reload follows     a reload follows with the
+during a reload                                                       table as it stands
 ====================================  ==============================  ==============================
 
 A WINDOW write of 0 sets no ERROR bit in either release. Oversized writes,
 reset values, every other register and every port behave as in release
-1.1. The RTL and testbench changes are patches applied to a copy of the
-frozen sources, and the region after its ECO has its own sign-off
-configuration with the region's limits.
+1.1.
 
-The changes are checked by ``test=registers``, which reads ID and a window
-written with 0, and by the two ``test=window_one`` runs of section 9.1. The
-sign-off configuration of the ECO plants each change undone in the patched
-RTL as a fault, and ``test=registers`` must fail on each. On the RTL of
-release 1.1, ``test=window_one,written=0`` fails on the readback and on
-ID, and ``test=window_one,written=1`` fails on ID alone.
+The register changes are checked by ``test=registers``, which reads ID and a
+window written with 0, and by the two ``test=window_one`` runs of section
+9.1, and the controller changes by ``test=freq_change``. The region's
+sign-off configuration plants each change undone as a fault, and
+``test=registers`` or ``test=freq_change`` must fail on it.
