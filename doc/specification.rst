@@ -440,9 +440,8 @@ partition returns one registered drained bit. The states are listed below.
 State    STATE  ``ctrl_withhold``  ``freq_ack``  Next state
 =======  =====  =================  ============  ==================================================
 RUN      0      0                  0             DRAIN when ``freq_req`` is high
-DRAIN    1      1                  0             ACK when the region has been empty for 8 cycles
-                                                 and the edge samples ``freq_req`` high, FETCH
-                                                 when ``freq_req`` is low
+DRAIN    1      1                  0             ACK when the region has been empty for 8 cycles,
+                                                 FETCH when ``freq_req`` is low
 ACK      2      1                  1             FETCH when ``freq_req`` is low
 FETCH    3      held               held          LOAD when the windows of the step have arrived
 LOAD     3      0                  0             DRAIN if ``freq_req`` was high during FETCH or
@@ -493,7 +492,9 @@ loads them. If
 ``freq_req`` falls before ``freq_ack`` has risen, the controller also goes to
 FETCH and LOAD and never raises ``freq_ack``, and the step in force is
 reloaded. This holds for a fall at the edge that completes the drain,
-because ACK is entered only at an edge that samples ``freq_req`` high. A
+because ``freq_ack`` rises only at an edge that samples ``freq_req`` high.
+Such a fall takes the controller through ACK for one cycle with
+``freq_ack`` low. A
 request that rises during FETCH or LOAD, the reload after ``rst_n``
 included, is drained once LOAD has passed. If it has fallen by then, the
 drain ends at once and the step in force is reloaded again with the table

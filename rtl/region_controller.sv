@@ -144,11 +144,8 @@ module region_controller
   // ==========================================================================
   // State machine
   // ==========================================================================
-  // ACK is entered only at an edge that samples freq_req high, so the drain
-  // reads the port itself there. The registered copy is one edge late, and a
-  // fall at the edge that completes the drain would raise freq_ack for a
-  // withdrawn request. A request seen during a reload is drained once the
-  // reload has loaded, and if it is gone by then the drain withdraws it.
+  // A request seen during a reload is drained once the reload has loaded,
+  // and if it is gone by then the drain withdraws it.
   always_comb begin
     state_next = state;
     case (state)
@@ -168,7 +165,7 @@ module region_controller
       DRAIN: begin
         if (!request_sampled) begin
           state_next = FETCH;
-        end else if (drain_done && freq_req) begin
+        end else if (drain_done) begin
           state_next = ACK;
         end
       end
@@ -194,10 +191,18 @@ module region_controller
   // ==========================================================================
   logic withhold_next;
   logic ack_next;
+  logic ack_rise_allowed;
 
   assign withhold_next = (state_next == DRAIN) || (state_next == ACK) ||
                          (state_next == FETCH && command_withhold);
   assign ack_next      = (state_next == ACK) || (state_next == FETCH && freq_ack);
+
+  // freq_ack rises only at an edge that samples freq_req high, so the port
+  // itself gates the rise. The state machine reads the registered copy,
+  // which is one edge late, and a fall at the edge that completes the drain
+  // takes ACK for one cycle with freq_ack low, then FETCH. Only this gate
+  // sees the port, which arrives late from the east edge.
+  assign ack_rise_allowed = freq_ack || freq_req;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -207,7 +212,7 @@ module region_controller
     end else begin
       command_withhold <= withhold_next;
       command_load     <= (state_next == LOAD);
-      freq_ack         <= ack_next;
+      freq_ack         <= ack_next && ack_rise_allowed;
     end
   end
 
