@@ -113,7 +113,7 @@ load_ff   = 4
 # ============================================================================
 [[allow]]
 what   = "constant_output"
-names  = ["hrdata[6]", "hrdata[7]", "hrdata[9]", "hrdata[10]", "hrdata[11]", "hrdata[12]", "hrdata[13]",
+names  = ["hrdata[6]", "hrdata[7]", "hrdata[8]", "hrdata[10]", "hrdata[11]", "hrdata[12]", "hrdata[13]",
           "hrdata[14]", "hrdata[15]", "hrdata[16]", "hrdata[17]", "hrdata[19]", "hrdata[21]", "hrdata[23]",
           "hrdata[24]", "hrdata[26]", "hrdata[27]", "hrdata[29]", "hrdata[31]"]
 reason = "bits that no register of the map uses read as zero"
