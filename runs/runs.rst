@@ -126,6 +126,12 @@ eco-1      region ECO    detail rt.   n/a         n/a        n/a         n/a    
 eco-1      region ECO    final        +16.6       0.0        +5.0        n/a        n/a    n/a
 eco-1      region ECO    timing only  +13.7       0.0        +8.5        n/a        n/a    n/a
 eco-1      region ECO    sign-off     +13.7       0.0        +8.5        n/a        n/a    n/a
+region-26  region        placement    +122.9      0.0        -33.4       n/a        n/a    n/a
+region-26  region        tree         -12.7       n/a        -18.8       n/a        n/a    n/a
+region-26  region        global rt.   +9.9        n/a        +10.0       0          n/a    n/a
+region-26  region        detail rt.   n/a         n/a        n/a         0          0      n/a
+region-26  region        final        +65.8       0.0        +6.9        n/a        n/a    n/a
+region-26  region        sign-off     +54.1       0.0        +7.7        0          n/a    n/a
 =========  ============  ===========  ==========  =========  ==========  =========  =====  ===========
 
 The eco-1 rows are the region after its ECO: its detailed route of the
@@ -221,6 +227,14 @@ content hash (``runs/release_1_1.rst``). Region-25's sign-off row is its
 whole run there, and xp-22's whole run there gave the figures of its
 sign-off row again.
 
+Region-26 is the region of release 1.2, laid out again for the changes of
+the register block and the region controller (``runs/release_1_2.rst``).
+It was built from synthesis on the views of xp-22, which was rebuilt from
+an empty build folder with the same sign-off figures. Its placement and
+tree rows are the flow's reports before repair. Its first build, on the
+controller's first form, was stopped after global routing, which left
+``u_controller.command_withhold`` 35 ps short of setup.
+
 The stub run placed a partition of the same ports and register files with
 placeholder logic, to bring the flow up before the RTL was complete. xp-1 and
 region-1 are the runs that decided the port budgets and the scan-enable
@@ -260,6 +274,9 @@ The runs that decided something have a record of their own:
 - Release 1.1 run (xp-22, region-25): steps, figures, own checks, flat
   timing at three corners and the ``--release`` runs
   (``runs/release_1_1.rst``).
+- Release 1.2 run (xp-22, region-26): the controller faults and the
+  timing of the ``freq_req`` port, steps, figures and own checks
+  (``runs/release_1_2.rst``).
 
 3 RTL After the Runs
 ====================

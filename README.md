@@ -11,60 +11,48 @@ AHB-Lite registers on the fabric clock and the region controller, which
 drains the region for a frequency change and reloads the credit windows
 afterwards.
 
-<img src="doc/images/region_route.png" alt="Routed region with its four partitions (run region-25)" width="360">
+<img src="doc/images/region_route.png" alt="Routed region with its four partitions (run region-26)" width="360">
 
 The design is built at two levels: the `crosspoint` partition (one netlist,
 placed four times, 10 SRAMs each) and the `router_region` top.
 
-**Release 1.1** is commit `74d1d2d`, made by one `make signoff NUM_CORES=8
-RECORD=1` on a clean checkout (`runs/release_1_1.rst`). Its crosspoint is
-run xp-22 and its region run region-25, whose stages `make` reused by
-content hash from their build at commit `3ee9227`, since the flow's inputs
-are the same at both commits. Both levels gave SIGNOFF PASS (crosspoint 28
-checks pass, region 29), and every own check passed, flat timing among
-them at the slow, fast and typical corners, so the run ended in
-`make signoff: signed off`. With the run's figures recorded in
-`runs/signoff.csv`, `signoff run --release` then gave SIGNOFF PASS at both
-levels (crosspoint 29 checks pass, region 30, record 18 of 18 at each).
-The design is **signed off** at that commit, and `signoff/pending` is
-empty.
+**Release 1.2** is commit `44644a4`, built and checked by one `make signoff
+NUM_CORES=8 CORES=12 RECORD=1` on a clean checkout (`runs/release_1_2.rst`). It lays
+the region out again (run region-26) on the crosspoint of release 1.1,
+which the run's build folder held from a rebuild at the same commit (run
+xp-22, built again from an empty folder). Against release 1.1 a WINDOW
+register written with 0 stores and reads 1, ID reads revision 0x02
+(0x5254_0202 at 2 VCs), and the region controller raises `freq_ack` only
+at an edge that samples `freq_req` high and reloads the windows after a
+request raised and withdrawn during a reload (Router Region Specification,
+section 11). The crosspoint's run gave SIGNOFF PASS, and the own checks
+`four-state`, `check-scan`, `check-region-scan`, `check-clocks` and
+`check-final-floorplan` passed on region-26. The region's whole run and
+flat timing had not finished when this was written, so release 1.2 is
+**not signed off**, and `signoff/pending` lists both.
 
-**Release 1.2** is a functional ECO of the routed region of release 1.1,
-and it is **not signed off yet**. A WINDOW register written with 0 now
-stores and reads 1, the window that the buffers load, and ID reads
-revision 0x02 (0x5254_0202 at 2 VCs); the crosspoint is untouched. The
-change is made by `eco/region_eco.tcl` on a copy of region-25's final
-database: twelve new cells placed in fill beside their pins, the drivers
-of `hrdata[8]` and `hrdata[9]` swapped, and only the 47 changed nets
-routed again (run eco-1, `runs/region_eco_1.rst`). On that database the
-`region_eco` configuration's logic, timing, layout and deck groups were
-run as separate runs. Equivalence with the resynthesised patched RTL
-passes, `frozen` shows no cell moved or removed, 12 cells added and 47
-nets rerouted against the 117 and 351 that the netlist comparison
-predicts, and slack is unchanged (setup +13.7 ps, hold +8.5 ps). The
-`routing` check fails on four corner-spacing violations between rerouted
-and held nets, which the stage must still mend. No whole
-`make signoff` of release 1.2 from an empty build folder and no
-`signoff run --release` on the three configurations has run, so the
-items of `signoff/pending` stay open.
+The region ECO of `eco/` made the two register changes on region-25's
+routed database (run eco-1, `runs/region_eco_1.rst`). The new layout takes
+them from the RTL, so the ECO stage, its patches and its `region_eco`
+sign-off configuration stay in the tree outside the build and CI. They run
+at commit `e836150` (`make eco-layout`, then `signoff run
+signoff/region_eco.toml`), where `routing` failed on four corner-spacing
+violations and no whole run was made.
 
-Release 1.0 (commit `cbab84f`, `runs/release_1_0.rst`) was not signed off:
-flat timing missed hold by 0.5 ps at the fast corner on three returned
-credits, the finished crosspoint stood at 51.3% utilization against 48%
-within 3 points, and the region's run failed its levels check on a pending
-row left listed. A whole run from an empty build folder at commit `364e670`
-(`runs/signoff_region_24.rst`) gave SIGNOFF PASS at both levels and met
-hold on the credits, but flat timing still missed hold by 0.5 ps on a pair
-synchronizer and the finished crosspoint stayed at 51.3%. The crosspoint's
-hold repair with the kit's hold cells and an extra margin on the row
-buffers' synchronizers (run xp-22) closed both. The routed crosspoint is pictured in `doc/images/crosspoint_route.png`,
-and the region's clock tree in `doc/images/region_clock_tree.png`.
+**Release 1.1** is commit `74d1d2d` (runs xp-22 and region-25,
+`runs/release_1_1.rst`). Both levels gave SIGNOFF PASS and every own check
+passed, and `signoff run --release` then passed at both levels. Release
+1.0 (commit `cbab84f`, `runs/release_1_0.rst`) was not signed off. The
+routed crosspoint is pictured in `doc/images/crosspoint_route.png`, and
+the region's clock tree in `doc/images/region_clock_tree.png`.
 
 ## Targets and measured results
 
 The table gives each target of the specification against the figure
-measured in the release 1.1 run at commit `74d1d2d` (runs xp-22 and
-region-25), unless its Run column names another run. Sign-off figures are
+measured in the release 1.2 run at commit `44644a4` (runs xp-22 and
+region-26) where its Run column names region-26, and in the release 1.1
+run at commit `74d1d2d` (runs xp-22 and region-25) where it names
+region-25. Xp-22's figures are the same in both runs. Sign-off figures are
 the worst over every mode and corner of the whole run, with extracted
 parasitics, 5% derates and the locked uncertainty.
 
@@ -74,13 +62,13 @@ parasitics, 5% derates and the locked uncertainty.
 | Row latency from E0 | at most 8 cycles | 8 | `test=row_latency`, xp-22 and region-25 sign-off |
 | Column latency from E0 | at most 9 cycles | 9 | `test=column_latency`, xp-22 and region-25 sign-off |
 | Crosspoint cells | about 23,000 (`NUM_VCS` 2 to 4) | 33,239 synthesised, 30,444 logic cells, at `NUM_VCS` = 2 | xp-22 sign-off |
-| Top's own cells | about 14,000 | 7,141 synthesised, 6,948 logic cells | region-25 sign-off |
+| Top's own cells | about 14,000 | 7,117 synthesised | region-26 synthesis |
 | Crosspoint setup and hold | >= 0 in every mode | setup +11.4 ps (SS, func_pair), hold +4.7 ps (FF, func_pair) | xp-22 sign-off |
-| Region setup and hold | >= 0 in every mode | setup +13.7 ps (SS), hold +8.5 ps (FF) | region-25 sign-off |
+| Region setup and hold | >= 0 in every mode | setup +54.1 ps (SS, func), hold +7.7 ps (FF) | region-26 sign-off, `slack` |
 | Crosspoint clock insertion, from the pin | 252 to 280 ps slow, 154 to 163 ps fast by clock, within 10 ps | 258.6 to 280.4 ps slow, 156.8 to 164.9 ps fast | `make check-clocks` on xp-22 |
-| Top against partition registers | within 10 ps at both corners | `clk` +0.3 ps slow, +5.4 ps fast; neighbor clocks within 6.2 ps | `make check-clocks` |
+| Top against partition registers | within 10 ps at both corners | `clk` +1.8 ps slow; neighbor clocks within 6.5 ps | `make check-clocks` on region-26 |
 | Port register skew | at most 50 ps | crosspoint 43.5 ps, region 14.6 ps | xp-22, region-25 sign-off |
-| Detailed routing | no violation | crosspoint 0 (16th iteration), region 0 (25th iteration); sign-off's checker 0 at both levels | xp-22, region-25 flow and sign-off |
+| Detailed routing | no violation | crosspoint 0 (16th iteration), region 0 (23rd iteration) | xp-22 and region-26 flow |
 | LVS (traced metal) | no short or open | 0 at both levels | xp-22, region-25 sign-off |
 | DRC (flow deck) | no marker beyond a stock block's | 0 at both levels | xp-22, region-25 sign-off |
 | Slew and capacitance | Liberty's limits; clock pins 60 ps at the typical corner | no data pin over at either level; clock pins at most 42.8 ps in the crosspoint, 32.4 ps in the region | xp-22, region-25 sign-off |
@@ -104,14 +92,10 @@ stages and no logic was added to reach a size.
 
 ## Open items
 
-`signoff/pending` lists what release 1.2 still lacks: its whole
-`make signoff` run from an empty build folder, with the `region_eco`
-sign-off run and the own checks on the changed region, and
-`signoff run --release` on the three configurations. No sign-off check and
-no own check failed in the release 1.1 run, and a whole run of the frozen
-design from an empty build folder at commit `cdf98d2` ended in
-`make signoff: signed off` again (`runs/region_eco_1.rst`, section 1). The
-following stay open:
+`signoff/pending` lists what release 1.2 still lacks: the end of the
+region's whole run and flat timing on region-26.
+
+The following stay open:
 
 - Survivors 11 and 13 of the crosspoint and 5, 7 and 90 of the region have
   written arguments in the specification's test plan.
@@ -128,25 +112,27 @@ following stay open:
   run.
 - Findings of the clock plan's review (design review, section 2) stay open
   where marked: C3, C8 and C12 open.
-- The ECO's `test=window_one` runs stand under `[[extra_bench]]`, since the
+- The `test=window_one` runs stand under `[[extra_bench]]`, since the
   design's bench holds twelve runs, so at a release and at gate level the
-  change is checked by `test=registers` alone (ID, a readback of 0 and an
-  oversized write). The ECO's faults assume `make eco-sources` has run. The
-  specification's status section still describes release 1.1, and the
-  `tests/cases/bench_*.patch` inputs are wired into no fault or target.
-- The ECO's second routing round, which gives a held net named by a
-  violation back to the router, has not run to its end (its first form
-  stopped with DRT-0218), and the ECO never needed it once new cells were
-  kept from under held M1 and M2 wires. The router's faults that the stage
-  works round (it reroutes every regular net, and destroys the wiring of
-  special nets) are recorded in `runs/region_eco_1.rst`.
+  register changes of release 1.2 are checked by `test=registers` alone (ID,
+  a readback of 0 and an oversized write). The `tests/cases/bench_*.patch`
+  inputs are wired into no fault or target.
+- The Pin and Bus Plan, the partition budgets and the Integration Notes
+  give figures of region-25, which have not been measured again on
+  region-26.
+- The region ECO's routing (run eco-1, outside the build) left four
+  corner-spacing violations between rerouted and held nets, because the
+  router does not hold special wires to corner spacing. Its second routing
+  round has not run to its end. The router's faults that the stage works
+  round are recorded in `runs/region_eco_1.rst`.
 
 ## RTL freeze
 
-The RTL is frozen at commit `b01c27c`, the last change to `rtl/`, on which
-both levels were routed. From then on a change to `rtl/` or `macros/` needs
-a reason from a report, a review or a failing test, named in its commit
-message.
+The RTL was frozen at commit `b01c27c`, on which both levels were routed.
+A change to `rtl/` or `macros/` needs a reason from a report, a review or
+a failing test, named in its commit message. The changes of release 1.2
+(commits `a49b208`, `1dde84d` and `44644a4`) touch only the register block
+and the region controller of the top.
 
 ## Layout of the repository
 
@@ -164,7 +150,7 @@ message.
 | `doc/` | specification, interface, integration notes, physical design plan, review table |
 | `runs/` | table and records of the runs |
 | `tests/cases/` | test inputs written by the project |
-| `eco/` | the region ECO of release 1.2: RTL and testbench patches, the netlist comparison, the stage script and its record |
+| `eco/` | the region ECO made on region-25 (run eco-1), outside the build: RTL and testbench patches, the netlist comparison, the stage script and its record, which run at commit `e836150` |
 
 ## Tools
 
@@ -181,8 +167,7 @@ The test command, which CI runs, is
     make test
 
 It runs `signoff run` with lock, design, bench, coverage and mutants on
-both levels and on the region after its ECO, whose patched sources it
-makes first. The goals, which include the outline's area, need a layout and
+both levels. The goals, which include the outline's area, need a layout and
 are judged by the whole sign-off runs. `.ci/run` runs `make test`,
 `make four-state`, the crosspoint flow through placement, `make early` (the
 sign-off command's early checks on the placed crosspoint and the
@@ -195,19 +180,14 @@ its inputs changes:
 |---|---|
 | crosspoint | `crosspoint-synth`, `-floorplan`, `-place`, `-scan`, `-cts`, `-route`, `-eco` (reroute around the router's last violations, not in the chain), `-final` (moves of far clock leaf buffers with a reroute where any remain, setup and hold ECO by threshold-voltage swap, fill, GDS), `-views` (LEF and Liberty per corner); `crosspoint-tree-views` writes early views from the tree database |
 | region | `region-synth`, `-floorplan`, `-place`, `-scan`, `-cts`, `-route`, `-final`, `-views` |
-| region ECO | `eco-sources` (patched copy of `rtl/` and `tb/` in `build/eco/source`), `eco-synth` (synthesis of the patched RTL and `eco/compare_netlists.py` against the frozen synthesis), `eco-layout` (`eco/region_eco.tcl` on the frozen final database, final report, GDS, slack of both databases at three corners and two modes, `eco/eco_record.sh`), `eco-views` |
 
 The region reads the routed crosspoint's views once they exist, its tree
 views before that, and its placed abstract before either.
 
-`make signoff` builds both levels to GDS, each in a make of its own, then
-the region ECO, runs the whole `signoff run` of the crosspoint, the region
-and the region after its ECO into `build/signoff/crosspoint/`,
-`build/signoff/region/` and `build/signoff/region_eco/`, and runs every own
-check in the table below, with a limit of two hours each. The own checks
-that read the region (`check-final-floorplan`, `check-region-scan`,
-`check-clocks`, `flat-timing`) read the region after its ECO, and
-`four-state` simulates its patched RTL. The steps run side by side as soon as their
+`make signoff` builds both levels to GDS, each in a make of its own, runs
+the whole `signoff run` of the crosspoint and of the region into
+`build/signoff/crosspoint/` and `build/signoff/region/`, and runs every own
+check in the table below, with a limit of two hours each. The steps run side by side as soon as their
 inputs exist: the crosspoint's run beside the region's build, the region's
 run after both (its levels check reads the crosspoint's report), and flat
 timing after both runs. A step whose build failed is not run and counts as
@@ -246,12 +226,11 @@ final databases of both levels into `build/handoff/`, which is made afresh
 each time and never committed. It fails when a view is missing or empty, or
 when the region GDS does not hold four placements of a crosspoint cell with
 its own layout. The table lists each view with its source and use. Its Run
-column names the runs whose databases the views come from. The region's
-views come from the database of the region ECO (`eco-views`, the final
-database of `eco-layout`). On xp-22 and the region of run eco-1
-(region-25 after its ECO) `make handoff` built all 25 files and its GDS
-check found four copies of the crosspoint cell, with 442,053 shapes of its
-own in each.
+column names the runs whose databases the views last came from. The region's
+views come from the region's final database. On xp-22 and the region of run
+eco-1 (region-25 after its ECO, commit `e836150`) `make handoff` built all
+25 files and its GDS check found four copies of the crosspoint cell, with
+442,053 shapes of its own in each. It has not been run on region-26.
 
 | View | Files | Made from | Used for | Run |
 |---|---|---|---|---|
