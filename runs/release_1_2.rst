@@ -71,7 +71,7 @@ own-check-scan                 4        PASS
 own-check-final-floorplan      1        PASS
 own-check-region-scan          31       PASS
 own-check-clocks               4        PASS
-own-flat-timing                —        not finished
+own-flat-timing                65       PASS at the slow, fast and typical corners
 =============================  =======  ==========================================
 
 The crosspoint's run took 131 minutes on six jobs beside the region's
@@ -102,8 +102,14 @@ each equal to xp-22's::
 
 The region's run had passed size, structure, design, equivalence,
 parasitics, electrical, slack (36 of 36), corners, placement, grid,
-clocks, exceptions, constrained, sdc, LVS and crossings when this record
-was written, and had not finished. Its slack reports give setup +54.1 ps
+clocks, exceptions, constrained, sdc, LVS, crossings, power, macros, IR
+drop and routing when this record was written, 88 minutes after its
+start. Its bench, coverage, mutants, gate-level, DRC, RTL, faults, levels,
+goals and record checks had not ended, and its figures were not yet
+written to ``runs/signoff.csv``. A separate run of lock, design, bench,
+coverage and mutants on the same RTL before the build passed (20 of 20
+bench items, lines 99.1%, branches 98.8%, mutants 93.3% and 95% with
+survivors 5, 7 and 90 as before). Its slack reports give setup +54.1 ps
 (slow, func) and hold +7.7 ps (fast).
 
 6 Own checks
@@ -115,8 +121,15 @@ the same step. ``check-clocks`` found the top's ``clk`` registers at a mean
 of 542.2 ps at the slow corner against 540.4 ps at the partitions'
 registers, and the inbound stations within 6.5 ps of the partitions'
 registers of their clock. Flat timing's late-input case failed as it
-must (``FAIL budget u_xp_ne west_rx setup: 1 of 132 pins miss``), and its
-run at three corners had not finished.
+must (``FAIL budget u_xp_ne west_rx setup: 1 of 132 pins miss``), and then
+both levels passed flat at each corner::
+
+    FLAT TIMING PASS slow
+    FLAT TIMING PASS fast
+    FLAT TIMING PASS typical
+
+``clk`` met setup by 35.2 ps at the slow corner and hold by 3.1 ps at the
+fast one, with every link stage and partition budget met.
 
 7 Not run
 =========

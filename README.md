@@ -27,9 +27,13 @@ at an edge that samples `freq_req` high and reloads the windows after a
 request raised and withdrawn during a reload (Router Region Specification,
 section 11). The crosspoint's run gave SIGNOFF PASS, and the own checks
 `four-state`, `check-scan`, `check-region-scan`, `check-clocks` and
-`check-final-floorplan` passed on region-26. The region's whole run and
-flat timing had not finished when this was written, so release 1.2 is
-**not signed off**, and `signoff/pending` lists both.
+`check-final-floorplan` passed on region-26. Flat timing of both levels
+passed at the slow, fast and typical corners (`clk` setup +35.2 ps slow,
+hold +3.1 ps fast). The region's whole run passed each of its 20 checks
+that had ended (slack, equivalence, routing, LVS, IR drop among them), but
+its bench, coverage, mutant, gate-level, DRC, RTL, fault, levels, goals
+and record checks had not ended when this was written, so release 1.2 is
+**not signed off**, and `signoff/pending` says so.
 
 The region ECO of `eco/` made the two register changes on region-25's
 routed database (run eco-1, `runs/region_eco_1.rst`). The new layout takes
@@ -81,7 +85,7 @@ parasitics, 5% derates and the locked uncertainty.
 | Mutants | 85% of 30, 70% of 20 control | crosspoint 93.3% and 100%, region 93.3% and 95.0% | xp-22, region-25 sign-off |
 | Gate-level simulation | every run on both netlists | 24 of 24 at each level | xp-22, region-25 sign-off |
 | Power at the workload | none set | crosspoint 92.5 mW, top's own 14.5 mW, whole region 384.6 mW (estimates, typical-only register file view) | xp-22, region-25 sign-off |
-| Flat timing with parasitics | met at both levels, budgets in all four placements | every clock group, row and column latency stage and port budget met at the slow, fast and typical corners; `clk` +12.2 ps setup at slow, +2.6 ps hold at fast | `make flat-timing` |
+| Flat timing with parasitics | met at both levels, budgets in all four placements | every clock group, row and column latency stage and port budget met at the slow, fast and typical corners; `clk` +35.2 ps setup at slow, +3.1 ps hold at fast | `make flat-timing` on xp-22 and region-26 |
 
 The crosspoint is 1.45 times its planned size although `NUM_VCS` is at its
 smallest accepted value. Its 7,959 flops are mostly flit storage: three
@@ -93,7 +97,10 @@ stages and no logic was added to reach a size.
 ## Open items
 
 `signoff/pending` lists what release 1.2 still lacks: the end of the
-region's whole run and flat timing on region-26.
+region's whole run on region-26. Its bench, coverage and mutant checks
+passed on the same RTL in a separate run (`--only
+lock,design,bench,coverage,mutants`, lines 99.1%, branches 98.8%, mutants
+93.3% and 95%), which does not stand in for the whole run.
 
 The following stay open:
 
