@@ -2157,6 +2157,12 @@ module region_tb;
     end
   end
 
+  // The run that the main initial block selects, and its arguments
+  int    selected_run = -1;
+  int    run_seed;
+  int    run_written;
+  string run_reset_name;
+
   initial begin
     string test;
     string reset_name;
@@ -2199,27 +2205,53 @@ module region_tb;
       default:           watchdog_ns = 1000.0;
     endcase
 
+    run_seed       = seed;
+    run_written    = written;
+    run_reset_name = reset_name;
     case (test)
-      "workload":        test_workload();
-      "row_latency":     test_latency(1'b0);
-      "column_latency":  test_latency(1'b1);
-      "contention":      test_contention();
-      "freq_change":     test_freq_change();
-      "reset_region":    test_reset_region();
-      "reset_neighbor":  test_reset_neighbor();
-      "reset_registers": test_reset_registers();
-      "registers":       test_registers();
-      "random":          test_random(seed);
-      "reset_alone":     test_reset_alone(reset_name);
-      "window_reset":    test_window_reset();
-      "read_order":      test_read_order();
-      "concurrent":      test_concurrent();
-      "device_latency":  test_device_latency();
-      "window_one":      test_window_one(written);
-      "sequence":        test_sequence();
-      default:           error($sformatf("unknown run %s", test));
+      "workload":        selected_run = 0;
+      "row_latency":     selected_run = 1;
+      "column_latency":  selected_run = 2;
+      "contention":      selected_run = 3;
+      "freq_change":     selected_run = 4;
+      "reset_region":    selected_run = 5;
+      "reset_neighbor":  selected_run = 6;
+      "reset_registers": selected_run = 7;
+      "registers":       selected_run = 8;
+      "random":          selected_run = 9;
+      "reset_alone":     selected_run = 10;
+      "window_reset":    selected_run = 11;
+      "read_order":      selected_run = 12;
+      "concurrent":      selected_run = 13;
+      "device_latency":  selected_run = 14;
+      "window_one":      selected_run = 15;
+      "sequence":        selected_run = 16;
+      default:           begin
+        error($sformatf("unknown run %s", test));
+        finish_run(1'b1);
+      end
     endcase
-    finish_run(1'b1);
   end
+
+  // Each run is an initial block of its own, which the selection above
+  // starts. Verilator then gives each run a coroutine of its own, so that the
+  // bench's C++ is split into parts that compile side by side.
+  initial begin wait (selected_run == 0); test_workload(); finish_run(1'b1); end
+  initial begin wait (selected_run == 1); test_latency(1'b0); finish_run(1'b1); end
+  initial begin wait (selected_run == 2); test_latency(1'b1); finish_run(1'b1); end
+  initial begin wait (selected_run == 3); test_contention(); finish_run(1'b1); end
+  initial begin wait (selected_run == 4); test_freq_change(); finish_run(1'b1); end
+  initial begin wait (selected_run == 5); test_reset_region(); finish_run(1'b1); end
+  initial begin wait (selected_run == 6); test_reset_neighbor(); finish_run(1'b1); end
+  initial begin wait (selected_run == 7); test_reset_registers(); finish_run(1'b1); end
+  initial begin wait (selected_run == 8); test_registers(); finish_run(1'b1); end
+  initial begin wait (selected_run == 9); test_random(run_seed); finish_run(1'b1); end
+  initial begin wait (selected_run == 10); test_reset_alone(run_reset_name); finish_run(1'b1); end
+  initial begin wait (selected_run == 11); test_window_reset(); finish_run(1'b1); end
+  initial begin wait (selected_run == 12); test_read_order(); finish_run(1'b1); end
+  initial begin wait (selected_run == 13); test_concurrent(); finish_run(1'b1); end
+  initial begin wait (selected_run == 14); test_device_latency(); finish_run(1'b1); end
+  initial begin wait (selected_run == 15); test_window_one(run_written); finish_run(1'b1); end
+  initial begin wait (selected_run == 16); test_sequence(); finish_run(1'b1); end
 
 endmodule
