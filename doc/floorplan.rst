@@ -794,8 +794,8 @@ synchronizers a hold uncertainty of 18 ps in place of 8 ps, at every one
 of its three steps (``flow/crosspoint/pair_hold.tcl``). Sign-off keeps the
 specification's 8 ps. Flat timing of region-24 on xp-20f had missed hold
 there by 0.5 ps at the fast corner, where the partition's own func_pair run
-gave +8.8 ps. In the release 1.1 run, on xp-22 and region-25, flat timing
-met hold at the fast corner in every clock group, ``clk`` by 2.6 ps.
+gave +8.8 ps. In the release 1.2 run, on xp-22 and region-26, flat timing
+met hold at the fast corner in every clock group, ``clk`` by 3.1 ps.
 
 8.4 Hold Buffers
 ----------------
@@ -1100,12 +1100,13 @@ trees of run xp-22 reach 258.6 ps (``clk``) and 279.2 to 280.4 ps (the
 other clocks) at the slow corner, and 156.8 ps and 164.1 to 164.9 ps at
 the fast one (``make check-clocks`` on xp-22), as xp-22's insertion files
 give them. The top balances its registers to the pins' arrival plus these
-insertion files, and flat timing of the release 1.1 run found the copies'
-``clk`` registers within 4.6 ps of the top's own at the slow corner and
-within 8.2 ps at the fast one (its reports; the copies' arrivals are
-listed in section 14.2). The top must deliver each clock to the partition pins so that these
-registers are clocked together with the top's own registers of the same
-clock.
+insertion files, and flat timing of the release 1.2 run found the copies'
+``clk`` registers within 10.4 ps of the top's own at the slow corner and
+within 11.6 ps at the fast one. Its reports give a mean arrival of
+543.4 ps and 333.8 ps at the top's own ``clk`` registers, and the copies'
+arrivals are listed in section 14.2. The top must deliver each clock to
+the partition pins so that these registers are clocked together with the
+top's own registers of the same clock.
 
 14.1 Port groups
 ----------------
@@ -1161,90 +1162,111 @@ xp-17 and region-18 had the top's part up to 44.7 ps over a 450 ps share.
 ------------
 
 Flat timing measures each group against its budget in each placement, on
-the routed region of run region-25 with four copies of the routed crosspoint
+the routed region of run region-26 with four copies of the routed crosspoint
 of run xp-22 and the sign-off parasitics of both levels, both from the
-release 1.1 run (``make flat-timing``, ``scripts/flat_timing.tcl``). A
+release 1.2 run (``make flat-timing``, ``scripts/flat_timing.tcl``). A
 margin is what the top leaves of its share. For an input it is the budget
 line (mean arrival plus the outside share of section 14.1, less the
 uncertainty) less the latest arrival at the first cells inside, and for an
 output the top's required time at the driver less the mean arrival and
-250 ps. A hold margin is measured against the rules of section 14.1. The
-tables in this section are generated from the flat timing reports by
-``scripts/budget_margins.tcl``.
+250 ps. A hold margin is measured against the rules of section 14.1.
+
+The tables in this section are printed by ``scripts/budget_margins.tcl``,
+which takes one flat timing report a corner. They came from the slow and
+fast reports that ``make flat-timing FLAT_REGION=region_direct`` wrote for
+release 1.2, with the following command.
+
+::
+
+    tclsh scripts/budget_margins.tcl \
+      build/flow/flat_timing_region_direct/slow.txt \
+      build/flow/flat_timing_region_direct/fast.txt
 
 The mean clock arrival at each copy's registers, from which the margins
-count, is listed below for the slow corner, in ps.
+count, is listed below for the slow corner, in ps. It is the mean column of
+the budget rows of each report.
+
+.. slow corner, mean clock arrival at each copy's registers
 
 =========  =====  =========  =========  ========  ========
 Partition  clk    clk_north  clk_south  clk_west  clk_east
 =========  =====  =========  =========  ========  ========
-u_xp_nw    541.0  428.5      -          429.3     -
-u_xp_ne    546.8  421.9      -          -         432.3
-u_xp_sw    540.8  -          422.7      419.7     -
-u_xp_se    546.6  -          423.6      -         422.6
+u_xp_nw    537.2  427.0      -          429.5     -
+u_xp_ne    553.8  426.8      -          -         437.5
+u_xp_sw    537.2  -          422.5      422.9     -
+u_xp_se    553.8  -          421.2      -         425.4
 =========  =====  =========  =========  ========  ========
 
 The same arrivals at the fast corner are listed below, in ps.
 
+.. fast corner, mean clock arrival at each copy's registers
+
 =========  =====  =========  =========  ========  ========
 Partition  clk    clk_north  clk_south  clk_west  clk_east
 =========  =====  =========  =========  ========  ========
-u_xp_nw    324.5  254.7      -          255.5     -
-u_xp_ne    328.4  249.9      -          -         257.6
-u_xp_sw    324.3  -          250.6      247.7     -
-u_xp_se    328.2  -          251.0      -         250.0
+u_xp_nw    322.2  253.6      -          255.7     -
+u_xp_ne    335.0  253.2      -          -         261.2
+u_xp_sw    322.2  -          250.5      250.3     -
+u_xp_se    334.9  -          249.4      -         251.8
 =========  =====  =========  =========  ========  ========
 
 The margins at the slow corner are listed below, setup and then hold, in ps.
 
+.. slow corner, from build/flow/flat_timing_region_direct/slow.txt
+
 =============  =========  ================  ====================  ====================  ====================  ====================
 Ports          Direction  Outside / inside  u_xp_nw setup / hold  u_xp_ne setup / hold  u_xp_sw setup / hold  u_xp_se setup / hold
 =============  =========  ================  ====================  ====================  ====================  ====================
-outer_rx       in         450 / 550         270.4 / 43.8          270.8 / 36.4          238.7 / 46.5          277.4 / 34.9
-outer_credit   out        750 / 250         635.2 / 54.4          632.8 / 55.2          641.2 / 47.3          657.4 / 56.4
-west_rx        in         450 / 550         247.9 / 38.7          187.4 / 75.4          210.7 / 50.2          188.7 / 76.7
-west_credit    out        750 / 250         651.3 / 61.7          418.9 / 205.1         637.3 / 45.0          417.5 / 207.8
-east_rx        in         450 / 550         172.8 / 88.4          233.1 / 51.7          172.7 / 86.8          214.8 / 54.2
-east_credit    out        750 / 250         448.3 / 197.9         636.2 / 46.6          447.4 / 198.6         662.2 / 52.1
-inner_rx       in         450 / 550         216.3 / 24.7          236.7 / 30.5          240.7 / 24.7          241.5 / 26.5
-inner_credit   out        750 / 250         682.5 / 48.0          664.8 / 45.0          688.1 / 44.6          648.8 / 45.8
-device_rx      in         500 / 500         34.5 / 26.1           41.7 / 20.0           35.3 / 26.6           40.6 / 20.2
-device_credit  out        750 / 250         369.7 / 105.4         364.1 / 111.5         370.3 / 104.8         364.8 / 110.1
-tx             out        750 / 250         237.6 / 3.1           255.5 / 11.5          208.5 / 16.7          257.1 / 15.0
-tx_credit      in         600 / 400         108.0 / 42.8          113.4 / 36.7          108.6 / 43.1          113.7 / 36.7
-ctrl_in        in         450 / 550         176.7 / 63.0          113.0 / 89.1          178.6 / 60.6          114.3 / 88.4
-ctrl_out       out        750 / 250         549.9 / 56.4          220.8 / 370.7         550.3 / 51.0          270.3 / 332.9
+outer_rx       in         450 / 550         261.3 / 41.3          281.0 / 31.8          254.0 / 46.1          269.0 / 40.6
+outer_credit   out        750 / 250         637.0 / 51.9          626.4 / 61.8          639.6 / 48.8          636.6 / 51.5
+west_rx        in         450 / 550         247.1 / 45.0          200.4 / 64.7          242.9 / 43.6          200.0 / 65.3
+west_credit    out        750 / 250         630.9 / 53.8          407.9 / 215.8         657.8 / 55.4          406.3 / 218.7
+east_rx        in         450 / 550         160.8 / 99.4          237.6 / 51.6          160.8 / 97.6          225.0 / 48.3
+east_credit    out        750 / 250         460.3 / 186.0         631.4 / 51.7          459.3 / 186.8         658.3 / 55.7
+inner_rx       in         450 / 550         198.3 / 30.1          248.2 / 17.4          217.2 / 40.2          220.1 / 14.5
+inner_credit   out        750 / 250         645.3 / 42.2          654.9 / 56.2          645.3 / 45.2          644.1 / 61.5
+device_rx      in         500 / 500         29.3 / 30.9           45.2 / 14.9           29.0 / 31.8           44.8 / 13.7
+device_credit  out        750 / 250         376.8 / 99.8          358.6 / 117.7         375.6 / 100.8         359.3 / 117.4
+tx             out        750 / 250         218.5 / 15.5          238.6 / 10.0          223.4 / 4.0           238.0 / 21.3
+tx_credit      in         600 / 400         101.6 / 47.2          119.5 / 31.8          102.7 / 47.9          119.0 / 30.9
+ctrl_in        in         450 / 550         185.9 / 70.1          119.4 / 86.3          188.2 / 69.9          119.7 / 85.9
+ctrl_out       out        750 / 250         591.8 / 45.1          255.3 / 297.7         590.8 / 40.0          299.9 / 331.8
 =============  =========  ================  ====================  ====================  ====================  ====================
 
 The margins at the fast corner are listed below in the same form.
 
+.. fast corner, from build/flow/flat_timing_region_direct/fast.txt
+
 =============  =========  ================  ====================  ====================  ====================  ====================
 Ports          Direction  Outside / inside  u_xp_nw setup / hold  u_xp_ne setup / hold  u_xp_sw setup / hold  u_xp_se setup / hold
 =============  =========  ================  ====================  ====================  ====================  ====================
-outer_rx       in         450 / 550         343.4 / 17.0          349.8 / 9.9           329.2 / 20.3          352.2 / 9.9
-outer_credit   out        750 / 250         673.8 / 43.8          685.1 / 47.8          679.0 / 38.8          684.1 / 48.7
-west_rx        in         450 / 550         337.6 / 12.3          299.0 / 34.5          318.9 / 20.1          298.3 / 35.5
-west_credit    out        750 / 250         682.1 / 50.1          563.8 / 134.8         679.4 / 34.5          562.8 / 136.5
-east_rx        in         450 / 550         286.6 / 41.7          327.8 / 21.6          285.9 / 40.9          318.5 / 22.4
-east_credit    out        750 / 250         581.4 / 125.2         674.6 / 40.6          582.4 / 125.8         688.4 / 44.9
-inner_rx       in         450 / 550         319.5 / 9.8           325.2 / 12.2          326.6 / 10.1          326.8 / 8.8
-inner_credit   out        750 / 250         705.9 / 36.6          694.5 / 35.8          709.1 / 34.8          688.6 / 35.9
-device_rx      in         500 / 500         69.8 / 26.0           74.3 / 21.9           69.7 / 26.4           73.5 / 22.1
-device_credit  out        750 / 250         374.4 / 78.8          370.3 / 82.8          374.8 / 78.4          370.8 / 82.1
-tx             out        750 / 250         369.1 / 5.5           365.5 / 11.3          369.6 / 18.0          365.3 / 14.4
-tx_credit      in         600 / 400         153.9 / 26.2          157.4 / 23.6          154.7 / 20.9          158.4 / 28.4
-ctrl_in        in         450 / 550         265.7 / 27.8          209.4 / 56.4          267.4 / 25.6          210.6 / 55.8
-ctrl_out       out        750 / 250         636.7 / 46.2          471.4 / 208.7         637.5 / 42.3          494.9 / 190.0
+outer_rx       in         450 / 550         338.5 / 16.3          355.1 / 7.4           336.3 / 18.8          347.8 / 13.0
+outer_credit   out        750 / 250         675.7 / 42.5          680.3 / 53.0          677.6 / 40.1          687.2 / 45.2
+west_rx        in         450 / 550         336.6 / 16.5          307.8 / 26.5          333.1 / 16.3          307.4 / 25.1
+west_credit    out        750 / 250         671.9 / 44.2          554.9 / 143.9         686.8 / 45.7          553.7 / 145.8
+east_rx        in         450 / 550         276.9 / 50.6          331.0 / 21.0          276.3 / 49.6          324.4 / 18.3
+east_credit    out        750 / 250         591.3 / 115.6         672.0 / 43.3          592.0 / 116.3         686.0 / 47.2
+inner_rx       in         450 / 550         311.9 / 13.5          332.7 / 3.3           312.7 / 19.3          319.1 / 1.8
+inner_credit   out        750 / 250         684.7 / 32.2          687.1 / 43.9          684.8 / 34.0          682.7 / 47.9
+device_rx      in         500 / 500         67.1 / 31.7           79.2 / 19.5           66.7 / 32.4           78.9 / 18.9
+device_credit  out        750 / 250         377.8 / 72.7          364.6 / 86.1          377.5 / 73.1          364.8 / 85.8
+tx             out        750 / 250         372.1 / 14.8          360.1 / 13.7          372.4 / 8.0           360.1 / 21.6
+tx_credit      in         600 / 400         150.3 / 25.0          164.5 / 14.2          151.1 / 27.7          164.3 / 20.3
+ctrl_in        in         450 / 550         284.3 / 33.4          222.6 / 51.4          284.9 / 33.2          222.8 / 51.0
+ctrl_out       out        750 / 250         656.8 / 38.0          485.1 / 196.0         656.2 / 34.4          505.4 / 191.9
 =============  =========  ================  ====================  ====================  ====================  ====================
 
 Every group holds its budget in every placement at both corners, and at
 the typical corner too (the flat timing report of that corner). The
-tightest margins are the device input's setup (34.5 ps at the slow
-corner), the partition outputs into the top's stations for hold (3.1 ps
-on tx of ``u_xp_nw`` at the slow corner, 5.5 ps at the fast one) and the
-inner and outer inputs for hold at the fast corner (8.8 to 12.2 ps and
-9.9 to 20.3 ps). The two copies on one side of the spine agree within a
-few ps on most groups, so no margin comes from a placement as such. The
-east copies' ``clk`` registers are clocked 4 to 6 ps later than the west
-copies' at both corners, which gives the east copies 5 to 7 ps more setup
-on the device input.
+tightest margins are the device input's setup (29.0 to 45.2 ps at the slow
+corner, least on ``u_xp_sw``), the partition outputs into the top's
+stations for hold (4.0 ps on tx of ``u_xp_sw`` at the slow corner, 8.0 ps
+at the fast one) and the inner and outer inputs for hold at the fast
+corner (1.8 to 19.3 ps and 7.4 to 18.8 ps, least on ``u_xp_se`` and
+``u_xp_ne``). The mirrored copies, ``u_xp_nw`` with ``u_xp_sw`` and
+``u_xp_ne`` with ``u_xp_se``, agree within 5 ps in both setup and hold on
+9 and 6 of the 14 groups at the slow corner and on 11 and 6 at the fast
+one. The east copies' ``clk`` registers are clocked 16.6 ps later than the
+west copies' at the slow corner and 12.7 to 12.8 ps later at the fast one,
+and the east copies have 15.8 to 15.9 ps and 12.1 to 12.2 ps more setup on
+the device input.

@@ -18,16 +18,16 @@ crosspoint,wire_length_um,296820
 region,bench_column_latency_cycles,9
 region,bench_port_gbps,128
 region,bench_row_latency_cycles,8
-region,cell_area_um2,1958.18
+region,cell_area_um2,1946.88
 region,core_area_um2,87386.5
 region,die_area_um2,87721.9
 region,excepted_endpoints,390
 region,exceptions,14
-region,hold_slack_ns,0.008513
+region,hold_slack_ns,0.007698
 region,max_delays_ns,1
 region,period_ns,1
-region,power_mw,384.636
-region,setup_slack_ns,0.01372
-region,synth_cells,7141
-region,timed_endpoints,20890
-region,wire_length_um,109073
+region,power_mw,384.482
+region,setup_slack_ns,0.054061
+region,synth_cells,7113
+region,timed_endpoints,20894
+region,wire_length_um,107784
