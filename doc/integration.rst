@@ -108,27 +108,27 @@ deliver each clock so that the registers on both sides of a port see the
 same edge together, within the specification's uncertainty (30 ps for
 setup, 60 ps on ``hclk``, 8 ps for hold). The region's insertion delays, from
 each clock pin to the mean arrival at the top's own registers on that clock,
-are listed below in ps (``make check-clocks`` on run region-25 of the
-release 1.1 run, with the flow's extracted parasitics).
+are listed below in ps (``make check-clocks`` on run region-26 of the
+release 1.2 run, with the flow's extracted parasitics).
 
 ==============  ======================================  ======  ======
 Clock           Registers                               Slow    Fast
 ==============  ======================================  ======  ======
-``clk``         outbound and spine stations,            541.0   331.8
+``clk``         outbound and spine stations,            542.2   333.0
                 controller, command register
-``clk_north``   north inbound stations                  416.3   246.0
-``clk_south``   south inbound stations                  416.3   246.1
-``clk_east``    east inbound stations                   430.2   254.9
-``clk_west``    west inbound stations                   418.9   248.9
-``hclk``        AHB-Lite registers                      81.8    47.6
+``clk_north``   north inbound stations                  416.8   246.4
+``clk_south``   south inbound stations                  416.0   245.8
+``clk_east``    east inbound stations                   429.9   254.6
+``clk_west``    west inbound stations                   420.3   248.9
+``hclk``        AHB-Lite registers                      87.6    51.1
 ==============  ======================================  ======  ======
 
 For a boundary link, a region's ``clk`` must reach its outbound stations at
 the same time as the copy at the neighbor's ``clk_X`` reaches the neighbor's
 inbound stations. Between two regions built alike, the clock must therefore
 reach the neighbor's ``clk_X`` pin later than this region's ``clk`` pin by the
-difference of the two insertion delays. For region-25 that is 110.8 to
-124.7 ps at the slow corner and 76.9 to 85.8 ps at the fast corner,
+difference of the two insertion delays. For region-26 that is 112.3 to
+126.2 ps at the slow corner and 78.4 to 87.2 ps at the fast corner,
 depending on the edge. The difference changes by 34 to 39 ps over the
 corners, so it must be made of buffers that track the region's own trees
 and not of wire alone.
@@ -137,10 +137,10 @@ The devices' link logic and the power controller's handshake registers must
 be clocked at the ``clk`` arrival of the table, and the fabric's AHB-Lite
 registers at the ``hclk`` arrival.
 
-Region-25 is balanced against the partition's routed views of run xp-22.
-Its own ``clk`` registers are clocked 0.3 ps after the partitions' registers
-at the slow corner and 5.4 ps after them at the fast corner, and its inbound
-stations within 6.2 ps of the partitions' registers of the same clock at
+Region-26 is balanced against the partition's routed views of run xp-22.
+Its own ``clk`` registers are clocked 1.8 ps after the partitions' registers
+at the slow corner and 5.9 ps after them at the fast corner, and its inbound
+stations within 7.1 ps of the partitions' registers of the same clock at
 both corners, which meets the project's clock check (10 ps).
 
 4 Resets
@@ -307,9 +307,9 @@ The static drop limit of 3% per rail is shared between the levels, because
 their drops add. A partition may drop 1.0% (7 mV at 0.7 V) below its M6
 supply pins, and the top 2.0% (14 mV) from the bumps to the partition pins
 and its own cells. The SoC's package and bumps must hold the supply at the
-bumps. The sign-off runs of the release 1.1 run measured 0.75% (5.2 mV) of
+bumps. The sign-off runs of the release 1.2 run measured 0.75% (5.2 mV) of
 VDD drop and 0.52% (3.6 mV) of VSS drop in the crosspoint (xp-22), and
-1.39% (9.7 mV) and 1.66% (11.6 mV) at the top (region-25), each within its
+1.56% (10.9 mV) and 1.50% (10.5 mV) at the top (region-26), each within its
 share. All four figures rest on the register files' power and are
 estimates (section 9).
 
@@ -318,7 +318,7 @@ estimates (section 9).
 
 The power of both levels at the sustained workload is listed below in mW.
 It was measured by the power check of the sign-off runs of xp-22 and
-region-25 in the release 1.1 run, on ``test=workload`` (2,780 ns with all
+region-26 in the release 1.2 run, on ``test=workload`` (2,780 ns with all
 twelve outputs busy at 1.0 GHz and ``hclk`` at 500 MHz), at the typical corner in func mode. The
 activity comes from a simulation without cell delays, so glitch power is
 left out. The crosspoint's activity is that of one crosspoint in the region
@@ -330,8 +330,8 @@ alike.
 Level                          Total    Register files   Other cells  Clock   Leakage
 =============================  =======  ===============  ===========  ======  =======
 crosspoint, one copy (xp-22)   92.5     67.1             25.4         7.1     1.35
-top's own cells (region-25)    14.5     none             14.5         5.2     0.02
-region, top and four copies    384.6    268.6            116.0        33.8    5.4
+top's own cells (region-26)    14.3     none             14.3         5.1     0.02
+region, top and four copies    384.5    268.6            115.9        33.7    5.4
 =============================  =======  ===============  ===========  ======  =======
 
 Every figure that contains the register files is an estimate. The file has

@@ -65,7 +65,7 @@ Step                           Minutes  Result
 build-crosspoint               0        PASS (xp-22, nothing to build)
 build-region                   103      PASS (region-26)
 run-crosspoint                 131      SIGNOFF PASS, 27 checks pass
-run-region                     —        not finished, see below
+run-region                     —        stopped unfinished, see below
 own-four-state                 0        PASS
 own-check-scan                 4        PASS
 own-check-final-floorplan      1        PASS
@@ -77,40 +77,77 @@ own-flat-timing                65       PASS at the slow, fast and typical corne
 The crosspoint's run took 131 minutes on six jobs beside the region's
 build, so at 20:05 UTC the make was stopped before its region step, and
 the region's whole run was started by hand from the same checkout with its
-own output folder (``signoff run signoff/region.toml -j 8 --out
-build/signoff/region_direct --record``), after a correction of its
-constant-output list at commit ``043a4a8``: ID's revision makes
-``hrdata[8]`` constant instead of ``hrdata[9]``, and the first start of the
-run failed its structure check on that. Flat timing was run by hand on the
-two runs' netlists and parasitics. The make therefore printed no final
-line, and the steps above are each step's own summary line or run log.
-The lock check reads the locked limits beside the checkout, which a
+own output folder, after a correction of its constant-output list at
+commit ``043a4a8``: ID's revision makes ``hrdata[8]`` constant instead of
+``hrdata[9]``, and the first start of the run failed its structure check
+on that. That run had passed 20 checks after 88 minutes and was stopped
+with its bench, coverage, mutants, gate-level, DRC, RTL, faults, levels,
+goals and record checks unfinished (section 4). Flat timing was run by
+hand on the two runs' netlists and parasitics. The make therefore printed
+no final line, and the steps above are each step's own summary line or run
+log. The lock check reads the locked limits beside the checkout, which a
 checkout outside the work area does not have, so it was not applicable in
-both runs.
+these runs. The whole runs that sign the release off are those of
+section 5.
 
-4 Crosspoint
-============
+4 Bench build time
+==================
 
-The crosspoint's run passed and wrote its figures to ``runs/signoff.csv``,
-each equal to xp-22's::
+The region's whole run had not ended after 88 minutes, and most of that
+time went into Verilator builds of the region bench. Each build spent
+about 25 minutes compiling one C++ file of 23.5 MB, a single coroutine of
+320,000 lines into which Verilator had inlined every task of the main
+initial block. The bench is built for bench, coverage, mutants, gate-level
+simulation and every fault, so these builds set the length of the run and
+of ``.ci/run``, which took 175 minutes before this change.
 
-    SIGNOFF PASS crosspoint: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-    figures: ... synth_cells=33239 ... cell_area_um2=5929.3 wire_length_um=2.9682e+05 power_mw=92.546 ... setup_slack_ns=0.011435 hold_slack_ns=0.004654
+At commit ``09183a7`` the main initial block only selects the run, and
+each run starts from an initial block of its own, so that each becomes a
+coroutine of its own that the build splits across files. The same build
+then compiled in 68 s on four jobs. All 23 runs (the design's twelve and
+the eleven extra ones) and an unknown run name printed the same output on
+both builds, apart from the wall-clock lines and the line number of
+``$finish``.
 
-5 Region
-========
+5 Sign-off runs
+===============
 
-The region's run had passed size, structure, design, equivalence,
-parasitics, electrical, slack (36 of 36), corners, placement, grid,
-clocks, exceptions, constrained, sdc, LVS, crossings, power, macros, IR
-drop and routing when this record was written, 88 minutes after its
-start. Its bench, coverage, mutants, gate-level, DRC, RTL, faults, levels,
-goals and record checks had not ended, and its figures were not yet
-written to ``runs/signoff.csv``. A separate run of lock, design, bench,
-coverage and mutants on the same RTL before the build passed (20 of 20
-bench items, lines 99.1%, branches 98.8%, mutants 93.3% and 95% with
-survivors 5, 7 and 90 as before). Its slack reports give setup +54.1 ps
-(slow, func) and hold +7.7 ps (fast).
+Both whole runs were made again at ``09183a7`` with ``--record``, from a
+checkout beside the locked limits (so that the lock check applies), with
+``build/`` linked to the release build and an output folder of their own.
+They started together on 25 December 2026 at 00:56 UTC, the region on
+eight jobs and the crosspoint on six.
+
+==========  =======  =============================================================================
+Level       Minutes  Verdict
+==========  =======  =============================================================================
+crosspoint  45       SIGNOFF PASS crosspoint: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+region      53       SIGNOFF PASS region: 30 passed; not applicable: frozen, antenna, rebuilt, record
+==========  =======  =============================================================================
+
+The crosspoint's figures were each equal to xp-22's, so its rows of
+``runs/signoff.csv`` did not change. The region's figures were written
+there::
+
+    figures: ... synth_cells=7113 die_area_um2=87722 core_area_um2=87386 cell_area_um2=1946.9
+    wire_length_um=1.0778e+05 power_mw=384.48 ... setup_slack_ns=0.054061 hold_slack_ns=0.007698
+    timed_endpoints=20894 exceptions=14 excepted_endpoints=390
+
+The region's slack was +54.1 ps for setup (slow, func) and +7.7 ps for
+hold (fast), its IR drop 1.56% on VDD and 1.50% on VSS, its port register
+skew 19.5 ps and its clock pin slew 21.6 ps. Coverage came to 99.1% of
+lines and 98.8% of branches, and mutants to 93.3% and 95%, with survivors
+5, 7 and 90 as in release 1.1. Each of the four faults was caught by the
+run that names it::
+
+    faults ack_at_drain_end     caught by bench:run/test=freq_change: BENCH FAIL with 1 errors
+    faults window_zero_stored   caught by bench:run/test=registers: BENCH FAIL with 1 errors
+    faults id_revision          caught by bench:run/test=registers: BENCH FAIL with 2 errors
+    faults reload_request_lost  caught by bench:run/test=freq_change: BENCH FAIL with 40 errors
+
+The region's levels check read the crosspoint's report of the ``make
+signoff`` run at ``44644a4`` (``build/signoff/crosspoint``), which has the
+same GDS and RTL and says PASS.
 
 6 Own checks
 ============
@@ -119,10 +156,11 @@ survivors 5, 7 and 90 as before). Its slack reports give setup +54.1 ps
 ``check-final-floorplan`` passed, each with its bad input failing again in
 the same step. ``check-clocks`` found the top's ``clk`` registers at a mean
 of 542.2 ps at the slow corner against 540.4 ps at the partitions'
-registers, and the inbound stations within 6.5 ps of the partitions'
-registers of their clock. Flat timing's late-input case failed as it
-must (``FAIL budget u_xp_ne west_rx setup: 1 of 132 pins miss``), and then
-both levels passed flat at each corner::
+registers (333.0 against 327.1 ps at the fast corner), and the inbound
+stations within 7.1 ps of the partitions' registers of their clock. Flat
+timing's late-input case failed as it must (``FAIL budget u_xp_ne west_rx
+setup: 1 of 132 pins miss``), and then both levels passed flat at each
+corner::
 
     FLAT TIMING PASS slow
     FLAT TIMING PASS fast
@@ -130,11 +168,3 @@ both levels passed flat at each corner::
 
 ``clk`` met setup by 35.2 ps at the slow corner and hold by 3.1 ps at the
 fast one, with every link stage and partition budget met.
-
-7 Not run
-=========
-
-``make handoff`` was not run on region-26, so the views were last built
-on xp-22 and eco-1. The tables of the Pin and Bus Plan, the partition
-budgets and the Integration Notes still give region-25's figures.
-``signoff run --release`` was not run.

@@ -131,7 +131,7 @@ region-26  region        tree         -12.7       n/a        -18.8       n/a    
 region-26  region        global rt.   +9.9        n/a        +10.0       0          n/a    n/a
 region-26  region        detail rt.   n/a         n/a        n/a         0          0      n/a
 region-26  region        final        +65.8       0.0        +6.9        n/a        n/a    n/a
-region-26  region        sign-off     +54.1       0.0        +7.7        0          n/a    n/a
+region-26  region        sign-off     +54.1       0.0        +7.7        0          0      1,947
 =========  ============  ===========  ==========  =========  ==========  =========  =====  ===========
 
 The eco-1 rows are the region after its ECO: its detailed route of the
@@ -233,7 +233,8 @@ It was built from synthesis on the views of xp-22, which was rebuilt from
 an empty build folder with the same sign-off figures. Its placement and
 tree rows are the flow's reports before repair. Its first build, on the
 controller's first form, was stopped after global routing, which left
-``u_controller.command_withhold`` 35 ps short of setup.
+``u_controller.command_withhold`` 35 ps short of setup. Its sign-off row is
+its whole run at commit ``09183a7``.
 
 The stub run placed a partition of the same ports and register files with
 placeholder logic, to bring the flow up before the RTL was complete. xp-1 and

@@ -16,24 +16,23 @@ afterwards.
 The design is built at two levels: the `crosspoint` partition (one netlist,
 placed four times, 10 SRAMs each) and the `router_region` top.
 
-**Release 1.2** is commit `44644a4`, built and checked by one `make signoff
-NUM_CORES=8 CORES=12 RECORD=1` on a clean checkout (`runs/release_1_2.rst`). It lays
-the region out again (run region-26) on the crosspoint of release 1.1,
-which the run's build folder held from a rebuild at the same commit (run
-xp-22, built again from an empty folder). Against release 1.1 a WINDOW
+**Release 1.2** is commit `86fb3c7`, which records its figures, and is
+signed off: the whole sign-off runs of both levels gave SIGNOFF PASS at
+commit `09183a7` (`runs/release_1_2.rst`). It lays the region out again
+(run region-26) on the crosspoint of release 1.1, rebuilt from an empty
+folder with the same figures (run xp-22). Against release 1.1 a WINDOW
 register written with 0 stores and reads 1, ID reads revision 0x02
 (0x5254_0202 at 2 VCs), and the region controller raises `freq_ack` only
 at an edge that samples `freq_req` high and reloads the windows after a
 request raised and withdrawn during a reload (Router Region Specification,
-section 11). The crosspoint's run gave SIGNOFF PASS, and the own checks
-`four-state`, `check-scan`, `check-region-scan`, `check-clocks` and
-`check-final-floorplan` passed on region-26. Flat timing of both levels
-passed at the slow, fast and typical corners (`clk` setup +35.2 ps slow,
-hold +3.1 ps fast). The region's whole run passed each of its 20 checks
-that had ended (slack, equivalence, routing, LVS, IR drop among them), but
-its bench, coverage, mutant, gate-level, DRC, RTL, fault, levels, goals
-and record checks had not ended when this was written, so release 1.2 is
-**not signed off**, and `signoff/pending` says so.
+section 11). Both levels were built by `make signoff NUM_CORES=8 CORES=12
+RECORD=1` on a clean checkout of `44644a4`, which also ran the own checks
+and flat timing (`clk` setup +35.2 ps slow, hold +3.1 ps fast). The
+sign-off runs were made again at `09183a7`, whose only change to what they
+read is the testbench's run selection, after which the region bench
+compiles in about a minute instead of 25 (the runs print the same
+output). The region's run passed 30 checks, with setup +54.1 ps and hold
++7.7 ps, and the crosspoint's 28.
 
 The region ECO of `eco/` made the two register changes on region-25's
 routed database (run eco-1, `runs/region_eco_1.rst`). The new layout takes
@@ -53,38 +52,37 @@ the region's clock tree in `doc/images/region_clock_tree.png`.
 ## Targets and measured results
 
 The table gives each target of the specification against the figure
-measured in the release 1.2 run at commit `44644a4` (runs xp-22 and
-region-26) where its Run column names region-26, and in the release 1.1
-run at commit `74d1d2d` (runs xp-22 and region-25) where it names
-region-25. Xp-22's figures are the same in both runs. Sign-off figures are
-the worst over every mode and corner of the whole run, with extracted
-parasitics, 5% derates and the locked uncertainty.
+measured in the release 1.2 runs (xp-22 and region-26): the whole sign-off
+runs at commit `09183a7`, and the build, own checks and flat timing of
+`make signoff` at `44644a4`. Xp-22's figures are the same as in release
+1.1. Sign-off figures are the worst over every mode and corner of the whole
+run, with extracted parasitics, 5% derates and the locked uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Port throughput | 128 Gb/s per direction | 128 Gb/s on the lowest of 12 ports | `test=workload`, xp-22 and region-25 sign-off |
-| Row latency from E0 | at most 8 cycles | 8 | `test=row_latency`, xp-22 and region-25 sign-off |
-| Column latency from E0 | at most 9 cycles | 9 | `test=column_latency`, xp-22 and region-25 sign-off |
+| Port throughput | 128 Gb/s per direction | 128 Gb/s on the lowest of 12 ports | `test=workload`, xp-22 and region-26 sign-off |
+| Row latency from E0 | at most 8 cycles | 8 | `test=row_latency`, xp-22 and region-26 sign-off |
+| Column latency from E0 | at most 9 cycles | 9 | `test=column_latency`, xp-22 and region-26 sign-off |
 | Crosspoint cells | about 23,000 (`NUM_VCS` 2 to 4) | 33,239 synthesised, 30,444 logic cells, at `NUM_VCS` = 2 | xp-22 sign-off |
-| Top's own cells | about 14,000 | 7,117 synthesised | region-26 synthesis |
+| Top's own cells | about 14,000 | 7,113 synthesised | region-26 sign-off |
 | Crosspoint setup and hold | >= 0 in every mode | setup +11.4 ps (SS, func_pair), hold +4.7 ps (FF, func_pair) | xp-22 sign-off |
 | Region setup and hold | >= 0 in every mode | setup +54.1 ps (SS, func), hold +7.7 ps (FF) | region-26 sign-off, `slack` |
 | Crosspoint clock insertion, from the pin | 252 to 280 ps slow, 154 to 163 ps fast by clock, within 10 ps | 258.6 to 280.4 ps slow, 156.8 to 164.9 ps fast | `make check-clocks` on xp-22 |
-| Top against partition registers | within 10 ps at both corners | `clk` +1.8 ps slow; neighbor clocks within 6.5 ps | `make check-clocks` on region-26 |
-| Port register skew | at most 50 ps | crosspoint 43.5 ps, region 14.6 ps | xp-22, region-25 sign-off |
+| Top against partition registers | within 10 ps at both corners | `clk` +1.8 ps slow, +5.9 ps fast; neighbor clocks within 7.1 ps | `make check-clocks` on region-26 |
+| Port register skew | at most 50 ps | crosspoint 43.5 ps, region 19.5 ps | xp-22, region-26 sign-off |
 | Detailed routing | no violation | crosspoint 0 (16th iteration), region 0 (23rd iteration) | xp-22 and region-26 flow |
-| LVS (traced metal) | no short or open | 0 at both levels | xp-22, region-25 sign-off |
-| DRC (flow deck) | no marker beyond a stock block's | 0 at both levels | xp-22, region-25 sign-off |
-| Slew and capacitance | Liberty's limits; clock pins 60 ps at the typical corner | no data pin over at either level; clock pins at most 42.8 ps in the crosspoint, 32.4 ps in the region | xp-22, region-25 sign-off |
-| Static IR drop | 1% partition, 2% top | crosspoint 0.75% VDD, 0.52% VSS; region 1.39% VDD, 1.66% VSS (bumps 50 um apart per rail, as pads on the straps) | xp-22, region-25 sign-off |
+| LVS (traced metal) | no short or open | 0 at both levels | xp-22, region-26 sign-off |
+| DRC (flow deck) | no marker beyond a stock block's | 0 at both levels | xp-22, region-26 sign-off |
+| Slew and capacitance | Liberty's limits; clock pins 60 ps at the typical corner | no data pin over at either level; clock pins at most 42.8 ps in the crosspoint, 21.6 ps in the region | xp-22, region-26 sign-off |
+| Static IR drop | 1% partition, 2% top | crosspoint 0.75% VDD, 0.52% VSS; region 1.56% VDD, 1.50% VSS (bumps 50 um apart per rail, as pads on the straps) | xp-22, region-26 sign-off |
 | Partition utilization | 48% | 46.6% placed, 50.5% finished | xp-20 placement (xp-22's own), `make check-final-floorplan` |
-| Outline | frozen, within 1% | partition 16,666.7 um2, region 87,721.9 um2 | `goals`, xp-22, region-25 sign-off |
+| Outline | frozen, within 1% | partition 16,666.7 um2, region 87,721.9 um2 | `goals`, xp-22, region-26 sign-off |
 | Row channel | at most 12 um | 10.9 um | region-18 floorplan, unchanged since |
-| SLVT share | at most 32% of cells | crosspoint 5.9%, top 1.8% (finished) | `make check-final-floorplan` |
-| Coverage | 90% lines and branches | crosspoint 99.6% / 99.4%, region 99.0% / 98.8% | xp-22, region-25 sign-off |
-| Mutants | 85% of 30, 70% of 20 control | crosspoint 93.3% and 100%, region 93.3% and 95.0% | xp-22, region-25 sign-off |
-| Gate-level simulation | every run on both netlists | 24 of 24 at each level | xp-22, region-25 sign-off |
-| Power at the workload | none set | crosspoint 92.5 mW, top's own 14.5 mW, whole region 384.6 mW (estimates, typical-only register file view) | xp-22, region-25 sign-off |
+| SLVT share | at most 32% of cells | crosspoint 5.9%, top 1.7% (finished) | `make check-final-floorplan` on xp-22 and region-26 |
+| Coverage | 90% lines and branches | crosspoint 99.6% / 99.4%, region 99.1% / 98.8% | xp-22, region-26 sign-off |
+| Mutants | 85% of 30, 70% of 20 control | crosspoint 93.3% and 100%, region 93.3% and 95.0% | xp-22, region-26 sign-off |
+| Gate-level simulation | every run on both netlists | 24 of 24 at each level | xp-22, region-26 sign-off |
+| Power at the workload | none set | crosspoint 92.5 mW, top's own 14.3 mW, whole region 384.5 mW (estimates, typical-only register file view) | xp-22, region-26 sign-off |
 | Flat timing with parasitics | met at both levels, budgets in all four placements | every clock group, row and column latency stage and port budget met at the slow, fast and typical corners; `clk` +35.2 ps setup at slow, +3.1 ps hold at fast | `make flat-timing` on xp-22 and region-26 |
 
 The crosspoint is 1.45 times its planned size although `NUM_VCS` is at its
@@ -96,13 +94,7 @@ stages and no logic was added to reach a size.
 
 ## Open items
 
-`signoff/pending` lists what release 1.2 still lacks: the end of the
-region's whole run on region-26. Its bench, coverage and mutant checks
-passed on the same RTL in a separate run (`--only
-lock,design,bench,coverage,mutants`, lines 99.1%, branches 98.8%, mutants
-93.3% and 95%), which does not stand in for the whole run.
-
-The following stay open:
+`signoff/pending` is empty. The following stay open:
 
 - Survivors 11 and 13 of the crosspoint and 5, 7 and 90 of the region have
   written arguments in the specification's test plan.
@@ -124,9 +116,10 @@ The following stay open:
   register changes of release 1.2 are checked by `test=registers` alone (ID,
   a readback of 0 and an oversized write). The `tests/cases/bench_*.patch`
   inputs are wired into no fault or target.
-- The Pin and Bus Plan, the partition budgets and the Integration Notes
-  give figures of region-25, which have not been measured again on
-  region-26.
+- Some figures of the Physical Design Plan (tap spreads, hold buffer
+  counts, the chain table and the drop before the grid) name region-25 and
+  were not measured again on region-26. The Pin and Bus Plan, the budget
+  tables and the Integration Notes give region-26's figures.
 - The region ECO's routing (run eco-1, outside the build) left four
   corner-spacing violations between rerouted and held nets, because the
   router does not hold special wires to corner spacing. Its second routing
@@ -211,17 +204,17 @@ With `RECORD=1` both sign-off runs write their figures to
 them.
 
 The project's own checks are listed below with their result in the release
-1.1 run (xp-22 and region-25). Each was seen to fail on the bad input named
+1.2 run (xp-22 and region-26). Each was seen to fail on the bad input named
 in the table, and `make signoff` runs each bad input of `check-clocks`,
 `check-scan`, `check-region-scan`, `check-final-floorplan`, `flat-timing`
 and `four-state` again and fails unless it fails.
 
 | Target | What it checks | Result | Bad input that fails |
 |---|---|---|---|
-| `check-floorplan`, `check-final-floorplan` | utilization, macros, channels, pins, routing layers of signal and supply wires, scan, supplies, SLVT share, on the placed or the finished databases (fill cells left out) | placed crosspoint passes in CI before scan stitching (46.6%, SLVT 5.0%); finished xp-22 (50.5%, SLVT 5.9%) and region-25 (SLVT 1.8%) pass | `tests/cases/floorplan_broken.tcl` (placed), `route_layers_broken.tcl` (finished, a signal and a VDD wire on M7) |
+| `check-floorplan`, `check-final-floorplan` | utilization, macros, channels, pins, routing layers of signal and supply wires, scan, supplies, SLVT share, on the placed or the finished databases (fill cells left out) | placed crosspoint passes in CI before scan stitching (46.6%, SLVT 5.0%); finished xp-22 (50.5%, SLVT 5.9%) and region-26 (SLVT 1.7%) pass | `tests/cases/floorplan_broken.tcl` (placed), `route_layers_broken.tcl` (finished, a signal and a VDD wire on M7) |
 | `check-scan`, `check-region-scan` | a pattern shifted through every chain of one or both levels (Icarus) | both pass on the final netlists (38 chains through both levels) | `tests/cases/scan_broken.tcl`, `scan_broken_region.tcl` |
-| `check-clocks` | each tree's mean insertion from its pin against its target, top registers against partition registers, at both corners, and the register files' lead on their registers | passes: the crosspoint's means were 285.0 to 291.2 ps slow and 166.8 to 169.1 ps fast with the driving cell, and are 258.6 to 280.4 ps slow and 156.8 to 164.9 ps fast from the pin (the check as now written, run on xp-22); the top's `clk` registers are 0.3 ps after the partitions' at the slow corner and 5.4 ps after them at the fast one, the neighbor clocks within 6.2 ps | `tests/cases/clock_late.tcl` |
-| `flat-timing` | both levels flat with extracted parasitics, link stages, partition budgets in all four placements | passes at the slow, fast and typical corners: every clock group, link stage and budget in all four placements (`clk` setup +12.2 ps slow, hold +2.6 ps fast); its late-input case fails its budget and its `clk` group, and lists that group's ten worst endpoints | `tests/cases/flat_timing_late_input.tcl` |
+| `check-clocks` | each tree's mean insertion from its pin against its target, top registers against partition registers, at both corners, and the register files' lead on their registers | passes: the crosspoint's means were 285.0 to 291.2 ps slow and 166.8 to 169.1 ps fast with the driving cell, and are 258.6 to 280.4 ps slow and 156.8 to 164.9 ps fast from the pin (the check as now written, run on xp-22); the top's `clk` registers are 1.8 ps after the partitions' at the slow corner and 5.9 ps after them at the fast one, the neighbor clocks within 7.1 ps | `tests/cases/clock_late.tcl` |
+| `flat-timing` | both levels flat with extracted parasitics, link stages, partition budgets in all four placements | passes at the slow, fast and typical corners: every clock group, link stage and budget in all four placements (`clk` setup +35.2 ps slow, hold +3.1 ps fast); its late-input case fails its budget and its `clk` group, and lists that group's ten worst endpoints | `tests/cases/flat_timing_late_input.tcl` |
 | `four-state` | no control output unknown after reset (Icarus) | passes | the bench's no-reset case |
 
 `make model` runs the Murphi models outside CI.
