@@ -168,3 +168,35 @@ corner::
 
 ``clk`` met setup by 35.2 ps at the slow corner and hold by 3.1 ps at the
 fast one, with every link stage and partition budget met.
+
+7 Release runs and views
+========================
+
+``signoff run --release`` was run on each level from a clean checkout of
+``86fb3c7``, the commit that records the figures, with the release build
+linked and an output folder of its own, on six jobs (crosspoint) and
+eight (region) side by side. Both took 53 minutes::
+
+    SIGNOFF PASS crosspoint: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS region: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Each passed record with 18 of 18 figures. The region's levels check read
+the crosspoint's whole run of section 5 (``build/signoff/crosspoint_full``).
+
+From the same databases ``make handoff`` built all 25 views in 12
+minutes, and its GDS check found four copies of the crosspoint cell in the
+region's GDS, with 442,053 shapes of its own in each. The bus tables of
+the Pin and Bus Plan and the scan chain table of the Integration Notes
+were generated again by ``scripts/bus_report.sh`` on region-26 with the
+region's sign-off parasitics of section 5, and the budget tables of the
+Physical Design Plan, section 14.2 by ``scripts/budget_margins.tcl`` from
+the slow and fast flat timing reports of section 6. The Integration Notes'
+insertion delays come from ``make check-clocks`` on region-26, and their
+drop and power figures from the region's run of section 5.
+
+8 Not measured again
+====================
+
+Some figures of the Physical Design Plan name region-25 (the drop before
+the grid, tap spreads, hold buffer counts and the scan chain table), and
+were not measured again on region-26.

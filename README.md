@@ -32,7 +32,8 @@ sign-off runs were made again at `09183a7`, whose only change to what they
 read is the testbench's run selection, after which the region bench
 compiles in about a minute instead of 25 (the runs print the same
 output). The region's run passed 30 checks, with setup +54.1 ps and hold
-+7.7 ps, and the crosspoint's 28.
++7.7 ps, and the crosspoint's 28. `signoff run --release` at `86fb3c7` then
+gave SIGNOFF PASS at both levels (31 and 29 checks, record 18 of 18).
 
 The region ECO of `eco/` made the two register changes on region-25's
 routed database (run eco-1, `runs/region_eco_1.rst`). The new layout takes
@@ -227,21 +228,20 @@ each time and never committed. It fails when a view is missing or empty, or
 when the region GDS does not hold four placements of a crosspoint cell with
 its own layout. The table lists each view with its source and use. Its Run
 column names the runs whose databases the views last came from. The region's
-views come from the region's final database. On xp-22 and the region of run
-eco-1 (region-25 after its ECO, commit `e836150`) `make handoff` built all
-25 files and its GDS check found four copies of the crosspoint cell, with
-442,053 shapes of its own in each. It has not been run on region-26.
+views come from the region's final database. On xp-22 and region-26 `make
+handoff` built all 25 files in 12 minutes, and its GDS check found four
+copies of the crosspoint cell, with 442,053 shapes of its own in each.
 
 | View | Files | Made from | Used for | Run |
 |---|---|---|---|---|
-| Region layout | `router_region.gds` | the region's final database streamed by the flow, with the routed crosspoint's GDS merged into its four partition cells | chip assembly, DRC and LVS | xp-22, eco-1 |
-| Partition abstract | `crosspoint.lef` | `write_abstract_lef` on the routed crosspoint, with obstructions clipped to the outline, as the region was routed against it | reading the region's layout and netlist at the partition boundary | xp-22, eco-1 |
-| Region abstract | `router_region.lef` | `write_abstract_lef` on the routed region | placing and routing the region at chip level | xp-22, eco-1 |
-| Timing models | `crosspoint_CORNER.lib`, `router_region_CORNER.lib` for slow, fast and typical | `write_timing_model` on each routed database with its extracted parasitics, one corner a session | timing the partition, or the region, as one cell | xp-22, eco-1 |
-| Partition insertion delays | `crosspoint_CORNER.insertion` for slow, fast and typical | the mean clock arrival at the routed crosspoint's registers by clock pin, written beside each timing view | balancing a top's registers to the partition's (Physical Design Plan, section 8.1) | xp-22, eco-1 |
-| Netlists | `crosspoint.v`, `router_region.v` | the flow's final netlists, the region's with the four crosspoint instances | gate-level simulation, equivalence and LVS | xp-22, eco-1 |
-| Parasitics | `crosspoint_CORNER.spef`, `router_region_CORNER.spef` for slow, fast and typical | OpenRCX with the platform's extraction rules on each final database | flat timing of both levels, the crosspoint's file read once for each instance | xp-22, eco-1 |
-| Constraints | `crosspoint_MODE.sdc` for func, func_pair and shift, `router_region_MODE.sdc` for func and shift | the level's SDC read in each sign-off mode on its final database and written out by `write_sdc` | timing each level in each mode | xp-22, eco-1 |
+| Region layout | `router_region.gds` | the region's final database streamed by the flow, with the routed crosspoint's GDS merged into its four partition cells | chip assembly, DRC and LVS | xp-22, region-26 |
+| Partition abstract | `crosspoint.lef` | `write_abstract_lef` on the routed crosspoint, with obstructions clipped to the outline, as the region was routed against it | reading the region's layout and netlist at the partition boundary | xp-22, region-26 |
+| Region abstract | `router_region.lef` | `write_abstract_lef` on the routed region | placing and routing the region at chip level | xp-22, region-26 |
+| Timing models | `crosspoint_CORNER.lib`, `router_region_CORNER.lib` for slow, fast and typical | `write_timing_model` on each routed database with its extracted parasitics, one corner a session | timing the partition, or the region, as one cell | xp-22, region-26 |
+| Partition insertion delays | `crosspoint_CORNER.insertion` for slow, fast and typical | the mean clock arrival at the routed crosspoint's registers by clock pin, written beside each timing view | balancing a top's registers to the partition's (Physical Design Plan, section 8.1) | xp-22, region-26 |
+| Netlists | `crosspoint.v`, `router_region.v` | the flow's final netlists, the region's with the four crosspoint instances | gate-level simulation, equivalence and LVS | xp-22, region-26 |
+| Parasitics | `crosspoint_CORNER.spef`, `router_region_CORNER.spef` for slow, fast and typical | OpenRCX with the platform's extraction rules on each final database | flat timing of both levels, the crosspoint's file read once for each instance | xp-22, region-26 |
+| Constraints | `crosspoint_MODE.sdc` for func, func_pair and shift, `router_region_MODE.sdc` for func and shift | the level's SDC read in each sign-off mode on its final database and written out by `write_sdc` | timing each level in each mode | xp-22, region-26 |
 
 The platform has one set of extraction rules, so the three SPEF files of a
 level hold the same parasitics. Port delays that the SDC counts from the
