@@ -107,7 +107,9 @@ coroutine of its own that the build splits across files. The same build
 then compiled in 68 s on four jobs. All 23 runs (the design's twelve and
 the eleven extra ones) and an unknown run name printed the same output on
 both builds, apart from the wall-clock lines and the line number of
-``$finish``.
+``$finish``. On a clean checkout of ``0142a33``, with an empty ``HOME`` and
+build folder, ``.ci/run`` then passed its five steps in 37 minutes, beside
+the two release runs of section 7.
 
 5 Sign-off runs
 ===============

@@ -172,7 +172,9 @@ both levels. The goals, which include the outline's area, need a layout and
 are judged by the whole sign-off runs. `.ci/run` runs `make test`,
 `make four-state`, the crosspoint flow through placement, `make early` (the
 sign-off command's early checks on the placed crosspoint and the
-synthesized top) and `make check-floorplan`.
+synthesized top) and `make check-floorplan`. On a clean checkout of `0142a33`
+with an empty `HOME` and build folder, `.ci/run` passed all five steps in
+37 minutes, beside the two `--release` runs of release 1.2.
 
 The flow's stages are make targets, each redone only when the content of
 its inputs changes:
