@@ -18,7 +18,7 @@ all: crosspoint-place region-place
 # are judged by the whole sign-off runs.
 test:
 	@status=0; for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(CORES) \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants,faults -j $(CORES) \
 	    --out build/signoff/$$level.test || status=1; \
 	done; exit $$status
 

@@ -632,8 +632,10 @@ The self-checking testbench drives all twelve links, the frequency handshake
 and the AHB-Lite port of the region, with device models whose link logic
 resets with ``rst_n``. It is written from this specification by someone other
 than the RTL's author. Every delivered flit is checked against a reference
-model for route, order within a packet, loss and duplication. The runs are listed
-below.
+model for route, order within a packet, loss and duplication. In every run,
+the AHB-Lite master checks that ``hrdata`` is 0 in each ``hclk`` cycle
+outside the data phase of a read (Interface, section 5.1), from the first
+edge at which ``hready`` is high. The runs are listed below.
 
 =========================  ==================================================================
 Run                        Contents
@@ -917,4 +919,7 @@ The register changes are checked by ``test=registers``, which reads ID and a
 window written with 0, and by the two ``test=window_one`` runs of section
 9.1, and the controller changes by ``test=freq_change``. The region's
 sign-off configuration plants each change undone as a fault, and
-``test=registers`` or ``test=freq_change`` must fail on it.
+``test=registers`` or ``test=freq_change`` must fail on it. It also
+plants ``hrdata`` of all ones outside the data phase of a read, on which
+``test=registers``, like every run, must fail through the master's check of
+section 9.1.

@@ -69,6 +69,12 @@ fails = "bench:run/test=freq_change"
 patch = "tests/cases/reload_request_lost.patch"
 fails = "bench:run/test=freq_change"
 
+# Read data that is not 0 outside the data phase of a read, as the Interface,
+# section 5.1 forbids. The AHB master's monitor fails every run on it.
+[[fault]]
+patch = "tests/cases/hrdata_ones_outside_read.patch"
+fails = "bench:run/test=registers"
+
 # ============================================================================
 # Macros
 # ============================================================================

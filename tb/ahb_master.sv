@@ -39,6 +39,36 @@ module ahb_master
   end
 
   // ==========================================================================
+  // Read data outside a read
+  // ==========================================================================
+  // hrdata is 0 outside the data phase of a read (Interface, section 5.1), in
+  // every cycle and every run. A read's data phase follows an address phase
+  // taken at an edge with hready high, and lasts until an edge with hready
+  // high. Checking starts at the first edge with hready high, since hrdata
+  // has no reset. Errors after the first eight are counted but not printed.
+  bit read_phase  = 1'b0;
+  bit phase_known = 1'b0;
+  int read_data_errors = 0;
+
+  always @(posedge hclk) begin
+    if (hready === 1'b1) begin
+      read_phase  <= hsel === 1'b1 && htrans[1] === 1'b1 && hwrite === 1'b0;
+      phase_known <= 1'b1;
+    end
+  end
+
+  always @(negedge hclk) begin
+    if (phase_known && !read_phase && hrdata !== '0) begin
+      read_data_errors++;
+      if (read_data_errors <= 8) begin
+        error($sformatf("AHB: hrdata is 0x%08h outside the data phase of a read", hrdata));
+      end else begin
+        error_count++;
+      end
+    end
+  end
+
+  // ==========================================================================
   // One transfer
   // ==========================================================================
   // Signals are driven and sampled at the falling edge of hclk. A value seen

@@ -167,8 +167,10 @@ The test command, which CI runs, is
 
     make test
 
-It runs `signoff run` with lock, design, bench, coverage and mutants on
-both levels. The goals, which include the outline's area, need a layout and
+It runs `signoff run` with lock, design, bench, coverage, mutants and
+faults on both levels. The faults check plants each `[[fault]]` of a level's
+configuration in a copy of the project and needs the bench to fail on it;
+only the region's configuration has faults. The goals, which include the outline's area, need a layout and
 are judged by the whole sign-off runs. `.ci/run` runs `make test`,
 `make four-state`, the crosspoint flow through placement, `make early` (the
 sign-off command's early checks on the placed crosspoint and the
