@@ -117,6 +117,13 @@ stages and no logic was added to reach a size.
   register changes of release 1.2 are checked by `test=registers` alone (ID,
   a readback of 0 and an oversized write). The `tests/cases/bench_*.patch`
   inputs are wired into no fault or target.
+- The bench's check that `hrdata` is 0 outside the data phase of a read
+  came after release 1.2's runs. It has run at RTL at both levels (`make
+  test` at `14e907c`) and on the crosspoint's synthesized netlist (its 12
+  runs from three random starts and from all ones, in a clean checkout's
+  build). The final netlists of both levels and the region's synthesized
+  netlist have not been simulated with it, since that needs the layouts,
+  which were not rebuilt for a bench change.
 - Some figures of the Physical Design Plan (tap spreads, hold buffer
   counts, the chain table and the drop before the grid) name region-25 and
   were not measured again on region-26. The Pin and Bus Plan, the budget
@@ -174,9 +181,9 @@ only the region's configuration has faults. The goals, which include the outline
 are judged by the whole sign-off runs. `.ci/run` runs `make test`,
 `make four-state`, the crosspoint flow through placement, `make early` (the
 sign-off command's early checks on the placed crosspoint and the
-synthesized top) and `make check-floorplan`. On a clean checkout of `0142a33`
+synthesized top) and `make check-floorplan`. On a clean checkout of `14e907c`
 with an empty `HOME` and build folder, `.ci/run` passed all five steps in
-37 minutes, beside the two `--release` runs of release 1.2.
+24 minutes with nothing else running; `make test` took 14 minutes of them.
 
 The flow's stages are make targets, each redone only when the content of
 its inputs changes:
